@@ -51,19 +51,43 @@ module bce_assoc
   assign in_reset = !rst_n;
 
   // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // The unit runs from close to assoc_done and on each ts_carry38 step, and
+  // every register holds its value outside those cycles.
+  logic                         sweep_busy;
+  logic                         s0_valid;
+  logic                         s1_valid;
+  logic                         s2_valid;
+  logic                         s3_valid;
+  logic                         score_pulse;
+  logic                         select_pulse;
+  logic                         unit_busy;
+  logic                         unit_clk;
+
+  assign unit_busy = close | sweep_busy | s0_valid | s1_valid | s2_valid | s3_valid
+                   | freq_done | score_pulse | select_pulse | assoc_done | ts_carry38;
+
+  bce_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (in_reset | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Sweep over the tracks after close
   // --------------------------------------------------------------------------
   // S and D are final at close and the tracks do not change before the
   // write, so one shared datapath visits a track a cycle and leaves dt, the
   // hop error term and the duty cycle of every track in registers by cycle 16.
 
-  logic                         sweep_busy;
   logic [3:0]                   sweep_index;
   logic                         sweep_step;
 
   assign sweep_step = close | sweep_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_busy  <= 1'b0;
       sweep_index <= '0;
@@ -74,13 +98,12 @@ module bce_assoc
   end
 
   // track read
-  logic                         s0_valid;
   logic [3:0]                   s0_index;
   logic [39:0]                  s0_start;
   logic [31:0]                  s0_hop;
   logic                         s0_hop_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
     end else begin
@@ -91,7 +114,7 @@ module bce_assoc
   logic                         s0_clk;
 
   bce_clock_gate u_s0_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | sweep_step),
     .test_enable (scan_en),
     .gated_clk   (s0_clk)
@@ -122,13 +145,12 @@ module bce_assoc
   assign start_diff = res_start - s0_start;
   assign dt         = (|start_diff[39:32]) ? '1 : start_diff[31:0];
 
-  logic                         s1_valid;
   logic [3:0]                   s1_index;
   logic [31:0]                  s1_dt;
   logic [31:0]                  s1_hop;
   logic                         s1_hop_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
@@ -139,7 +161,7 @@ module bce_assoc
   logic                         s1_clk;
 
   bce_clock_gate u_s1_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | s0_valid),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
@@ -195,13 +217,12 @@ module bce_assoc
 
   assign dt_lg = {1'b0, dt_msb} + {5'd0, dt_half};
 
-  logic                         s2_valid;
   logic [3:0]                   s2_index;
   logic [31:0]                  s2_dt;
   logic [5:0]                   s2_error;
   logic [5:0]                   s2_lg;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
@@ -212,7 +233,7 @@ module bce_assoc
   logic                         s2_clk;
 
   bce_clock_gate u_s2_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | s1_valid),
     .test_enable (scan_en),
     .gated_clk   (s2_clk)
@@ -249,14 +270,13 @@ module bce_assoc
     end
   end
 
-  logic                         s3_valid;
   logic [3:0]                   s3_index;
   logic [31:0]                  s3_dt;
   logic [5:0]                   s3_error;
   logic [16:0]                  s3_fraction;
   logic                         s3_over;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
     end else begin
@@ -267,7 +287,7 @@ module bce_assoc
   logic                         s3_clk;
 
   bce_clock_gate u_s3_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | s2_valid),
     .test_enable (scan_en),
     .gated_clk   (s3_clk)
@@ -310,7 +330,7 @@ module bce_assoc
     logic [5:0]  error_q;
 
     bce_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (in_reset | (s3_valid && s3_index == 4'(t))),
       .test_enable (scan_en),
       .gated_clk   (candidate_clk)
@@ -336,10 +356,8 @@ module bce_assoc
   // --------------------------------------------------------------------------
   // Burst-end pulses
   // --------------------------------------------------------------------------
-  logic                         score_pulse;
-  logic                         select_pulse;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       score_pulse  <= 1'b0;
       select_pulse <= 1'b0;
@@ -375,7 +393,7 @@ module bce_assoc
   logic                         score_clk;
 
   bce_clock_gate u_score_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | score_pulse),
     .test_enable (scan_en),
     .gated_clk   (score_clk)
@@ -433,7 +451,7 @@ module bce_assoc
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       replace_index <= '0;
     end else if (select_pulse && !any_match) begin
@@ -451,7 +469,7 @@ module bce_assoc
 
   // ages of all tracks, on writes and carries
   bce_clock_gate u_age_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | select_pulse | ts_carry38),
     .test_enable (scan_en),
     .gated_clk   (age_clk)
@@ -472,7 +490,7 @@ module bce_assoc
     logic [7:0]  count_q;
 
     bce_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (in_reset | track_write[t]),
       .test_enable (scan_en),
       .gated_clk   (track_clk)
@@ -553,7 +571,7 @@ module bce_assoc
   logic                         written_clk;
 
   bce_clock_gate u_written_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | select_pulse),
     .test_enable (scan_en),
     .gated_clk   (written_clk)

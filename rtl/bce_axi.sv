@@ -52,9 +52,11 @@ module bce_axi
   // register itself, because a path from a clk_core launch to an AXI output
   // has only 8.3 ns and the port budget takes 9.2 ns of it. The copy has no
   // reset so that it keeps following the core through an AXI reset.
+  logic in_reset;
+  logic unit_clk;
   logic core_live;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     core_live <= core_rst_n;
   end
 
@@ -83,7 +85,6 @@ module bce_axi
   logic        read_answer;
   logic        answer_error;
 
-  logic        in_reset;
   logic        aw_clk;
   logic        w_clk;
   logic        ar_clk;
@@ -100,6 +101,25 @@ module bce_axi
   // starts with the reset already low sees no falling edge, and a gated
   // register then takes its reset value only on a clock edge.
   assign in_reset = !rst_n;
+
+  // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // The front end runs from a valid on any request channel until the last
+  // response is taken, and for one cycle on each change of the core reset or
+  // of irq_core.
+  logic        unit_busy;
+
+  assign unit_busy = s_axi_awvalid | s_axi_wvalid | s_axi_arvalid | aw_held | w_held | ar_held
+                   | req_valid | s_axi_bvalid | s_axi_rvalid
+                   | (core_rst_n ^ core_live) | (irq_core ^ irq);
+
+  bce_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (in_reset | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   assign aw_take = s_axi_awvalid & s_axi_awready;
   assign w_take  = s_axi_wvalid & s_axi_wready;
@@ -125,7 +145,7 @@ module bce_axi
   // --------------------------------------------------------------------------
   // Holding registers
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_held <= 1'b0;
       w_held  <= 1'b0;
@@ -152,7 +172,7 @@ module bce_axi
   end
 
   bce_clock_gate u_aw_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | aw_take),
     .test_enable (scan_en),
     .gated_clk   (aw_clk)
@@ -167,7 +187,7 @@ module bce_axi
   end
 
   bce_clock_gate u_w_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | w_take),
     .test_enable (scan_en),
     .gated_clk   (w_clk)
@@ -184,7 +204,7 @@ module bce_axi
   end
 
   bce_clock_gate u_ar_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | ar_take),
     .test_enable (scan_en),
     .gated_clk   (ar_clk)
@@ -203,7 +223,7 @@ module bce_axi
   // --------------------------------------------------------------------------
   // These registers are read in the core domain, so they clear through their
   // data inputs and the reset reaches the core as a timed path.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
     end else if (issue_write | issue_read) begin
@@ -214,7 +234,7 @@ module bce_axi
   end
 
   bce_clock_gate u_request_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | issue_write | issue_read),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
@@ -242,7 +262,7 @@ module bce_axi
   // --------------------------------------------------------------------------
   // Write response
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp  <= AXI_OKAY;
@@ -257,7 +277,7 @@ module bce_axi
   // --------------------------------------------------------------------------
   // Read response
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_rvalid <= 1'b0;
     end else if (read_answer) begin
@@ -268,7 +288,7 @@ module bce_axi
   end
 
   bce_clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | read_answer),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
@@ -287,7 +307,7 @@ module bce_axi
   // --------------------------------------------------------------------------
   // Interrupt
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin

@@ -68,9 +68,23 @@ module bce_cordic #(
   logic [15:0]             stage_z [STEPS];
 
   // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // Every register below loads only on a tag at the input or in a stage, so
+  // the whole pipeline stops while no tag is in flight.
+  logic unit_clk;
+
+  bce_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (in_reset | in_tag | (|stage_tag)),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Stage tags and gates
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_tag <= '0;
     end else begin
@@ -90,7 +104,7 @@ module bce_cordic #(
     end
 
     bce_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (in_reset | load),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[s])

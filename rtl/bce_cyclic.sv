@@ -40,95 +40,166 @@ module bce_cyclic
   localparam int FINISH_CYCLE   = WRITE_STAGE + 4;
 
   // --------------------------------------------------------------------------
-  // Raw sample delay
+  // Write path clock
   // --------------------------------------------------------------------------
-  // Valid and tag bits run on the free clock. Each sample register is gated
-  // by the valid bit of the stage before, as it is read only together with
-  // its own valid bit.
-  logic                       measured;
-  logic [WRITE_STAGE:1]       delay_valid;
-  logic [WRITE_STAGE-1:1]     delay_tag;
-  logic [WRITE_STAGE:1]       delay_load;
-  logic [WRITE_STAGE:1]       delay_clk;
-  logic [WRITE_STAGE:1][19:0] delay_sample;
+  // The write path runs while a sample is at the input or in the delay ring.
+  logic                         write_clk;
+  logic                         measured;
+  logic [WRITE_STAGE-1:0]       entry_valid;
+  logic [WRITE_STAGE-1:0]       entry_tag;
+  logic [WRITE_STAGE-1:0][19:0] entry_sample;
 
   assign measured = dl_valid && tag;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bce_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (in_reset | dl_valid | (|entry_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Raw sample delay ring
+  // --------------------------------------------------------------------------
+  // The ring has one entry per cycle of delay, and ring_pointer steps every
+  // cycle while the write path runs. The entry under the pointer was written
+  // WRITE_STAGE cycles ago: it goes to the lag lines in this cycle and takes
+  // the input sample at the edge. The entry after it holds the sample that is
+  // one cycle from the write. An entry without a sample clears its valid bit
+  // as the pointer passes.
+  logic [WRITE_STAGE-1:0] ring_pointer;
+  logic [WRITE_STAGE-1:0] ring_next;
+
+  assign ring_next = {ring_pointer[WRITE_STAGE-2:0], ring_pointer[WRITE_STAGE-1]};
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_valid <= '0;
-      delay_tag   <= '0;
+      ring_pointer <= WRITE_STAGE'(1);
     end else begin
-      delay_valid <= {delay_valid[WRITE_STAGE-1:1], dl_valid};
-      delay_tag   <= {delay_tag[WRITE_STAGE-2:1], measured};
+      ring_pointer <= ring_next;
     end
   end
 
-  assign delay_load = {delay_valid[WRITE_STAGE-1:1], dl_valid};
-
-  for (genvar s = 1; s <= WRITE_STAGE; s++) begin : gen_delay
-    logic [19:0] sample_in;
+  for (genvar e = 0; e < WRITE_STAGE; e++) begin : gen_entry
+    logic        entry_clk;
+    logic        valid_q;
+    logic        tag_q;
     logic [19:0] sample_q;
 
-    if (s == 1) begin : gen_input
-      assign sample_in = {dl_q, dl_i};
-    end else begin : gen_chain
-      assign sample_in = delay_sample[s-1];
-    end
-
     bce_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (in_reset | delay_load[s]),
+      .clk         (write_clk),
+      .enable      (in_reset | (ring_pointer[e] & (dl_valid | valid_q))),
       .test_enable (scan_en),
-      .gated_clk   (delay_clk[s])
+      .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge delay_clk[s] or negedge rst_n) begin
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
+        valid_q  <= 1'b0;
+        tag_q    <= 1'b0;
         sample_q <= '0;
       end else begin
-        sample_q <= sample_in;
+        valid_q  <= dl_valid;
+        tag_q    <= measured;
+        sample_q <= {dl_q, dl_i};
       end
     end
 
-    assign delay_sample[s] = sample_q;
+    assign entry_valid[e]  = valid_q;
+    assign entry_tag[e]    = tag_q;
+    assign entry_sample[e] = sample_q;
+  end
+
+  // Entry reads
+  logic        line_write;
+  logic [19:0] line_data;
+  logic        line_step;
+  logic        read_next;
+
+  always_comb begin
+    line_write = 1'b0;
+    line_data  = '0;
+    line_step  = 1'b0;
+    read_next  = 1'b0;
+    for (int e = 0; e < WRITE_STAGE; e++) begin
+      line_write = line_write | (ring_pointer[e] & entry_valid[e]);
+      line_data  = line_data | ({20{ring_pointer[e]}} & entry_sample[e]);
+      line_step  = line_step | (ring_next[e] & entry_valid[e]);
+      read_next  = read_next | (ring_next[e] & entry_tag[e]);
+    end
   end
 
   // --------------------------------------------------------------------------
   // Lag-line write pointer
   // --------------------------------------------------------------------------
-  // write_pointer is the address of the sample one stage before the write, so
-  // that each lag can register its read address. line_filled is set once all
-  // 512 entries hold a sample. The pointer steps with the last sample stage
-  // and shares its gated clock.
-  logic       line_write;
+  // write_pointer is the address of the sample one cycle before its write, so
+  // that each lag can register its read address, and the write itself goes
+  // to the address before it. line_filled is set once all 512 entries hold a
+  // sample.
+  logic       pointer_clk;
   logic [8:0] line_address;
   logic [8:0] write_pointer;
   logic       line_filled;
 
-  assign line_write = delay_valid[WRITE_STAGE];
+  bce_clock_gate u_pointer_gate (
+    .clk         (write_clk),
+    .enable      (in_reset | line_step),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
 
-  always_ff @(posedge delay_clk[WRITE_STAGE] or negedge rst_n) begin
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      line_address  <= '0;
       line_filled   <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 9'd1;
-      line_address  <= write_pointer;
       line_filled   <= line_filled || write_pointer == 9'd511;
     end
   end
 
+  assign line_address = write_pointer - 9'd1;
+
   // --------------------------------------------------------------------------
-  // NCO
+  // Burst control clock
+  // --------------------------------------------------------------------------
+  // NCO, rotation input and burst-end timing change only on a measured sample
+  // and from close until cyc_done has fallen.
+  logic       control_clk;
+  logic       control_busy;
+  logic       rotate_tag;
+  logic       waiting;
+  logic       finish;
+  logic [1:0] result_wait;
+
+  assign control_busy = measured || rotate_tag || close || waiting || finish || (|result_wait)
+                     || cyc_done;
+
+  bce_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (in_reset | control_busy),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // NCO and rotation input
   // --------------------------------------------------------------------------
   logic        phase_clk;
   logic [31:0] phase;
   logic        phase_first;
+  logic [19:0] rotate_sample;
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotate_tag <= 1'b0;
+    end else begin
+      rotate_tag <= measured;
+    end
+  end
 
   bce_clock_gate u_phase_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (in_reset | measured),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
@@ -136,11 +207,13 @@ module bce_cyclic
 
   always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase       <= '0;
-      phase_first <= 1'b0;
+      phase         <= '0;
+      phase_first   <= 1'b0;
+      rotate_sample <= '0;
     end else begin
-      phase       <= tag_first ? 32'd0 : phase + bst_cyc_freq;
-      phase_first <= tag_first;
+      phase         <= tag_first ? 32'd0 : phase + bst_cyc_freq;
+      phase_first   <= tag_first;
+      rotate_sample <= {dl_q, dl_i};
     end
   end
 
@@ -162,10 +235,10 @@ module bce_cyclic
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .in_tag     (delay_tag[1]),
+    .in_tag     (rotate_tag),
     .in_first   (phase_first),
-    .in_x       ({{2{delay_sample[1][9]}}, delay_sample[1][9:0], 2'b00}),
-    .in_y       ({{2{delay_sample[1][19]}}, delay_sample[1][19:10], 2'b00}),
+    .in_x       ({{2{rotate_sample[9]}}, rotate_sample[9:0], 2'b00}),
+    .in_y       ({{2{rotate_sample[19]}}, rotate_sample[19:10], 2'b00}),
     .in_z       (rot_angle),
     .out_tag    (rot_tag),
     .out_first  (rot_first),
@@ -175,15 +248,12 @@ module bce_cyclic
   // --------------------------------------------------------------------------
   // Burst-end timing
   // --------------------------------------------------------------------------
-  logic       waiting;
   logic [4:0] wait_count;
   logic       finish_start;
-  logic       finish;
-  logic [1:0] result_wait;
 
   assign finish_start = waiting && wait_count == 5'(FINISH_CYCLE - 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting    <= 1'b0;
       wait_count <= '0;
@@ -196,7 +266,7 @@ module bce_cyclic
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       finish      <= 1'b0;
       result_wait <= '0;
@@ -219,8 +289,8 @@ module bce_cyclic
       .lag          (bst_lag[k]),
       .line_write   (line_write),
       .line_address (line_address),
-      .line_data    (delay_sample[WRITE_STAGE]),
-      .read_next    (delay_tag[WRITE_STAGE-1]),
+      .line_data    (line_data),
+      .read_next    (read_next),
       .read_base    (write_pointer),
       .read_filled  (line_filled),
       .rot_tag      (rot_tag),

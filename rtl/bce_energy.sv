@@ -45,6 +45,35 @@ module bce_energy (
   assign in_reset = !rst_n;
 
   localparam logic [5:0] WINDOW_SAMPLES = 6'd40;
+  localparam int         BUFFER_DEPTH   = 3;
+
+  // ==========================================================================
+  // Detector clock
+  // ==========================================================================
+  // Runs from a sample at the port register until it has left stage 3.
+  logic valid1;
+  logic valid2;
+  logic valid3;
+  logic detect_clk;
+
+  bce_clock_gate u_detect_gate (
+    .clk         (clk),
+    .enable      (in_reset | in_valid | valid1 | valid2 | valid3),
+    .test_enable (scan_en),
+    .gated_clk   (detect_clk)
+  );
+
+  always_ff @(posedge detect_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+    end else begin
+      valid1 <= in_valid;
+      valid2 <= valid1;
+      valid3 <= valid2;
+    end
+  end
 
   // ==========================================================================
   // Stage 1: instantaneous power
@@ -57,39 +86,113 @@ module bce_energy (
   assign square_q   = $signed(in_q) * $signed(in_q);
   assign power_next = 20'(square_i) + 20'(square_q);
 
-  logic        valid1;
-  logic        stage1_clk;
-  logic [19:0] power1;
-  logic [39:0] ts1;
-  logic [3:0]  shift;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid1 <= 1'b0;
-    end else begin
-      valid1 <= in_valid;
-    end
-  end
-
-  bce_clock_gate u_stage1_gate (
-    .clk         (clk),
-    .enable      (in_reset | in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage1_clk)
-  );
+  logic       shift_clk;
+  logic [3:0] shift;
 
   // A local copy of ALPHA keeps the wire from the register file out of the
   // one-cycle recursion. It is taken with the sample, which is the value the
-  // smoothing stage uses.
-  always_ff @(posedge stage1_clk or negedge rst_n) begin
+  // smoothing stage uses, and is clocked only when ALPHA has changed.
+  bce_clock_gate u_shift_gate (
+    .clk         (detect_clk),
+    .enable      (in_reset | (in_valid & (alpha != shift))),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
-      power1 <= '0;
-      ts1    <= '0;
-      shift  <= 4'd4;
+      shift <= 4'd4;
     end else begin
-      power1 <= power_next;
-      ts1    <= in_ts;
-      shift  <= alpha;
+      shift <= alpha;
+    end
+  end
+
+  // ==========================================================================
+  // Sample buffer
+  // ==========================================================================
+  // Power and timestamp of each sample are written once, into the entry
+  // under a one-hot slot that rotates with every detector clock. Stage 2
+  // reads the entry written one slot before, and stage 3 the entry under the
+  // slot. The upper timestamp bits of an entry are clocked only when they
+  // differ from the new sample's.
+  logic [BUFFER_DEPTH-1:0]       buffer_slot;
+  logic [BUFFER_DEPTH-1:0][19:0] buffer_power;
+  logic [BUFFER_DEPTH-1:0][39:0] buffer_ts;
+
+  always_ff @(posedge detect_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_slot <= BUFFER_DEPTH'(1);
+    end else begin
+      buffer_slot <= {buffer_slot[BUFFER_DEPTH-2:0], buffer_slot[BUFFER_DEPTH-1]};
+    end
+  end
+
+  for (genvar k = 0; k < BUFFER_DEPTH; k++) begin : gen_buffer
+    logic        write;
+    logic        low_clk;
+    logic        high_clk;
+    logic [19:0] power_q;
+    logic [3:0]  ts_low_q;
+    logic [39:4] ts_high_q;
+
+    assign write = in_valid & buffer_slot[k];
+
+    bce_clock_gate u_low_gate (
+      .clk         (detect_clk),
+      .enable      (in_reset | write),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    bce_clock_gate u_high_gate (
+      .clk         (detect_clk),
+      .enable      (in_reset | (write & (ts_high_q != in_ts[39:4]))),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        power_q  <= '0;
+        ts_low_q <= '0;
+      end else begin
+        power_q  <= power_next;
+        ts_low_q <= in_ts[3:0];
+      end
+    end
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ts_high_q <= '0;
+      end else begin
+        ts_high_q <= in_ts[39:4];
+      end
+    end
+
+    assign buffer_power[k] = power_q;
+    assign buffer_ts[k]    = {ts_high_q, ts_low_q};
+  end
+
+  // Stage 2 and stage 3 samples
+  logic [BUFFER_DEPTH-1:0] previous_slot;
+  logic [19:0]             power1;
+  logic [19:0]             power3;
+  logic [39:0]             ts3;
+
+  assign previous_slot = {buffer_slot[0], buffer_slot[BUFFER_DEPTH-1:1]};
+
+  always_comb begin
+    power1 = '0;
+    power3 = '0;
+    ts3    = '0;
+    for (int k = 0; k < BUFFER_DEPTH; k++) begin
+      if (previous_slot[k]) begin
+        power1 = power1 | buffer_power[k];
+      end
+      if (buffer_slot[k]) begin
+        power3 = power3 | buffer_power[k];
+        ts3    = ts3 | buffer_ts[k];
+      end
     end
   end
 
@@ -114,21 +217,10 @@ module bce_energy (
   assign borrow       = (smooth & low_mask) > (scaled_power & low_mask);
   assign smooth_sum   = smooth - smooth_high + power_high - 28'(borrow);
 
-  logic        valid2;
-  logic        stage2_clk;
-  logic [19:0] power2;
-  logic [39:0] ts2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid2 <= 1'b0;
-    end else begin
-      valid2 <= valid1;
-    end
-  end
+  logic stage2_clk;
 
   bce_clock_gate u_stage2_gate (
-    .clk         (clk),
+    .clk         (detect_clk),
     .enable      (in_reset | valid1),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
@@ -137,34 +229,19 @@ module bce_energy (
   always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
       smooth <= '0;
-      power2 <= '0;
-      ts2    <= '0;
     end else begin
       smooth <= smooth_sum;
-      power2 <= power1;
-      ts2    <= ts1;
     end
   end
 
   // ==========================================================================
   // Stage 3: level
   // ==========================================================================
-  logic        valid3;
   logic        stage3_clk;
   logic [19:0] level3;
-  logic [19:0] power3;
-  logic [39:0] ts3;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid3 <= 1'b0;
-    end else begin
-      valid3 <= valid2;
-    end
-  end
 
   bce_clock_gate u_stage3_gate (
-    .clk         (clk),
+    .clk         (detect_clk),
     .enable      (in_reset | valid2),
     .test_enable (scan_en),
     .gated_clk   (stage3_clk)
@@ -173,12 +250,8 @@ module bce_energy (
   always_ff @(posedge stage3_clk or negedge rst_n) begin
     if (!rst_n) begin
       level3 <= '0;
-      power3 <= '0;
-      ts3    <= '0;
     end else begin
       level3 <= smooth[27:8];
-      power3 <= power2;
-      ts3    <= ts2;
     end
   end
 
@@ -234,8 +307,24 @@ module bce_energy (
   assign peak_next  = (measured && power3 > peak) ? power3 : peak;
   assign cut_next   = cut | ~measured;
 
+  // Framer clock
+  // Runs while a burst is open or finishing, for a sample that may open one,
+  // and for the edge that ends each pulse.
+  logic framer_busy;
+  logic framer_clk;
+
+  assign framer_busy = wants_open | burst_open | finish_window |
+                       tag | tag_first | close | blocked_pulse | long_pulse;
+
+  bce_clock_gate u_framer_gate (
+    .clk         (clk),
+    .enable      (in_reset | framer_busy),
+    .test_enable (scan_en),
+    .gated_clk   (framer_clk)
+  );
+
   // Framer state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_open <= 1'b0;
     end else if (open_now) begin
@@ -246,7 +335,7 @@ module bce_energy (
   end
 
   // Finish window, counted in samples after the closing one
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       window        <= '0;
       finish_window <= 1'b0;
@@ -263,7 +352,7 @@ module bce_energy (
   logic start_clk;
 
   bce_clock_gate u_start_gate (
-    .clk         (clk),
+    .clk         (framer_clk),
     .enable      (in_reset | open_now),
     .test_enable (scan_en),
     .gated_clk   (start_clk)
@@ -281,7 +370,7 @@ module bce_energy (
   logic burst_clk;
 
   bce_clock_gate u_burst_gate (
-    .clk         (clk),
+    .clk         (framer_clk),
     .enable      (in_reset | open_now | step_now),
     .test_enable (scan_en),
     .gated_clk   (burst_clk)
@@ -310,7 +399,7 @@ module bce_energy (
   end
 
   // Sample-aligned pulses
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag           <= 1'b0;
       tag_first     <= 1'b0;
@@ -334,7 +423,7 @@ module bce_energy (
   logic result_clk;
 
   bce_clock_gate u_result_gate (
-    .clk         (clk),
+    .clk         (framer_clk),
     .enable      (in_reset | close_now),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
@@ -373,7 +462,7 @@ module bce_energy (
   end
 
   bce_clock_gate u_length_gate (
-    .clk         (clk),
+    .clk         (framer_clk),
     .enable      (in_reset | close),
     .test_enable (scan_en),
     .gated_clk   (length_clk)

@@ -38,29 +38,62 @@ module bce_freq (
   localparam int SCAN_START     = CORDIC_LATENCY + 2;
 
   // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // The unit clock runs from the first measured sample until the counts are
+  // in, and from close until freq_done has fallen. The vectoring CORDIC
+  // gates its own clock.
+  logic unit_clk;
+  logic unit_busy;
+  logic measured;
+  logic product_tag;
+  logic count_tag;
+  logic waiting;
+  logic scan_valid;
+  logic round_valid;
+
+  assign measured  = dl_valid && tag;
+  assign unit_busy = measured || product_tag || count_tag || close || waiting || scan_valid
+                  || round_valid || hist_word_valid || freq_done;
+
+  bce_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (in_reset | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Conjugate product
   // --------------------------------------------------------------------------
-  logic               measured;
+  // The multiplier inputs are held at zero outside bursts, so that the
+  // samples that pass at idle do not toggle the multipliers.
+  logic signed [9:0]  hold_i;
+  logic signed [9:0]  hold_q;
+  logic signed [9:0]  hold_prev_i;
+  logic signed [9:0]  hold_prev_q;
   logic               product_clk;
-  logic               product_tag;
   logic               product_first;
   logic signed [20:0] conj_re;
   logic signed [20:0] conj_im;
   logic signed [15:0] product_re;
   logic signed [15:0] product_im;
 
-  assign measured = dl_valid && tag;
-  assign conj_re  = $signed(dl_i) * $signed(prev_i) + $signed(dl_q) * $signed(prev_q);
-  assign conj_im  = $signed(dl_q) * $signed(prev_i) - $signed(dl_i) * $signed(prev_q);
+  assign hold_i      = dl_i & {10{tag}};
+  assign hold_q      = dl_q & {10{tag}};
+  assign hold_prev_i = prev_i & {10{tag}};
+  assign hold_prev_q = prev_q & {10{tag}};
+  assign conj_re     = hold_i * hold_prev_i + hold_q * hold_prev_q;
+  assign conj_im     = hold_q * hold_prev_i - hold_i * hold_prev_q;
 
   bce_clock_gate u_product_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | measured),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_tag <= 1'b0;
     end else begin
@@ -83,7 +116,6 @@ module bce_freq (
   // --------------------------------------------------------------------------
   // Vectoring CORDIC
   // --------------------------------------------------------------------------
-  logic       count_tag;
   logic       count_first;
   logic [4:0] angle_top;
   logic [4:0] bin;
@@ -112,15 +144,13 @@ module bce_freq (
   // --------------------------------------------------------------------------
   // Scan timing
   // --------------------------------------------------------------------------
-  logic       waiting;
   logic [3:0] wait_count;
-  logic       scan_valid;
   logic [2:0] scan_index;
   logic       scan_start;
 
   assign scan_start = waiting && wait_count == 4'(SCAN_START - 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting    <= 1'b0;
       wait_count <= '0;
@@ -133,7 +163,7 @@ module bce_freq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_valid <= 1'b0;
       scan_index <= '0;
@@ -179,7 +209,7 @@ module bce_freq (
     assign load = count_tag && (hit || count_first);
 
     bce_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (in_reset | load),
       .test_enable (scan_en),
       .gated_clk   (bin_clk)
@@ -204,14 +234,13 @@ module bce_freq (
   // count * 2^16 carries no bits below 2^16, so the rounding term only adds in
   // for L of 17 and more, as 2^(L - 17) on the count itself. L is at most 20.
   logic [3:0]        round_bit;
-  logic              round_valid;
   logic              round_clk;
   logic [2:0]        round_index;
   logic [3:0][20:0]  round_sum;
 
   assign round_bit = (res_len_log2 >= 5'd17) ? 4'd1 << 2'(res_len_log2 - 5'd17) : 4'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       round_valid <= 1'b0;
     end else begin
@@ -220,7 +249,7 @@ module bce_freq (
   end
 
   bce_clock_gate u_round_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | scan_valid),
     .test_enable (scan_en),
     .gated_clk   (round_clk)
@@ -255,7 +284,7 @@ module bce_freq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       hist_word_valid <= 1'b0;
     end else begin
@@ -264,7 +293,7 @@ module bce_freq (
   end
 
   bce_clock_gate u_word_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | round_valid),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
@@ -339,7 +368,7 @@ module bce_freq (
   assign wide_next = (first_word ? 6'd0 : wide_count) + 6'(wide_hits);
 
   bce_clock_gate u_best_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | hist_word_valid),
     .test_enable (scan_en),
     .gated_clk   (best_clk)
@@ -359,7 +388,7 @@ module bce_freq (
 
   assign final_word = hist_word_valid && last_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       freq_done <= 1'b0;
     end else begin
@@ -368,7 +397,7 @@ module bce_freq (
   end
 
   bce_clock_gate u_final_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | final_word),
     .test_enable (scan_en),
     .gated_clk   (final_clk)

@@ -36,46 +36,139 @@ module bce_input (
 
   assign in_reset = !rst_n;
 
+  localparam int LINE_DEPTH = 4;
+
+  logic [LINE_DEPTH-1:0] line_valid;
+
+  // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // Runs while a sample or a load is offered and until the last sample has
+  // left the delay line. ts_carry38 is a pulse and needs the edge after it.
+  logic unit_busy;
+  logic unit_clk;
+
+  assign unit_busy = adc_valid | ts_load | in_valid | (|line_valid) | ts_carry38;
+
+  bce_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (in_reset | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // --------------------------------------------------------------------------
   // Timestamp
   // --------------------------------------------------------------------------
   // A load in the cycle of a sample gives that sample the loaded value. Both
   // candidates are stepped ahead, so ts_load only steers multiplexers.
-  logic [39:0] ts_base;
+  logic [39:0] ts_next;
   logic [39:0] ts_step;
   logic [39:0] load_step;
   logic        ts_wrap38;
-  logic        count_clk;
 
-  assign ts_base   = ts_load ? ts_load_value : ts_value;
   assign ts_step   = ts_value + 40'd1;
   assign load_step = ts_load_value + 40'd1;
   assign ts_wrap38 = ts_load ? &ts_load_value[38:0] : &ts_value[38:0];
+  assign ts_next   = !adc_valid ? ts_load_value : ts_load ? load_step : ts_step;
 
-  bce_clock_gate u_count_gate (
-    .clk         (clk),
+  // Counter segments
+  // Bits 4 and up are clocked only when a step carries into them or on a
+  // load, so a sample clocks four counter bits in most cycles.
+  logic [3:0]   ts_low;
+  logic [11:4]  ts_middle;
+  logic [39:12] ts_high;
+  logic         low_clk;
+  logic         middle_clk;
+  logic         high_clk;
+
+  bce_clock_gate u_low_gate (
+    .clk         (unit_clk),
     .enable      (in_reset | adc_valid | ts_load),
     .test_enable (scan_en),
-    .gated_clk   (count_clk)
+    .gated_clk   (low_clk)
   );
 
-  always_ff @(posedge count_clk or negedge rst_n) begin
+  bce_clock_gate u_middle_gate (
+    .clk         (unit_clk),
+    .enable      (in_reset | ts_load | (adc_valid & (&ts_low))),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  bce_clock_gate u_high_gate (
+    .clk         (unit_clk),
+    .enable      (in_reset | ts_load | (adc_valid & (&ts_value[11:0]))),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ts_value <= '0;
-    end else if (adc_valid) begin
-      ts_value <= ts_load ? load_step : ts_step;
+      ts_low <= '0;
     end else begin
-      ts_value <= ts_load_value;
+      ts_low <= ts_next[3:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge middle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_middle <= '0;
+    end else begin
+      ts_middle <= ts_next[11:4];
+    end
+  end
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_high <= '0;
+    end else begin
+      ts_high <= ts_next[39:12];
+    end
+  end
+
+  assign ts_value = {ts_high, ts_middle, ts_low};
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_carry38 <= 1'b0;
     end else begin
       ts_carry38 <= adc_valid & ts_wrap38;
     end
   end
+
+  // Port register timestamp
+  // The captured sample carries one below the counter, except after a load
+  // without a sample, which moves the counter while the port register keeps
+  // its sample. The held copy covers that case and the reset value.
+  logic        ts_moved;
+  logic [39:0] ts_held;
+  logic        held_clk;
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_moved <= 1'b1;
+    end else begin
+      ts_moved <= !adc_valid;
+    end
+  end
+
+  bce_clock_gate u_held_gate (
+    .clk         (unit_clk),
+    .enable      (in_reset | (ts_load & !adc_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_held <= '0;
+    end else begin
+      ts_held <= in_ts;
+    end
+  end
+
+  assign in_ts = ts_moved ? ts_held : ts_value - 40'd1;
 
   // --------------------------------------------------------------------------
   // Port register
@@ -84,7 +177,7 @@ module bce_input (
   // with in_valid.
   logic port_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -93,7 +186,7 @@ module bce_input (
   end
 
   bce_clock_gate u_port_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | adc_valid),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
@@ -101,68 +194,71 @@ module bce_input (
 
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_i  <= '0;
-      in_q  <= '0;
-      in_ts <= '0;
+      in_i <= '0;
+      in_q <= '0;
     end else begin
-      in_i  <= adc_i;
-      in_q  <= adc_q;
-      in_ts <= ts_base;
+      in_i <= adc_i;
+      in_q <= adc_q;
     end
   end
 
   // --------------------------------------------------------------------------
   // Delay line
   // --------------------------------------------------------------------------
-  // Three inner stages and the output stage match the framer's four-cycle
-  // decision latency. Each stage loads when a sample enters it, so a stage
-  // holds its last sample while its valid bit is low.
-  logic [3:0]       line_valid;
-  logic [3:0]       line_load;
-  logic [3:0]       line_clk;
-  logic [3:0][19:0] line_sample;
+  // Four entries match the framer's four-cycle decision latency. Each sample
+  // is written once, into the entry under a one-hot slot that rotates with
+  // every unit clock, so the entry under the slot holds the sample of four
+  // cycles before. The unit clock runs from the write to the read.
+  logic [LINE_DEPTH-1:0]       line_slot;
+  logic [LINE_DEPTH-1:0][19:0] line_entry;
+  logic [19:0]                 line_out;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_valid <= '0;
+      line_slot  <= LINE_DEPTH'(1);
     end else begin
-      line_valid <= {line_valid[2:0], in_valid};
+      line_valid <= {line_valid[LINE_DEPTH-2:0], in_valid};
+      line_slot  <= {line_slot[LINE_DEPTH-2:0], line_slot[LINE_DEPTH-1]};
     end
   end
 
-  assign line_load = {line_valid[2:0], in_valid};
-
-  for (genvar s = 0; s < 4; s++) begin : gen_line
-    logic [19:0] sample_in;
+  for (genvar k = 0; k < LINE_DEPTH; k++) begin : gen_line
+    logic        entry_clk;
     logic [19:0] sample_q;
 
-    if (s == 0) begin : gen_input
-      assign sample_in = {in_q, in_i};
-    end else begin : gen_chain
-      assign sample_in = line_sample[s-1];
-    end
-
     bce_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (in_reset | line_load[s]),
+      .clk         (unit_clk),
+      .enable      (in_reset | (in_valid & line_slot[k])),
       .test_enable (scan_en),
-      .gated_clk   (line_clk[s])
+      .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge line_clk[s] or negedge rst_n) begin
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         sample_q <= '0;
       end else begin
-        sample_q <= sample_in;
+        sample_q <= {in_q, in_i};
       end
     end
 
-    assign line_sample[s] = sample_q;
+    assign line_entry[k] = sample_q;
   end
 
-  assign dl_valid = line_valid[3];
-  assign dl_i     = line_sample[3][9:0];
-  assign dl_q     = line_sample[3][19:10];
+  always_comb begin
+    line_out = '0;
+    for (int k = 0; k < LINE_DEPTH; k++) begin
+      if (line_slot[k]) begin
+        line_out = line_out | line_entry[k];
+      end
+    end
+  end
+
+  // Between samples the line output shows the last sample that left it,
+  // which is the previous sample.
+  assign dl_valid = line_valid[LINE_DEPTH-1];
+  assign dl_i     = dl_valid ? line_out[9:0] : prev_i;
+  assign dl_q     = dl_valid ? line_out[19:10] : prev_q;
 
   // --------------------------------------------------------------------------
   // Previous sample
@@ -172,7 +268,7 @@ module bce_input (
   logic previous_clk;
 
   bce_clock_gate u_previous_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | dl_valid),
     .test_enable (scan_en),
     .gated_clk   (previous_clk)

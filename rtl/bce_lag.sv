@@ -31,24 +31,48 @@ module bce_lag (
   assign in_reset = !rst_n;
 
   // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // Every register of the lag changes only while a read, a rotated sample, a
+  // term or the result rounding is on its way. The lag line keeps the free
+  // clock, because it is written with every sample.
+  logic unit_clk;
+  logic unit_busy;
+  logic read_enable;
+  logic capture_enable;
+  logic copy_tag;
+  logic term_tag;
+  logic second;
+  logic third;
+
+  assign unit_busy = read_next || read_enable || capture_enable || rot_tag || copy_tag || term_tag
+                  || finish || second || third;
+
+  bce_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (in_reset | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Read address
   // --------------------------------------------------------------------------
   // The read of sample n - lag goes out in the cycle in which sample n is
   // written. Until the line has taken lag samples since reset, the entry holds
   // no sample and the product is forced to zero.
   logic       read_clk;
-  logic       read_enable;
   logic [8:0] read_address;
   logic       read_zero;
 
   bce_clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | read_next),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
     end else begin
@@ -84,18 +108,16 @@ module bce_lag (
   // --------------------------------------------------------------------------
   // Capture and own copy of the rotated sample
   // --------------------------------------------------------------------------
-  logic               capture_enable;
   logic               capture_clk;
   logic               hold_zero;
   logic [19:0]        capture;
   logic               copy_clk;
-  logic               copy_tag;
   logic signed [10:0] copy_re;
   logic signed [10:0] copy_im;
   logic               copy_first;
   logic               copy_zero;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_enable <= 1'b0;
       copy_tag       <= 1'b0;
@@ -105,7 +127,7 @@ module bce_lag (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_zero <= 1'b0;
     end else if (read_enable) begin
@@ -114,7 +136,7 @@ module bce_lag (
   end
 
   bce_clock_gate u_capture_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | capture_enable),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
@@ -130,7 +152,7 @@ module bce_lag (
   end
 
   bce_clock_gate u_copy_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | rot_tag),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
@@ -160,7 +182,6 @@ module bce_lag (
   logic signed [21:0] product_re;
   logic signed [21:0] product_im;
   logic               term_clk;
-  logic               term_tag;
   logic signed [15:0] term_re;
   logic signed [15:0] term_im;
   logic               term_first;
@@ -170,7 +191,7 @@ module bce_lag (
   assign product_re = copy_re * past_i + copy_im * past_q;
   assign product_im = copy_im * past_i - copy_re * past_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       term_tag <= 1'b0;
     end else begin
@@ -179,7 +200,7 @@ module bce_lag (
   end
 
   bce_clock_gate u_term_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | copy_tag),
     .test_enable (scan_en),
     .gated_clk   (term_clk)
@@ -205,7 +226,7 @@ module bce_lag (
   logic signed [35:0] acc_im;
 
   bce_clock_gate u_acc_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | term_tag),
     .test_enable (scan_en),
     .gated_clk   (acc_clk)
@@ -232,8 +253,6 @@ module bce_lag (
   // through the shifter in the finish cycle and the imaginary part one cycle
   // later. The shift keeps 18 bits and a range flag, the next cycle adds the
   // one and saturates.
-  logic               second;
-  logic               third;
   logic signed [35:0] scale_source;
   logic signed [36:0] shifted;
   logic               scale_clk;
@@ -244,7 +263,7 @@ module bce_lag (
   logic               real_clk;
   logic               imag_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       second <= 1'b0;
       third  <= 1'b0;
@@ -258,7 +277,7 @@ module bce_lag (
   assign shifted      = $signed({scale_source, 1'b0}) >>> len_log2;
 
   bce_clock_gate u_scale_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | (finish || second)),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
@@ -290,14 +309,14 @@ module bce_lag (
   end
 
   bce_clock_gate u_real_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | second),
     .test_enable (scan_en),
     .gated_clk   (real_clk)
   );
 
   bce_clock_gate u_imag_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | third),
     .test_enable (scan_en),
     .gated_clk   (imag_clk)

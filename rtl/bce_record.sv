@@ -64,19 +64,44 @@ module bce_record
   localparam int CAP_DEPTH  = 3;
 
   // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+  // Runs from a close or a measurement pulse until the last record has left
+  // the stream. The store keeps the free-running clock.
+  logic        writing;
+  logic        fill_mean;
+  logic [5:0]  records_ready;
+  logic        read_pending;
+  logic [1:0]  cap_count;
+  logic        last_taken;
+  logic        unit_busy;
+  logic        unit_clk;
+
+  assign unit_busy = close | freq_done | cyc_done | assoc_done |
+                     drop_pulse | fill_mean | writing | record_pulse |
+                     (records_ready != 6'd0) | read_pending | (cap_count != 2'd0) |
+                     rec_valid | last_taken;
+
+  bce_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (in_reset | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ==========================================================================
   // Slot allocation
   // ==========================================================================
   logic       store_full;
   logic       take_slot;
   logic       slot_clk;
   logic [4:0] next_slot;
-  logic       last_taken;
 
   assign store_full = records_held == 6'(SLOTS);
   assign take_slot  = close & ~store_full;
 
   bce_clock_gate u_slot_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | take_slot),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
@@ -91,7 +116,7 @@ module bce_record
   end
 
   // A slot is released in the cycle after its last word was taken.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       records_held <= '0;
     end else if (take_slot != last_taken) begin
@@ -99,7 +124,7 @@ module bce_record
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_pulse <= 1'b0;
     end else begin
@@ -112,11 +137,9 @@ module bce_record
   // ==========================================================================
   // The finish window keeps the next close at least 41 cycles away, so only
   // one record is ever being written.
-  logic        writing;
   logic [4:0]  write_slot;
   logic [15:0] pending;
   logic [15:0] sequence_number;
-  logic        fill_mean;
   logic        mean_ready;
   logic        freq_seen;
   logic        cyc_seen;
@@ -132,7 +155,7 @@ module bce_record
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_mean <= 1'b0;
     end else begin
@@ -140,7 +163,7 @@ module bce_record
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mean_ready <= 1'b0;
       freq_seen  <= 1'b0;
@@ -176,7 +199,7 @@ module bce_record
   assign mean_shifted = 37'(res_power_sum >> 3) >> res_len_log2;
 
   bce_clock_gate u_mean_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | fill_mean),
     .test_enable (scan_en),
     .gated_clk   (mean_clk)
@@ -316,7 +339,7 @@ module bce_record
   assign finish_now = write_now & (pending_next == 16'd0);
 
   bce_clock_gate u_writer_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | take_slot | write_now),
     .test_enable (scan_en),
     .gated_clk   (writer_clk)
@@ -335,7 +358,7 @@ module bce_record
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_pulse <= 1'b0;
     end else begin
@@ -349,22 +372,19 @@ module bce_record
   // Reads run ahead of the stream by up to four words: the word in the SRAM,
   // the capture entries and the output register. The count uses registers
   // only, so rec_ready reaches nothing but the output stage.
-  logic [5:0]  records_ready;
   logic [4:0]  read_slot;
   logic [3:0]  read_word;
   logic        read_now;
   logic        read_done;
   logic        read_clk;
-  logic        read_pending;
   logic        read_pending_last;
-  logic [1:0]  cap_count;
   logic        room;
 
   assign room      = ({1'b0, cap_count} + 3'(rec_valid) + 3'(read_pending)) <= 3'd3;
   assign read_now  = (records_ready != 6'd0) & ~write_now & room;
   assign read_done = read_now & (read_word == 4'd15);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       records_ready <= '0;
     end else if (finish_now != read_done) begin
@@ -373,7 +393,7 @@ module bce_record
   end
 
   bce_clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | read_now),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
@@ -391,7 +411,7 @@ module bce_record
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending      <= 1'b0;
       read_pending_last <= 1'b0;
@@ -437,7 +457,7 @@ module bce_record
     logic        last_q;
 
     bce_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (in_reset | (read_pending && cap_tail == 2'(k))),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
@@ -457,7 +477,7 @@ module bce_record
     assign cap_last[k] = last_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_tail <= '0;
     end else if (read_pending) begin
@@ -485,7 +505,7 @@ module bce_record
   assign out_take = rec_ready | ~rec_valid;
   assign out_load = out_take & (cap_count != 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_head <= '0;
     end else if (out_load) begin
@@ -493,7 +513,7 @@ module bce_record
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_count <= '0;
     end else if (read_pending != out_load) begin
@@ -501,7 +521,7 @@ module bce_record
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
     end else if (out_take) begin
@@ -512,7 +532,7 @@ module bce_record
   logic output_clk;
 
   bce_clock_gate u_output_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | out_load),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
@@ -528,7 +548,7 @@ module bce_record
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_taken <= 1'b0;
     end else begin

@@ -159,9 +159,33 @@ module bce_regs
   assign in_reset = !rst_n;
 
   // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // Outside a request the registers change only on the event pulses, on
+  // open_pulse, and where a framer copy or irq_core differs from the value
+  // that it follows.
+  logic                           table_busy;
+  logic                           copy_stale;
+  logic                           irq_next;
+  logic                           unit_busy;
+  logic                           unit_clk;
+
+  assign copy_stale = (bst_thr_off != thr_off) | (bst_hang != hang) | (bst_burst_max != burst_max);
+  assign irq_next   = (irq_status & irq_enable) != 4'b0000;
+  assign unit_busy  = req_valid | ack | table_busy | tbl_req | ts_load
+                    | open_pulse | close | record_pulse | drop_pulse | blocked_pulse | long_pulse
+                    | (copy_stale & !burst_open) | (irq_next ^ irq_core);
+
+  bce_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (in_reset | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Request decode
   // --------------------------------------------------------------------------
-  logic                           table_busy;
   logic                           table_dropped;
   logic                           start;
   logic                           aligned;
@@ -241,7 +265,7 @@ module bce_regs
   // --------------------------------------------------------------------------
   // Control and detector settings
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       det_en    <= 1'b0;
       scorer_en <= 1'b0;
@@ -251,7 +275,7 @@ module bce_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= '0;
     end else if (write_low[REG_IRQ_ENABLE] & req_wstrb[0]) begin
@@ -259,7 +283,7 @@ module bce_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       alpha <= ALPHA_RESET;
     end else if (write_low[REG_ALPHA] & req_wstrb[0]) begin
@@ -268,7 +292,7 @@ module bce_regs
   end
 
   bce_clock_gate u_thr_on_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | write_low[REG_THR_ON]),
     .test_enable (scan_en),
     .gated_clk   (thr_on_clk)
@@ -286,7 +310,7 @@ module bce_regs
   // Burst settings
   // --------------------------------------------------------------------------
   bce_clock_gate u_thr_off_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | write_low[REG_THR_OFF]),
     .test_enable (scan_en),
     .gated_clk   (thr_off_clk)
@@ -301,7 +325,7 @@ module bce_regs
   end
 
   bce_clock_gate u_hang_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | write_low[REG_HANG]),
     .test_enable (scan_en),
     .gated_clk   (hang_clk)
@@ -316,7 +340,7 @@ module bce_regs
   end
 
   bce_clock_gate u_burst_max_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | write_low[REG_BURST_MAX]),
     .test_enable (scan_en),
     .gated_clk   (burst_max_clk)
@@ -331,7 +355,7 @@ module bce_regs
   end
 
   bce_clock_gate u_cyc_freq_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | write_low[REG_CYC_FREQ]),
     .test_enable (scan_en),
     .gated_clk   (cyc_freq_clk)
@@ -346,7 +370,7 @@ module bce_regs
   end
 
   bce_clock_gate u_bw_thresh_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | write_low[REG_BW_THRESH]),
     .test_enable (scan_en),
     .gated_clk   (bw_thresh_clk)
@@ -361,7 +385,7 @@ module bce_regs
   end
 
   bce_clock_gate u_match_thr_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | write_low[REG_MATCH_THR]),
     .test_enable (scan_en),
     .gated_clk   (match_thr_clk)
@@ -385,7 +409,7 @@ module bce_regs
     assign lag_written = (lag_q & ~strobe_mask[8:0]) | (req_wdata[8:0] & strobe_mask[8:0]);
 
     bce_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (in_reset | write_lag[k]),
       .test_enable (scan_en),
       .gated_clk   (lag_clk)
@@ -410,7 +434,7 @@ module bce_regs
   // therefore follow the registers while no burst is open and freeze at the
   // edge that opens one, which latches the same values at n0.
   bce_clock_gate u_framer_copy_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | !burst_open),
     .test_enable (scan_en),
     .gated_clk   (framer_copy_clk)
@@ -431,7 +455,7 @@ module bce_regs
   // The other settings serve the record after the close, so they load
   // on open_pulse alone.
   bce_clock_gate u_burst_copy_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | open_pulse),
     .test_enable (scan_en),
     .gated_clk   (burst_copy_clk)
@@ -457,7 +481,7 @@ module bce_regs
   // Timestamp load and read copy
   // --------------------------------------------------------------------------
   bce_clock_gate u_ts_lo_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | write_low[REG_TS_LO]),
     .test_enable (scan_en),
     .gated_clk   (ts_lo_clk)
@@ -472,7 +496,7 @@ module bce_regs
   end
 
   bce_clock_gate u_ts_hi_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | (write_low[REG_TS_HI] & req_wstrb[0])),
     .test_enable (scan_en),
     .gated_clk   (ts_hi_clk)
@@ -486,7 +510,7 @@ module bce_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_load <= 1'b0;
     end else begin
@@ -497,7 +521,7 @@ module bce_regs
   assign ts_load_value = {ts_hi_load, ts_lo_load};
 
   bce_clock_gate u_ts_copy_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | (reg_read & in_low & word == REG_TS_LO)),
     .test_enable (scan_en),
     .gated_clk   (ts_copy_clk)
@@ -515,7 +539,7 @@ module bce_regs
   // Counters
   // --------------------------------------------------------------------------
   bce_clock_gate u_burst_count_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | close),
     .test_enable (scan_en),
     .gated_clk   (burst_count_clk)
@@ -541,7 +565,7 @@ module bce_regs
   assign block_step  = blocked_pulse & block_count != 16'hFFFF;
 
   bce_clock_gate u_drop_count_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | drop_clear | drop_step),
     .test_enable (scan_en),
     .gated_clk   (drop_count_clk)
@@ -558,7 +582,7 @@ module bce_regs
   end
 
   bce_clock_gate u_block_count_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | block_clear | block_step),
     .test_enable (scan_en),
     .gated_clk   (block_count_clk)
@@ -584,7 +608,7 @@ module bce_regs
   assign irq_clear  = write_low[REG_IRQ_STATUS] & req_wstrb[0] ? req_wdata[3:0] : 4'b0000;
 
   // A new event wins over a clear of its bit.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
     end else if ((irq_events | irq_clear) != 4'b0000) begin
@@ -593,11 +617,11 @@ module bce_regs
   end
 
   // Read in the AXI domain, so cleared through the data input.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       irq_core <= 1'b0;
     end else begin
-      irq_core <= (irq_status & irq_enable) != 4'b0000;
+      irq_core <= irq_next;
     end
   end
 
@@ -684,7 +708,7 @@ module bce_regs
   // --------------------------------------------------------------------------
   // A table access whose request falls while it runs (an AXI reset) is
   // finished without an acknowledge.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_busy    <= 1'b0;
       table_dropped <= 1'b0;
@@ -699,7 +723,7 @@ module bce_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_req <= 1'b0;
     end else begin
@@ -708,7 +732,7 @@ module bce_regs
   end
 
   bce_clock_gate u_table_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | table_start),
     .test_enable (scan_en),
     .gated_clk   (table_clk)
@@ -739,7 +763,7 @@ module bce_regs
   assign table_done = table_busy & tbl_ack & req_valid & ~table_dropped;
   assign reg_done   = start & ~table_start;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       ack <= 1'b0;
     end else if (table_done | reg_done) begin
@@ -749,7 +773,7 @@ module bce_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       ack_error <= 1'b0;
     end else if (table_done) begin
@@ -763,7 +787,7 @@ module bce_regs
   // decode, to keep the crossing path short. The front end uses it only
   // for a read answered OKAY, and a table read overwrites it.
   bce_clock_gate u_read_data_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | table_done | start),
     .test_enable (scan_en),
     .gated_clk   (read_data_clk)

@@ -48,9 +48,41 @@ module bce_scorer
   assign in_reset = !rst_n;
 
   // --------------------------------------------------------------------------
+  // Unit clock
+  // --------------------------------------------------------------------------
+  // scorer_busy covers the pending and active tracks, and the access tags
+  // cover each table access until its acknowledge or its addend is taken.
+  // The addend register then only loads while the unit runs, which changes
+  // no output because it is read only after rule_ready.
+  logic                         enable_q;
+  logic                         reading;
+  logic                         mem_en;
+  logic                         rule_at_port;
+  logic                         rule_arriving;
+  logic                         rule_ready;
+  logic                         table_at_port;
+  logic                         table_arriving;
+  logic                         read_arriving;
+  logic                         addend_valid;
+  logic                         finish;
+  logic                         unit_busy;
+  logic                         unit_clk;
+
+  assign unit_busy = (scorer_en ^ enable_q) | trk_write | tbl_req | scorer_busy
+                   | reading | mem_en | rule_at_port | rule_arriving | rule_ready
+                   | table_at_port | table_arriving | tbl_ack | read_arriving
+                   | addend_valid | finish;
+
+  bce_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (in_reset | unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Pending tracks
   // --------------------------------------------------------------------------
-  logic                         enable_q;
   logic                         enable_rise;
   logic [NUM_TRACKS-1:0]        pending;
   logic [NUM_TRACKS-1:0]        pending_next;
@@ -59,7 +91,6 @@ module bce_scorer
   logic                         active;
   logic                         active_next;
   logic                         take;
-  logic                         finish;
 
   assign enable_rise = scorer_en & !enable_q;
   assign take        = scorer_en & !active & (|pending);
@@ -85,7 +116,7 @@ module bce_scorer
   assign pending_next = scorer_en ? ((pending & ~({NUM_TRACKS{take}} & pick)) | pending_set) : '0;
   assign active_next  = scorer_en & (take | (active & !finish));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q    <= 1'b0;
       pending     <= '0;
@@ -157,7 +188,7 @@ module bce_scorer
   logic [7:0]                   snap_count;
 
   bce_clock_gate u_snap_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | take),
     .test_enable (scan_en),
     .gated_clk   (snap_clk)
@@ -188,13 +219,12 @@ module bce_scorer
   // --------------------------------------------------------------------------
   // Table reads
   // --------------------------------------------------------------------------
-  logic                         reading;
   logic [7:0]                   read_addr;
   logic                         rule_read;
 
   assign rule_read = reading & scorer_en & !tbl_req;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading   <= 1'b0;
       read_addr <= '0;
@@ -211,7 +241,6 @@ module bce_scorer
   end
 
   // SRAM port registers, software first
-  logic                         mem_en;
   logic                         mem_we;
   logic [7:0]                   mem_addr;
   logic [31:0]                  mem_wdata;
@@ -221,7 +250,7 @@ module bce_scorer
   logic                         address_clk;
   logic                         write_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_en <= 1'b0;
       mem_we <= 1'b0;
@@ -232,7 +261,7 @@ module bce_scorer
   end
 
   bce_clock_gate u_address_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | tbl_req | rule_read),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
@@ -249,7 +278,7 @@ module bce_scorer
   end
 
   bce_clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | tbl_req),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
@@ -276,14 +305,8 @@ module bce_scorer
   );
 
   // access tags
-  logic                         rule_at_port;
-  logic                         rule_arriving;
-  logic                         rule_ready;
-  logic                         table_at_port;
-  logic                         table_arriving;
-  logic                         read_arriving;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rule_at_port   <= 1'b0;
       rule_arriving  <= 1'b0;
@@ -308,7 +331,7 @@ module bce_scorer
   logic [31:0]                  rule_word;
 
   bce_clock_gate u_capture_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | read_arriving),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
@@ -353,10 +376,9 @@ module bce_scorer
 
   assign rule_hit = (rule_lo <= feature) && (feature <= rule_hi);
 
-  logic                         addend_valid;
   logic [3:0]                   addend;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       addend_valid <= 1'b0;
       addend       <= '0;
@@ -381,7 +403,7 @@ module bce_scorer
 
   logic                         template_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       finish <= 1'b0;
     end else if (take) begin
@@ -392,7 +414,7 @@ module bce_scorer
   end
 
   bce_clock_gate u_template_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_reset | take | addend_valid),
     .test_enable (scan_en),
     .gated_clk   (template_clk)
@@ -427,7 +449,7 @@ module bce_scorer
   logic [NUM_TRACKS-1:0][3:0]   result_tech;
   logic [NUM_TRACKS-1:0][7:0]   result_score;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= '0;
     end else if (!scorer_en) begin
@@ -444,7 +466,7 @@ module bce_scorer
     logic [7:0] score_q;
 
     bce_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (in_reset | (finish && scorer_en && snap_index == 4'(t))),
       .test_enable (scan_en),
       .gated_clk   (result_clk)
