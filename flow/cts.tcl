@@ -291,10 +291,10 @@ foreach scene {slow fast} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement -verbose
 

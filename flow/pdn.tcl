@@ -62,7 +62,7 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 define_pdn_grid -name sram_grid -macro -cells $sram_list -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 
-add_pdn_stripe -grid sram_grid -layer Metal5 -width $m5_strap_width \
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width \
     -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}]
 
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}

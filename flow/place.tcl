@@ -37,8 +37,13 @@ global_placement -timing_driven -density $place_density -incremental
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# A constant net is not timed, so nothing holds its slew: one tie cell far
+# from its loads reached 1.3 ns at sign-off. Each load gets a tie of its own.
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement -verbose
 

@@ -46,9 +46,10 @@ report_slack "global route"
 # than at placement, so clk_axi is balanced to it again.
 global_route -start_incremental
 balance_clk_axi -global_routing
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt
 estimate_parasitics -global_routing

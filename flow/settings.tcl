@@ -45,7 +45,8 @@ set pin_layer_v      Metal4
 # Power grid
 # ----------------------------------------------------------------------------
 set rail_width       0.44
-set m5_strap_width   2.2
+set m5_strap_width   1.2
+set sram_strap_width 2.2
 set m5_strap_pitch   37.80
 set m5_strap_offset  3.78
 set m5_via_pitch     11.52
@@ -73,9 +74,9 @@ set sram_lead_margin    0.05
 set sram_feed_buffer    sg13g2_buf_8
 
 set tree_fanout         8
-set tree_span           600.0
+set tree_span           300.0
 set tree_trunk_buffer   sg13g2_buf_16
-set tree_leaf_buffer    sg13g2_buf_4
+set tree_leaf_buffer    sg13g2_buf_8
 set tree_branch_buffer  sg13g2_buf_16
 set tree_inverter       sg13g2_inv_4
 set tree_roots          {u_reset_core.u_bypass/X u_reset_axi.u_bypass/X scan_en}
@@ -83,6 +84,12 @@ set tree_open_nets      {scan_en}
 set clock_gate_cell     sg13g2_slgcp_1
 
 set hold_margin         0.10
+
+# The flow extracts at one set of rules, and sign-off's slow corner at maximum
+# RC gave slews about 20% above the flow's on long nets, so repair aims at
+# limits this many percent below the constraints'.
+set repair_slew_margin  30
+set repair_cap_margin   20
 set repair_dont_use {
     sg13g2_lgcp_1  sg13g2_sighold  sg13g2_antennanp
     sg13g2_dlh*  sg13g2_dll*  sg13g2_ebufn_*  sg13g2_einvn_*
