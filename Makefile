@@ -17,7 +17,7 @@ export QT_QPA_PLATFORM := offscreen
 FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl
 CONSTRAINTS  := constraints/bce_func.sdc constraints/bce_shift.sdc constraints/bce_flow.sdc
 
-.PHONY: all synth floorplan pins scan pdn place cts route finish gds timing image check-floorplan test-check-floorplan \
+.PHONY: all synth floorplan pins scan pdn place cts route eco finish gds views timing image check-floorplan test-check-floorplan \
         lec signoff-early model-test cases check-cases sim signoff-function ci picture clean FORCE
 all: place
 
@@ -65,11 +65,29 @@ $(eval $(call layout_stage,pdn,$(BUILD)/scan/bce_top.odb,))
 $(eval $(call layout_stage,place,$(BUILD)/pdn/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/stitch.tcl $(RTL_FILES)))
 $(eval $(call layout_stage,cts,$(BUILD)/place/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl tools/tools.mk))
 $(eval $(call layout_stage,route,$(BUILD)/cts/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl tools/tools.mk))
-$(eval $(call layout_stage,finish,$(BUILD)/route/bce_top.odb,flow/merge_gds.py))
+$(eval $(call layout_stage,eco,$(BUILD)/route/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl))
+$(eval $(call layout_stage,finish,$(BUILD)/eco/bce_top.odb,flow/merge_gds.py))
 
-# The finishing stage streams the GDS beside the routed DEF, where sign-off
-# reads both.
+# The finishing stage streams the GDS beside the DEF of the repair stage on
+# the routed block, where sign-off reads both.
 gds: finish
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner's timing view is written in a session of its own; the slow one
+# writes the LEF abstract too. The netlist, parasitics and GDS are the final
+# stages' own.
+VIEW_CORNERS := slow typ fast
+
+$(BUILD)/views/bce_top_%.lib: $(BUILD)/finish/bce_top.odb flow/views.tcl flow/settings.tcl constraints/bce_func.sdc
+	@mkdir -p $(BUILD)/views/$*
+	BCE_CORNER=$* $(call PNR,$(BUILD)/views/$*,flow/views.tcl)
+	@grep "^views:" $(BUILD)/views/$*/log.txt
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/bce_top_$(corner).lib)
+	cp $(BUILD)/finish/bce_top.v $(BUILD)/eco/bce_top.spef $(BUILD)/eco/bce_top.gds $(BUILD)/views/
+	@ls $(BUILD)/views/bce_top.*
 
 # ----------------------------------------------------------------------------
 # Timing by mode
@@ -153,6 +171,6 @@ ci: model-test check-cases sim signoff-function place check-floorplan test-check
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
-	    $(BUILD)/cts $(BUILD)/route $(BUILD)/finish
+	    $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/finish
 
 FORCE:

@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 set build $::env(BCE_BUILD)
 
-read_db $build/route/bce_top.odb
+read_db $build/eco/bce_top.odb
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -49,9 +49,9 @@ foreach sram $sram_list {
     lappend gds_arguments --gds [kit_view $platform_dir/gds/$sram.gds $kit_dir/sg13g2_sram/gds/$sram.gds]
 }
 set failed [catch {
-    exec $::env(PYTHON_EXE) flow/merge_gds.py --def $build/route/bce_top.def --top bce_top \
+    exec $::env(PYTHON_EXE) flow/merge_gds.py --def $build/eco/bce_top.def --top bce_top \
         --map $platform_dir/sg13g2.map {*}$lef_arguments {*}$gds_arguments \
-        --out $build/route/bce_top.gds 2>@1
+        --out $build/eco/bce_top.gds 2>@1
 } output]
 puts [join [lsearch -all -inline -not [split $output \n] "Warning: No mapping for purpose 'BLOCKAGE'*"] \n]
 if {$failed} { error "finish: the GDS merge failed" }

@@ -7,14 +7,19 @@
 
 CHECKS := $(BUILD)/checks
 
-# Netlists and layouts under check, each moved to the final stage once it exists
-SCAN_NETLIST   ?= $(BUILD)/place/bce_top.v
-RESET_NETLISTS ?= $(BUILD)/synth/bce_top.v $(BUILD)/place/bce_top.v
-CLOCK_DEF      ?= $(BUILD)/cts/bce_top.def
-CLOCK_SPEF     ?=
-POWER_NETLIST  ?= $(BUILD)/place/bce_top.v
-POWER_DEF      ?= $(BUILD)/place/bce_top.def
-POWER_SPEF     ?=
+# Netlists and layouts under check: the final netlist, and the final layout
+# with the wires that the repair stage on the routed block extracted
+SCAN_NETLIST   ?= $(BUILD)/finish/bce_top.v
+RESET_NETLISTS ?= $(BUILD)/synth/bce_top.v $(BUILD)/finish/bce_top.v
+CLOCK_DEF      ?= $(BUILD)/eco/bce_top.def
+CLOCK_SPEF     ?= $(BUILD)/eco/bce_top.spef
+POWER_NETLIST  ?= $(BUILD)/finish/bce_top.v
+POWER_DEF      ?= $(BUILD)/eco/bce_top.def
+POWER_SPEF     ?= $(BUILD)/eco/bce_top.spef
+
+# The stages write these beside their databases.
+$(BUILD)/finish/bce_top.v: $(BUILD)/finish/bce_top.odb
+$(BUILD)/eco/bce_top.def $(BUILD)/eco/bce_top.spef: $(BUILD)/eco/bce_top.odb
 
 CORNERS        := slow typ fast
 POWER_RUNS     := workload idle partial
@@ -104,7 +109,7 @@ check-clock-tree:
 # The placed layout has no tree yet, and the check must say so.
 test-check-clock-tree:
 	@mkdir -p $(CHECKS)
-	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clock-tree CLOCK_DEF=$(BUILD)/place/bce_top.def CORNERS=slow \
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clock-tree CLOCK_DEF=$(BUILD)/place/bce_top.def CLOCK_SPEF= CORNERS=slow \
 	    CHECKS=$(CHECKS)/clock_bad > $(CHECKS)/clock_bad.log 2>&1; then \
 	    echo "clock tree check passed a layout without a tree"; exit 1; fi
 	@grep -q "no tree: clk_core" $(CHECKS)/clock_bad.log || \

@@ -24,8 +24,8 @@ sdc  = ["constraints/bce_shift.sdc"]
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/synth/bce_top.v"
-def   = "build/route/bce_top.def"
-gds   = "build/route/bce_top.gds"
+def   = "build/eco/bce_top.def"
+gds   = "build/eco/bce_top.gds"
 
 # ----------------------------------------------------------------------------
 # SRAMs

@@ -1,0 +1,134 @@
+# ============================================================================
+# eco.tcl  Repair on the extracted wires of the routed block
+# ============================================================================
+# Repair before detailed routing works on estimated wires. Nets that the
+# router then lays long, such as a scan hop between units, can come out over
+# the slew limit. This stage times the routed block on the routing stage's
+# extraction, repairs what fails there, and routes again only the nets whose
+# pins were added, resized or moved.
+
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/corners.tcl
+source flow/constraints.tcl
+source flow/clocks.tcl
+set build $::env(BCE_BUILD)
+
+read_db $build/route/bce_top.odb
+set ::clock_tree_built 1
+read_constraints constraints/bce_flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $repair_dont_use
+file mkdir $build/eco
+file delete $build/eco/bce_top.gds
+
+# Sign-off's fast-corner hold came within 15 ps of this extraction's on the
+# routed block, so the last hold repair keeps a smaller margin than the
+# repair on estimated wires.
+set eco_hold_margin 0.05
+
+proc report_slack {label} {
+    foreach scene {slow fast} {
+        puts [format "eco: %s, %s setup %.3f ns (TNS %.3f), hold %.3f ns" $label $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+}
+
+proc count_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -max_fanout -violators }
+    llength [regexp -all -inline {VIOLATED} $text]
+}
+
+# Each net as the sorted list of its pins with their cells' masters, places
+# and orientations. A net whose list changes gets routed again.
+proc net_signatures {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted wires
+# ----------------------------------------------------------------------------
+read_spef $build/route/bce_top.spef
+report_slack "before repair"
+puts "eco: [count_violators] slew and fanout violators before repair"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set before [net_signatures]
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+
+set block [ord::get_db_block]
+set rerouted 0
+dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route, antennas and fill
+# ----------------------------------------------------------------------------
+proc route_detail {report} {
+    detailed_route -output_drc $report \
+        -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+        -top_routing_layer [lindex [split $::signal_layers -] 1] \
+        -verbose 1
+}
+route_detail $build/eco/drc.rpt
+if {[check_antennas]} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    check_placement -verbose
+    route_detail $build/eco/drc.rpt
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db  $build/eco/bce_top.odb
+write_def $build/eco/bce_top.def
+write_verilog $build/eco/bce_top.v
+
+# ----------------------------------------------------------------------------
+# Reports on extracted wires
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $build/eco/bce_top.spef
+read_spef  $build/eco/bce_top.spef
+report_slack "extracted"
+puts "eco: [count_violators] slew and fanout violators after repair"
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+    > $build/eco/paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -scene fast >> $build/eco/paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco/electrical.rpt
+check_antennas
+report_design_area
+
+write_clock_figures $build/eco/clocks.rpt
+puts [read [open $build/eco/clocks.rpt]]
