@@ -37,8 +37,62 @@ global_placement -timing_driven -density $place_density -incremental
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
-# A constant net is not timed, so nothing holds its slew: one tie cell far
-# from its loads reached 1.3 ns at sign-off. Each load gets a tie of its own.
+# Constant nets
+# A constant net is not timed, so nothing holds its slew: a tie cell behind a
+# chain of buffers and inverters, 500 um from its loads, reached 1.3 ns at
+# sign-off. Each buffer or inverter on a tie net is replaced by a tie of the
+# value it gives, and each load then gets a tie of its own.
+proc tie_value {inst} {
+    switch -- [[$inst getMaster] getName] {
+        sg13g2_tiehi { return 1 }
+        sg13g2_tielo { return 0 }
+    }
+    return ""
+}
+
+proc collapse_tie_chains {} {
+    set block [ord::get_db_block]
+    set replaced 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind]} continue
+            set input  [$inst findITerm A]
+            set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+            set value ""
+            foreach iterm [[$input getNet] getITerms] {
+                if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set value [tie_value [$iterm getInst]] }
+            }
+            if {$value eq ""} continue
+            if {$kind eq "inv"} { set value [expr {!$value}] }
+            set net      [$output getNet]
+            set location [$inst getLocation]
+            set name     [$inst getName]
+            odb::dbInst_destroy $inst
+            set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_tie]
+            $tie setLocation {*}$location
+            $tie setPlacementStatus PLACED
+            [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+            incr replaced
+            set changed 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[tie_value $inst] eq ""} continue
+        set output [$inst findITerm [expr {[tie_value $inst] ? "L_HI" : "L_LO"}]]
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        }
+    }
+    puts "place: $replaced buffers and inverters on tie nets replaced by ties"
+}
+collapse_tie_chains
+global_connect
+
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 
