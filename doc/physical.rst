@@ -88,7 +88,7 @@ macro's lower edge).
 Layer      Direction   Width (um)  Pitch (um)  Offset      Use
 =========  ==========  ==========  ==========  ==========  ========================================
 Metal1     horizontal  0.44        7.56        row edges   rails, VSS and VDD alternating every row
-Metal5     horizontal  2.20        37.80       3.78        core straps, VDD first, VSS 18.90 um above
+Metal5     horizontal  1.20        37.80       3.78        core straps, VDD first, VSS 18.90 um above
 Metal5     horizontal  2.20        30.24       7.56        SRAM straps, VSS first, VDD 15.12 um above
 TopMetal1  vertical    2.20        37.80       7.26        straps and pins, VSS first, VDD 18.90 um east
 =========  ==========  ==========  ==========  ==========  ========================================
@@ -118,7 +118,10 @@ strap, and its direct stack is left out. The vias between such a rail and
 its strap are single stacked cuts on the Metal2 to Metal4 tracks, so that
 those layers stay open between the cuts. One via along the whole overlap
 would close Metal2 and Metal4 across the strap. The pitch of 11.52 um is 24
-tracks.
+tracks. The core straps are 1.20 um wide because the technology LEF asks for
+two cuts into any Metal5 wire of 1.4 um or more (``MINIMUMCUT 2 WIDTH 1.4``),
+and a single Via4 cut under a 2.20 um strap left 7,468 router markers. The
+SRAM straps keep 2.20 um, since their Via4 arrays have many cuts.
 
 The TopMetal1 offset keeps every strap at least 1.4 um clear of the rail and
 strap ends at the SRAM halos, or fully over them. A strap that meets a rail
@@ -160,7 +163,7 @@ Each stack from a rail to TopMetal1 has 18 ohm (four levels of 5 cuts and 2
 TopVia1 cuts) and takes i L, 0.60 mA at 16 uA/um. This gives 10.8 mV, and
 0.12 mA in each Via1 to Via4 cut. A rail under a Metal5 strap reaches the
 strap every 11.52 um through 80 ohm, which at 16 uA/um is 0.18 mA a cut and
-14.7 mV. The strap itself adds under 1 mV (0.047 ohm/um along its 37.80 um
+14.7 mV. The strap itself adds about 1 mV (0.086 ohm/um along its 37.80 um
 and 1 ohm at each crossing). The largest sum, about 16 mV on a rail under a
 strap, is under half the budget at 20 times the mean density, and under
 1 mV at the mean.
@@ -169,7 +172,7 @@ The TopMetal1 straps are the pins, so they add no drop of their own to the
 block's figure. A strap carries about 3.3 mA (167 mA over 50 straps of each
 net), against 33 mA allowed at 2.2 um. Fed at its two ends only, a strap would
 drop 5.8 mV (13.9 ohm over its length). Metal5 is also a signal layer. The
-core straps take 11.6% of it (two 2.2 um straps in 37.80 um), and the SRAM
+core straps take 6.3% of it (two 1.2 um straps in 37.80 um), and the SRAM
 straps 14.6% over the macros.
 
 A lag line's two-port SRAM takes about 42 pJ a write and 36 pJ a read at the
