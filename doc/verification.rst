@@ -335,3 +335,70 @@ in the flops and 2.91 mW in the clock network, against 18.93 mW and 3.90 mW
 in the workload. The SRAMs, which are left out, take 15.3 mW at idle and
 18.9 mW in the workload. The workload's activity offered as the idle run gives
 100.0%, and the check fails as it should.
+
+6. Mutation survivors
+=====================
+
+The mutant check of the sign-off command catches 27 of 30 mutants over all
+modules and 17 of 20 in control logic, and proves one of each draw
+equivalent. None of the six survivors changes a port. Each was copied into the
+RTL and simulated beside the unchanged design, on the twelve runs and on two
+stress cases, one with a core reset at every offset after a close and one with
+an AXI reset at every offset around a table access. No output differed in any
+cycle. The reasons are given in the following table.
+
+========  ===================================  ==================================================
+Mutant    Change                               Why no port shows it
+========  ===================================  ==================================================
+17        ``u_assoc.sweep_busy`` never reset   A reset inside the sweep leaves the flag set, and
+                                               the sweep runs through the 12 tracks after the
+                                               release. It only rewrites the track candidates,
+                                               which every close rewrites before the select, and
+                                               every track is empty after a reset.
+18        ``u_assoc.gen_candidate[0].hop_q``   The candidate clock is open in reset and its input
+          never reset                          ``s3_dt`` is reset, so the register is 0 from F3.
+                                               It is read only after a sweep has rewritten it.
+22        bit 9 of the clear mask of           Word 9 leaves the pending set at the first write
+          ``pending_next`` inverted            of a record instead of its own. Histogram words are
+                                               written whether pending or not, and word 3 waits
+                                               for ``assoc_done``, which follows the last
+                                               histogram word, so the record completes in the
+                                               same cycle.
+105       ``u_regs.table_dropped`` inverted    The mark is read only at the table's answer, 4
+                                               cycles after the access starts, and only with the
+                                               request up. A request that falls during the access
+                                               (an AXI reset) rises again no sooner than 2
+                                               ``clk_axi`` cycles later, after the answer. The
+                                               inverted mark toggles while idle and reads 0 at
+                                               every answer.
+106       ``record_pulse`` stuck at 1 in the   The record unit's clock runs in every cycle. Each
+          record unit's clock enable           of its registers holds its value in the cycles in
+                                               which the enable would be 0, so only power changes.
+110       ``u_freq.product_tag`` never reset   The product stage's clock is open in reset and its
+                                               input, the framer's tag, is reset, so the register
+                                               is 0 from F3. Until then the CORDIC that it feeds
+                                               is held in reset.
+========  ===================================  ==================================================
+
+The white-box checks of the testbench (``tb/README.rst``, section 2.1) catch
+these changes. The ``reset_core`` run asserts a core reset 8 samples after a
+burst's ``n1``, which falls inside the association sweep, so that survivor 17
+meets a reset with ``sweep_busy`` set. With each survivor copied into the RTL
+and a start from zeros, the checks fail in the runs given in the following
+table.
+
+========  ======================================  =========================================
+Mutant    Failing check                           Runs that fail
+========  ======================================  =========================================
+17        reset values, association idle          ``reset_core``
+18        reset values                            ``reset_core``, ``lags``
+22        pending words                           every run with a burst, 11 of 12
+105       dropped access                          all 12
+106       record idle                             all 12
+110       reset values                            ``reset_core``
+========  ======================================  =========================================
+
+The sign-off check simulates each mutant as a flattened netlist with the
+sign-off bench, which leaves the white-box checks out, so the six remain
+survivors there. With the longer ``reset_core`` run the draw and every
+verdict of the last mutant run are unchanged.

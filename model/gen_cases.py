@@ -430,7 +430,20 @@ def run_reset_core(run):
     run.detector([(CTRL, 1)])
     run.noise(200)
     run.tx(25, 300)
-    run.noise(300)
+    run.noise(GAP)
+
+    # A reset 8 samples after n1 falls inside the association sweep and the
+    # record write of the burst. The record is lost, and the next burst finds
+    # empty tracks and a writer with nothing pending.
+    run.tx(11, 300)
+    run.noise(8)
+    run.reset_core(4)
+    run.idle(2)
+    run.detector([(CTRL, 1)])
+    run.noise(200)
+    run.tx(11, 300)
+    run.noise(400)
+    run.expect_reads([BURST_CNT, trk(0), trk(1), STATUS])
 
 
 def run_reset_axi(run):

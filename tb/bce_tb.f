@@ -35,3 +35,6 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_
 tb/models/sg13g2_slgcp_1.v
 tb/models/sg13g2_mux2_1.v
 tb/bce_tb.sv
+
+// White-box checks, which the sign-off bench leaves out
+tb/bce_checks.sv
