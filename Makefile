@@ -111,7 +111,14 @@ image: $(BUILD)/place/bce_top.png
 doc/bce_placed.png: $(BUILD)/place/bce_top.png
 	convert $< -resize 480x -colors 32 $@
 
-picture: doc/bce_placed.png
+# The routed picture, from the final layout
+$(BUILD)/eco/bce_top.png: $(BUILD)/eco/bce_top.odb flow/image.tcl
+	BCE_DEF=$(BUILD)/eco/bce_top.def BCE_IMAGE=$@ openroad -exit flow/image.tcl > $(BUILD)/eco/image.log 2>&1
+
+doc/bce_routed.png: $(BUILD)/eco/bce_top.png
+	convert $< -resize 480x -colors 32 $@
+
+picture: doc/bce_placed.png doc/bce_routed.png
 
 place: image timing
 
@@ -162,7 +169,7 @@ sim:
 	done
 
 signoff-function:
-	signoff run signoff/bce.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function -j $(THREADS)
+	signoff run signoff/bce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -508,3 +508,34 @@ simulation whose reset is low from the start.
 The gates are written into the RTL rather than left to synthesis, because
 synthesis of the whole block turned almost none of the register enables into
 gates, while each unit synthesized alone turned nearly all of them.
+
+Each unit also runs behind a unit gate of its own, ahead of its register
+gates, which is open only while the unit has work: a valid sample or a
+sample still in its delay for the input, detector and lag-line write path,
+a burst in flight for the frequency and cyclic paths, a burst end for the
+record writer and association, a table access or scoring pass for the
+scorer, and a host request for the register file and AXI front end. The
+long sample delays (the detector's delay line and the lag-line write delay)
+are rings with a stepping pointer, so that one entry is written a cycle,
+and the timestamp counter is clocked in segments that load only on a carry
+or a timestamp load.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit c077142 with ``NUM_LAGS`` = 3, the lag count
+that comes nearest to the planned cell count (run r01). Later changes to the
+RTL need a reason from a report, a review or a failing test. The outline is
+derived in the physical plan (section 1.1) so that the standard cells of the
+first placement take 52% of the core area that the SRAMs and their 20 um
+halos leave. Its figures are listed in the following table.
+
+================================  ========================================
+Quantity                          Value
+================================  ========================================
+Die                               1,839.36 x 1,341.90 um (2,468,237 um2)
+Core                              1,820.16 x 1,319.22 um (2,401,191 um2)
+Area left by SRAMs and halos      1,627,356 um2
+Utilization of that area          52.1% placed, 61.0% routed
+Aspect ratio of the die           1.37:1
+================================  ========================================

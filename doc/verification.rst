@@ -318,23 +318,24 @@ the function-mode constraints and propagated clocks, reads each VCD, requires
 design's total less the SRAM (macro) and pad groups. Idle power must be at
 most 18% and partial power at most 50% of the workload's.
 
-The last run used the placed netlist and layout of commit 2d0b2ec, without a
-clock tree and with parasitics estimated from placement, so the figures are
-estimates. Its results are listed in the following table.
+Run r06 used the final netlist and the routed layout of the RTL of commit
+c077142, with the parasitics that the repair stage on the routed block
+extracted. Its results are listed in the following table.
 
 ==========  ===================  ==========  ===============  ============
 Run         Window (us)          Cycles      Standard cells   Share
 ==========  ===================  ==========  ===============  ============
-workload    27.3 to 864.6        100,467     27.73 mW         100%
-idle        1.4 to 168.1         20,000      16.71 mW         60.3%
-partial     27.1 to 373.1        41,531      22.99 mW         82.9%
+workload    27.3 to 1,655.1      195,338     30.56 mW         100%
+idle        1.4 to 168.1         20,000      6.47 mW          21.2%
+partial     27.1 to 373.1        41,531      14.69 mW         48.1%
 ==========  ===================  ==========  ===============  ============
 
-Both limits are missed, and the check fails. Of the idle power, 12.38 mW is
-in the flops and 2.91 mW in the clock network, against 18.93 mW and 3.90 mW
-in the workload. The SRAMs, which are left out, take 15.3 mW at idle and
-18.9 mW in the workload. The workload's activity offered as the idle run gives
-100.0%, and the check fails as it should.
+The partial run meets its limit and the idle run misses it, so the check
+fails. Of the idle power, 2.42 mW is in the flops, 2.04 mW in the clock
+network and 2.02 mW in the other logic, against 13.93, 8.47 and 8.17 mW in
+the workload. The SRAMs, which are left out, take 15.3 mW at idle and
+25.4 mW in the workload. The workload's activity offered as the idle run
+gives 100.0%, and the check fails as it should.
 
 6. Mutation survivors
 =====================

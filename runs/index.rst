@@ -18,7 +18,13 @@ r01    7dd72f3  synthesis                                                       
 r02    7dd72f3  synthesis                                                              1,340,809    explicit clock gates
 r03    7dd72f3  placement        +0.528      0          -0.528                         2,755,000    outline too large (42.7%)
 r03    a95be2c  placement        +0.634      0          -0.533                         2,401,192    outline kept (52.1%)
+r04    03cb4e5  clock tree       +0.158      0          +0.100                         2,401,192    tree skew bound 0.2 ns
+r05    03cb4e5  routing          +0.423      0          +0.081        0         7,468  2,401,192    port buffers, grid markers open
+r06    f3bf7dc  sign-off         +0.640      0          +0.084        0         0      2,401,192    repair on routed block, PASS
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
-core area for layout runs.
+core area for layout runs. Slack from run r04 on is with propagated clocks,
+hold at the fast corner; run r06 gives sign-off's figures, with the RTL of
+commit c077142. ``signoff.csv`` holds the figures that sign-off's record
+check compares with, written by run r06.

@@ -9,45 +9,71 @@ streams one 16-word record per burst. Software controls it over AXI4-Lite.
 It is built as one flat block, `bce` (top `bce_top`), on IHP SG13G2 at
 120 MHz with five SRAMs.
 
-![Placed layout](doc/bce_placed.png)
+![Routed layout](doc/bce_routed.png)
 
-The picture shows the placed block of run r03 (1,839 x 1,342 um die): three
+The picture shows the routed block of run r06 (1,839 x 1,342 um die): three
 lag-line SRAMs at the east, the record store and template table on the north
 edge, and the clock and sample pins at the southwest corner.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench and the flow through global
-placement are complete at full size. The clock tree, routing, GDS and the
-full sign-off run have not been done yet.
+The full sign-off of the routed GDS gives `SIGNOFF PASS` (run r06), in both
+modes at every corner. One requirement that sign-off does not measure is
+missed: idle standard-cell power is 21.2% of the sustained
+workload's, against 18%. The clock insertion delay is over its 2.0 ns target,
+within the 2.7 ns limit, and the planned clock trunk is not built.
 
+The block is one flat level, so the sign-off's timing is its flat timing.
 The targets and the measured results are listed below. Figures come from
-the runs named in the last column, all on commit a95be2c unless stated.
+run r06 on commit f3bf7dc (RTL of commit c077142): the full `signoff run signoff/bce.toml`
+(both modes, slow and fast corners, extracted parasitics, 5% OCV) and the
+project's own checks (`make own-checks`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.000 | sign-off bench, `FIGURE samples_per_cycle` |
 | Record written after burst end | 40 cycles | 30 cycles, checked on every record | testbench, all runs |
-| Bit-exact against the model | all records and reads | 12 of 12 runs pass | sign-off bench |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants, commit bf02d4a |
-| Setup at the slow corner, function mode | 0 ns after routing | +0.634 ns placed, ideal clocks, 5% OCV | run r03 |
-| Setup, shift mode | 0 ns after routing | +6.68 ns placed, ideal clocks | run r03 |
-| Hold, both corners | 0 ns after routing | not measured (no clock tree) | open |
-| Clock insertion, skew per domain | 2.7 ns, 0.6 ns | not measured (no clock tree) | open |
-| Static IR drop per rail | 3% | 0.46% VDD, 0.51% VSS (estimate, vectorless, earlier outline) | doc/physical.rst, 2.3 |
-| Idle power, 30% occupancy power | 18%, 50% of full load | not measured | open |
-| Flops behind clock gates | 85% | 96.8% | `scripts/gated_share.py`, run r02 |
-| Utilization over the area left by SRAMs and halos | 52% | 52.1% at placement | `scripts/check_floorplan.py`, run r03 |
-| Outline aspect ratio | 1.4:1 | 1.37:1 | run r03 |
-| Placed cells | about 33,000 | 45,835 with the SRAMs | run r01, r03 |
-| Placed netlist equal to the RTL | equivalent | equivalent | `make lec`, run r03 |
-| DRC, LVS, antennas | clean | not run | open |
+| Bit-exact against the model | all records and reads | 12 of 12 runs pass, RTL and both netlists | sign-off bench and gatesim |
+| Coverage, lines and branches | 90% | 100%, 99.8% | sign-off coverage |
+| Mutants caught, all and control logic | 85%, 70% | 90% (27 of 30), 85% (17 of 20) | sign-off mutants |
+| Setup, function mode, slow / typ / fast | 0 ns | +0.640 / +2.253 / +2.943 ns | sign-off slack |
+| Hold, function mode, slow / typ / fast | 0 ns | +0.305 / +0.169 / +0.084 ns | sign-off slack |
+| Setup and hold, shift mode | 0 ns | +7.655 ns, +0.084 ns | sign-off slack |
+| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.254 ns `clk_core`, 2.378 ns `clk_axi` (target missed) | `make check-clock-tree` |
+| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.325 ns `clk_core`, 0.072 ns `clk_axi` | `make check-clock-tree` |
+| Clock skew at port registers | 0.5 ns | 0.136 ns | sign-off clocks |
+| Static IR drop per rail | 3% | 0.043% VDD, 0.050% VSS | sign-off ir |
+| Idle power, of full load | 18% | 21.2% (6.47 of 30.56 mW), missed | `make check-power` |
+| 30% occupancy power, of full load | 50% | 48.1% (14.69 of 30.56 mW) | `make check-power` |
+| Flops behind clock gates | 85% | 99.9% (4 of 7,736 free) | `scripts/gated_share.py` on the final netlist |
+| Scan chains | 8, shift through each | 8 chains pass (1,082 to 1,085 flops x 7, 155) | `make check-scan-shift` |
+| Control outputs after reset from X | none unknown | none, synthesized and final netlists | `make check-reset` |
+| Utilization over the area left by SRAMs and halos | 52% at placement | 52.1% placed, 61.0% final | `scripts/check_floorplan.py` |
+| Outline aspect ratio | 1.4:1 | 1.37:1 | sign-off placement |
+| Cells | about 33,000 | 38,013 synthesized (buffers and ties aside), 52,169 placed | sign-off size, placement |
+| Router violations, DRC, LVS, antennas | none | 0, 0, clean, clean | sign-off routing, drc, lvs, antenna |
+| Final netlist equal to the RTL | equivalent | equivalent | sign-off equiv and rtl |
 
-Open items: everything from the clock tree on (clock tree, hold repair,
-routing, extraction, GDS, DRC and LVS), the full sign-off in both modes,
-the power figures, the scan shift simulation, the four-state reset check,
-coverage, and RTL freeze with the final outline. The cell count is about 40%
-above the requirement's estimate at the smallest allowed lag count (run r01).
+Open items, each listed in `signoff/pending`: idle power, clock insertion
+over its target, and the planned clock trunk. At the smallest allowed lag
+count (run r01) synthesis gives 38,013 logic cells, 15% above the planned
+33,000, and with buffers, ties, the clock tree and repair the routed block
+holds 52,169 cells.
+
+## RTL freeze
+
+The RTL is frozen at commit c077142, with `NUM_LAGS` = 3. Later RTL changes
+need a reason from a report, a review or a failing test, and coverage runs
+in CI. The outline, derived in `doc/physical.rst` (section 1.1) from the
+first placement so that standard cells take 52% of the area that the SRAMs
+and their halos leave, is listed below.
+
+| Quantity | Value |
+|---|---|
+| Die | 1,839.36 x 1,341.90 um, 2,468,237 um2, aspect 1.37:1 |
+| Core | 1,820.16 x 1,319.22 um (3,792 sites x 349 rows), 2,401,191 um2 |
+| Area left by the SRAMs and halos | 1,627,356 um2 |
+| Utilization of that area | 52.1% placed (run r03), 61.0% final (run r06) |
 
 ## Layout of the repository
 
@@ -56,13 +82,13 @@ above the requirement's estimate at the smallest allowed lag count (run r01).
 | `doc/` | specification (`plan.rst`), interface, physical plan, verification plan, design review, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tb/` | self-checking testbench and its runs (`tb/README.rst`) |
-| `tests/cases/` | generated stimulus and expected records, and a bad layout for the floorplan check |
+| `tb/` | self-checking testbench, its runs and white-box checks (`tb/README.rst`) |
+| `tests/cases/` | generated stimulus and expected records, and bad inputs for the own checks |
 | `constraints/` | SDC by mode: function, shift, and the flow's own |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | run table and a record of each run that decided something |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `runs/` | run table, a record of each run that decided something, and the sign-off figures |
 | `tools/` | tool command lines, the synthesis script and tool notes |
 
 ## Building and testing
@@ -73,13 +99,19 @@ The test command is
 
 It runs the model's checks, compares the committed cases with the model,
 runs every testbench run in the simulator, runs the sign-off's function
-checks (design, bench, mutants), builds the flow through placement, checks
-the floorplan and scan targets, proves the placed netlist equal to the RTL,
-and runs the sign-off's early constraint checks. Other targets: `make synth`,
+checks (design, bench, coverage, mutants), builds the flow through
+placement, checks the floorplan and scan targets, proves the placed netlist
+equal to the RTL, and runs the sign-off's early constraint checks.
+
+`make finish` builds the block to GDS (`build/eco/bce_top.gds`, about ten
+minutes on 8 threads), `make views` writes the hand-off views into
+`build/views/` (GDS, LEF, Liberty for the slow, typical and fast corners,
+netlist, SPEF and SDC), and `make own-checks` runs the scan shift, reset,
+clock tree and power checks on the final layout. Other targets: `make synth`,
 `make place`, `make sim`, `make cases`, `make lec`, `make check-floorplan`.
 
 The build needs the installed sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`,
-OpenROAD, Verilator, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`, with
-the OpenROAD flow's platform files under `$FLOW_HOME`. Only a `SIGNOFF PASS`
-of `signoff run signoff/bce.toml` signs the block off.
+OpenROAD, KLayout, Verilator, Python 3 and the IHP SG13G2 kit under
+`$PDK_ROOT`, with the OpenROAD flow's platform files under `$FLOW_HOME`.
+Only a `SIGNOFF PASS` of `signoff run signoff/bce.toml` signs the block off.
