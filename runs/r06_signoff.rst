@@ -57,6 +57,44 @@ inserted 1,357 hold buffers on one layout, against 114 at 0.05 ns.
 2. Sign-off
 ===========
 
+The check lines of the run, in the order they ended, were::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  structure    6 of 6 items passed, 53 s
+    PASS  bench        16 of 16 items passed, 56 s
+    PASS  placement    3 of 3 items passed, 61 s
+    PASS  grid         7 of 7 items passed, 92 s
+    PASS  antenna      1 of 1 items passed, 94 s
+    PASS  crossings    4 of 4 items passed, 122 s
+    PASS  coverage     8 of 8 items passed, 157 s
+    PASS  equiv        6 of 6 items passed, 168 s
+    PASS  parasitics   3 of 3 items passed, 186 s
+    PASS  electrical   19 of 19 items passed, 191 s
+    PASS  slack        39 of 39 items passed, 209 s
+    PASS  corners      12 of 12 items passed, 209 s
+    PASS  exceptions   3 of 3 items passed, 365 s
+    PASS  clocks       16 of 16 items passed, 366 s
+    PASS  constrained  19 of 19 items passed, 382 s
+    PASS  macros       15 of 15 items passed, 388 s
+    PASS  sdc          21 of 21 items passed, 398 s
+    PASS  routing      6 of 6 items passed, 558 s
+    PASS  gatesim      24 of 24 items passed, 579 s
+    PASS  power        4 of 4 items passed, 626 s
+    PASS  ir           2 of 2 items passed, 764 s
+    PASS  lvs          12 of 12 items passed, 847 s
+    PASS  rtl          7 of 7 items passed, 921 s
+    PASS  mutants      2 of 2 items passed, 1045 s
+    PASS  drc          3 of 3 items passed, 2368 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 The main figures of the run are listed in the following table.
 
 ==========================================  =====================================
