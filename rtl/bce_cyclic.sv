@@ -11,6 +11,8 @@ module bce_cyclic
   input  logic                      dl_valid,
   input  logic [9:0]                dl_i,
   input  logic [9:0]                dl_q,
+  input  logic [9:0]                burst_i,
+  input  logic [9:0]                burst_q,
   input  logic                      tag,
   input  logic                      tag_first,
   input  logic                      close,
@@ -62,22 +64,33 @@ module bce_cyclic
   // Raw sample delay ring
   // --------------------------------------------------------------------------
   // The ring has one entry per cycle of delay, and ring_pointer steps every
-  // cycle while the write path runs. The entry under the pointer was written
-  // WRITE_STAGE cycles ago: it goes to the lag lines in this cycle and takes
-  // the input sample at the edge. The entry after it holds the sample that is
-  // one cycle from the write. An entry without a sample clears its valid bit
-  // as the pointer passes.
+  // cycle while the write path runs. It is decoded from a count, which clocks
+  // four flops per cycle instead of one per entry. The entry under the
+  // pointer was written WRITE_STAGE cycles ago: it goes to the lag lines in
+  // this cycle and takes the input sample at the edge. The entry after it
+  // holds the sample that is one cycle from the write. An entry without a
+  // sample clears its valid bit as the pointer passes. Only the entry under
+  // the pointer sees the input sample on its data pins: a toggling data pin
+  // of a scan flop costs about as much as a clock edge, and the ring would
+  // otherwise carry the sample bus into all its entries in every cycle.
+  logic [3:0]             ring_count;
+  logic [3:0]             count_next;
   logic [WRITE_STAGE-1:0] ring_pointer;
   logic [WRITE_STAGE-1:0] ring_next;
 
-  assign ring_next = {ring_pointer[WRITE_STAGE-2:0], ring_pointer[WRITE_STAGE-1]};
+  assign count_next = (ring_count == 4'(WRITE_STAGE - 1)) ? 4'd0 : ring_count + 4'd1;
 
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_pointer <= WRITE_STAGE'(1);
+      ring_count <= '0;
     end else begin
-      ring_pointer <= ring_next;
+      ring_count <= count_next;
     end
+  end
+
+  for (genvar e = 0; e < WRITE_STAGE; e++) begin : gen_pointer
+    assign ring_pointer[e] = ring_count == 4'(e);
+    assign ring_next[e]    = count_next == 4'(e);
   end
 
   for (genvar e = 0; e < WRITE_STAGE; e++) begin : gen_entry
@@ -85,6 +98,9 @@ module bce_cyclic
     logic        valid_q;
     logic        tag_q;
     logic [19:0] sample_q;
+    logic [19:0] sample_in;
+
+    assign sample_in = {dl_q, dl_i} & {20{ring_pointer[e]}};
 
     bce_clock_gate u_gate (
       .clk         (write_clk),
@@ -101,7 +117,7 @@ module bce_cyclic
       end else begin
         valid_q  <= dl_valid;
         tag_q    <= measured;
-        sample_q <= {dl_q, dl_i};
+        sample_q <= sample_in;
       end
     end
 
@@ -135,11 +151,16 @@ module bce_cyclic
   // write_pointer is the address of the sample one cycle before its write, so
   // that each lag can register its read address, and the write itself goes
   // to the address before it. line_filled is set once all 512 entries hold a
-  // sample.
+  // sample. Bits 4 and up and line_filled are clocked only when the low bits
+  // carry.
   logic       pointer_clk;
+  logic       pointer_high_clk;
   logic [8:0] line_address;
   logic [8:0] write_pointer;
+  logic [8:0] pointer_step;
   logic       line_filled;
+
+  assign pointer_step = write_pointer + 9'd1;
 
   bce_clock_gate u_pointer_gate (
     .clk         (write_clk),
@@ -148,17 +169,38 @@ module bce_cyclic
     .gated_clk   (pointer_clk)
   );
 
+  bce_clock_gate u_pointer_high_gate (
+    .clk         (pointer_clk),
+    .enable      (in_reset | (&write_pointer[3:0])),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_high_clk)
+  );
+
   always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      line_filled   <= 1'b0;
+      write_pointer[3:0] <= '0;
     end else begin
-      write_pointer <= write_pointer + 9'd1;
-      line_filled   <= line_filled || write_pointer == 9'd511;
+      write_pointer[3:0] <= pointer_step[3:0];
+    end
+  end
+
+  always_ff @(posedge pointer_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer[8:4] <= '0;
+      line_filled        <= 1'b0;
+    end else begin
+      write_pointer[8:4] <= pointer_step[8:4];
+      line_filled        <= line_filled || write_pointer == 9'd511;
     end
   end
 
   assign line_address = write_pointer - 9'd1;
+
+  // The lags see the pointer only with a read, so that their read address
+  // arithmetic stays still while the line is written at idle.
+  logic [8:0] read_base;
+
+  assign read_base = write_pointer & {9{read_next}};
 
   // --------------------------------------------------------------------------
   // Burst control clock
@@ -213,7 +255,7 @@ module bce_cyclic
     end else begin
       phase         <= tag_first ? 32'd0 : phase + bst_cyc_freq;
       phase_first   <= tag_first;
-      rotate_sample <= {dl_q, dl_i};
+      rotate_sample <= {burst_q, burst_i};
     end
   end
 
@@ -291,7 +333,7 @@ module bce_cyclic
       .line_address (line_address),
       .line_data    (line_data),
       .read_next    (read_next),
-      .read_base    (write_pointer),
+      .read_base    (read_base),
       .read_filled  (line_filled),
       .rot_tag      (rot_tag),
       .rot_first    (rot_first),

@@ -20,6 +20,7 @@ module bce_energy (
   input  logic [19:0] bst_burst_max,
 
   output logic        tag,
+  output logic        tag_next,
   output logic        tag_first,
   output logic        open_pulse,
 
@@ -107,14 +108,34 @@ module bce_energy (
     end
   end
 
+  // The smoothing takes the copy one cycle later, with the sample.
+  logic       smooth_shift_clk;
+  logic [3:0] smooth_shift;
+
+  bce_clock_gate u_smooth_shift_gate (
+    .clk         (detect_clk),
+    .enable      (in_reset | (valid1 & (shift != smooth_shift))),
+    .test_enable (scan_en),
+    .gated_clk   (smooth_shift_clk)
+  );
+
+  always_ff @(posedge smooth_shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smooth_shift <= 4'd4;
+    end else begin
+      smooth_shift <= shift;
+    end
+  end
+
   // ==========================================================================
   // Sample buffer
   // ==========================================================================
   // Power and timestamp of each sample are written once, into the entry
-  // under a one-hot slot that rotates with every detector clock. Stage 2
-  // reads the entry written one slot before, and stage 3 the entry under the
-  // slot. The upper timestamp bits of an entry are clocked only when they
-  // differ from the new sample's.
+  // under a one-hot slot that rotates with every detector clock. Stage 3
+  // reads the entry written two slots before, and stage 4 the entry under
+  // the slot. The upper timestamp bits of an entry are clocked only when they
+  // differ from the new sample's. Only the entry under the slot sees the new
+  // power and timestamp on its data pins.
   logic [BUFFER_DEPTH-1:0]       buffer_slot;
   logic [BUFFER_DEPTH-1:0][19:0] buffer_power;
   logic [BUFFER_DEPTH-1:0][39:0] buffer_ts;
@@ -134,8 +155,12 @@ module bce_energy (
     logic [19:0] power_q;
     logic [3:0]  ts_low_q;
     logic [39:4] ts_high_q;
+    logic [19:0] power_in;
+    logic [3:0]  ts_low_in;
 
-    assign write = in_valid & buffer_slot[k];
+    assign write     = in_valid & buffer_slot[k];
+    assign power_in  = power_next & {20{buffer_slot[k]}};
+    assign ts_low_in = in_ts[3:0] & {4{buffer_slot[k]}};
 
     bce_clock_gate u_low_gate (
       .clk         (detect_clk),
@@ -156,8 +181,8 @@ module bce_energy (
         power_q  <= '0;
         ts_low_q <= '0;
       end else begin
-        power_q  <= power_next;
-        ts_low_q <= in_ts[3:0];
+        power_q  <= power_in;
+        ts_low_q <= ts_low_in;
       end
     end
 
@@ -173,21 +198,23 @@ module bce_energy (
     assign buffer_ts[k]    = {ts_high_q, ts_low_q};
   end
 
-  // Stage 2 and stage 3 samples
+  // Smoothing and decision samples
   logic [BUFFER_DEPTH-1:0] previous_slot;
-  logic [19:0]             power1;
+  logic [BUFFER_DEPTH-1:0] earlier_slot;
+  logic [19:0]             power2;
   logic [19:0]             power3;
   logic [39:0]             ts3;
 
   assign previous_slot = {buffer_slot[0], buffer_slot[BUFFER_DEPTH-1:1]};
+  assign earlier_slot  = {previous_slot[0], previous_slot[BUFFER_DEPTH-1:1]};
 
   always_comb begin
-    power1 = '0;
+    power2 = '0;
     power3 = '0;
     ts3    = '0;
     for (int k = 0; k < BUFFER_DEPTH; k++) begin
-      if (previous_slot[k]) begin
-        power1 = power1 | buffer_power[k];
+      if (earlier_slot[k]) begin
+        power2 = power2 | buffer_power[k];
       end
       if (buffer_slot[k]) begin
         power3 = power3 | buffer_power[k];
@@ -197,11 +224,13 @@ module bce_energy (
   end
 
   // ==========================================================================
-  // Stage 2: smoothing
+  // Stage 3: smoothing
   // ==========================================================================
   // With P = 256 p split at bit ALPHA into high and low parts, and s split
   // alike, (P - s) >>> ALPHA equals P_high - s_high - (s_low > P_low). The
   // recursion then runs through one shifter and one three-input adder.
+  // Each sample is smoothed in stage 3 rather than stage 2, so that the
+  // smoothing register also serves as the level that stage 4 compares.
   logic [27:0] smooth;
   logic [27:0] scaled_power;
   logic [27:0] low_mask;
@@ -210,23 +239,24 @@ module bce_energy (
   logic        borrow;
   logic [27:0] smooth_sum;
 
-  assign scaled_power = {power1, 8'd0};
-  assign low_mask     = ~(28'hFFFFFFF << shift);
-  assign power_high   = scaled_power >> shift;
-  assign smooth_high  = smooth >> shift;
+  assign scaled_power = {power2, 8'd0};
+  assign low_mask     = ~(28'hFFFFFFF << smooth_shift);
+  assign power_high   = scaled_power >> smooth_shift;
+  assign smooth_high  = smooth >> smooth_shift;
   assign borrow       = (smooth & low_mask) > (scaled_power & low_mask);
   assign smooth_sum   = smooth - smooth_high + power_high - 28'(borrow);
 
-  logic stage2_clk;
+  logic        smooth_clk;
+  logic [19:0] level3;
 
-  bce_clock_gate u_stage2_gate (
+  bce_clock_gate u_smooth_gate (
     .clk         (detect_clk),
-    .enable      (in_reset | valid1),
+    .enable      (in_reset | valid2),
     .test_enable (scan_en),
-    .gated_clk   (stage2_clk)
+    .gated_clk   (smooth_clk)
   );
 
-  always_ff @(posedge stage2_clk or negedge rst_n) begin
+  always_ff @(posedge smooth_clk or negedge rst_n) begin
     if (!rst_n) begin
       smooth <= '0;
     end else begin
@@ -234,26 +264,7 @@ module bce_energy (
     end
   end
 
-  // ==========================================================================
-  // Stage 3: level
-  // ==========================================================================
-  logic        stage3_clk;
-  logic [19:0] level3;
-
-  bce_clock_gate u_stage3_gate (
-    .clk         (detect_clk),
-    .enable      (in_reset | valid2),
-    .test_enable (scan_en),
-    .gated_clk   (stage3_clk)
-  );
-
-  always_ff @(posedge stage3_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      level3 <= '0;
-    end else begin
-      level3 <= smooth[27:8];
-    end
-  end
+  assign level3 = smooth[27:8];
 
   // ==========================================================================
   // Stage 4: framer decision
@@ -294,7 +305,18 @@ module bce_energy (
   assign block_now  = wants_open & finish_window;
   assign step_now   = valid3 & burst_open;
   assign tag_now    = open_now | (step_now & measured);
+  assign tag_next   = tag_now;
   assign close_now  = step_now & below_off & run_full;
+
+  // Burst operands
+  // Power and timestamp are held at zero unless the sample opens or belongs
+  // to a burst, so that the sum, the peak and the start do not toggle at
+  // idle.
+  logic [19:0] burst_power;
+  logic [39:0] burst_ts;
+
+  assign burst_power = power3 & {20{burst_open | wants_open}};
+  assign burst_ts    = ts3 & {40{wants_open}};
 
   // Results including the current sample
   logic [19:0] count_next;
@@ -303,8 +325,8 @@ module bce_energy (
   logic        cut_next;
 
   assign count_next = measured ? count + 20'd1 : count;
-  assign sum_next   = measured ? power_sum + 40'(power3) : power_sum;
-  assign peak_next  = (measured && power3 > peak) ? power3 : peak;
+  assign sum_next   = measured ? power_sum + 40'(burst_power) : power_sum;
+  assign peak_next  = (measured && burst_power > peak) ? burst_power : peak;
   assign cut_next   = cut | ~measured;
 
   // Framer clock
@@ -362,7 +384,7 @@ module bce_energy (
     if (!rst_n) begin
       start <= '0;
     end else begin
-      start <= ts3;
+      start <= burst_ts;
     end
   end
 
@@ -386,8 +408,8 @@ module bce_energy (
     end else if (open_now) begin
       run_length <= 16'd1;
       count      <= 20'd1;
-      power_sum  <= 40'(power3);
-      peak       <= power3;
+      power_sum  <= 40'(burst_power);
+      peak       <= burst_power;
       cut        <= 1'b0;
     end else begin
       run_length <= below_off ? run_length + 16'd1 : 16'd1;

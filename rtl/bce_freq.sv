@@ -7,10 +7,10 @@ module bce_freq (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        dl_valid,
-  input  logic [9:0]  dl_i,
-  input  logic [9:0]  dl_q,
-  input  logic [9:0]  prev_i,
-  input  logic [9:0]  prev_q,
+  input  logic [9:0]  burst_i,
+  input  logic [9:0]  burst_q,
+  input  logic [9:0]  burst_prev_i,
+  input  logic [9:0]  burst_prev_q,
   input  logic        tag,
   input  logic        tag_first,
   input  logic        close,
@@ -66,7 +66,7 @@ module bce_freq (
   // --------------------------------------------------------------------------
   // Conjugate product
   // --------------------------------------------------------------------------
-  // The multiplier inputs are held at zero outside bursts, so that the
+  // The operands come from registers that hold between bursts, so that the
   // samples that pass at idle do not toggle the multipliers.
   logic signed [9:0]  hold_i;
   logic signed [9:0]  hold_q;
@@ -79,10 +79,10 @@ module bce_freq (
   logic signed [15:0] product_re;
   logic signed [15:0] product_im;
 
-  assign hold_i      = dl_i & {10{tag}};
-  assign hold_q      = dl_q & {10{tag}};
-  assign hold_prev_i = prev_i & {10{tag}};
-  assign hold_prev_q = prev_q & {10{tag}};
+  assign hold_i      = burst_i;
+  assign hold_q      = burst_q;
+  assign hold_prev_i = burst_prev_i;
+  assign hold_prev_q = burst_prev_q;
   assign conj_re     = hold_i * hold_prev_i + hold_q * hold_prev_q;
   assign conj_im     = hold_q * hold_prev_i - hold_i * hold_prev_q;
 

@@ -12,6 +12,7 @@ module bce_input (
   input  logic        adc_valid,
   input  logic        ts_load,
   input  logic [39:0] ts_load_value,
+  input  logic        tag_next,
 
   output logic        in_valid,
   output logic [9:0]  in_i,
@@ -22,8 +23,10 @@ module bce_input (
   output logic [9:0]  dl_i,
   output logic [9:0]  dl_q,
 
-  output logic [9:0]  prev_i,
-  output logic [9:0]  prev_q,
+  output logic [9:0]  burst_i,
+  output logic [9:0]  burst_q,
+  output logic [9:0]  burst_prev_i,
+  output logic [9:0]  burst_prev_q,
 
   output logic [39:0] ts_value,
   output logic        ts_carry38
@@ -36,9 +39,12 @@ module bce_input (
 
   assign in_reset = !rst_n;
 
-  localparam int LINE_DEPTH = 4;
+  localparam int LINE_DEPTH   = 4;
+  localparam int LINE_ENTRIES = LINE_DEPTH + 1;
 
   logic [LINE_DEPTH-1:0] line_valid;
+  logic [9:0]            prev_i;
+  logic [9:0]            prev_q;
 
   // --------------------------------------------------------------------------
   // Unit clock
@@ -171,65 +177,46 @@ module bce_input (
   assign in_ts = ts_moved ? ts_held : ts_value - 40'd1;
 
   // --------------------------------------------------------------------------
-  // Port register
+  // Port register and delay line
   // --------------------------------------------------------------------------
-  // The sample fields load only with a sample. Every reader qualifies them
-  // with in_valid.
-  logic port_clk;
+  // The line is written straight from the port. Each sample is written once,
+  // into the entry under a one-hot slot that rotates with every unit clock,
+  // and only that entry sees the port on its data pins. The entry under the
+  // previous slot holds the sample of the cycle before, which serves as the
+  // port register. Its readers qualify it with in_valid. The entry under the
+  // slot holds the sample of five cycles before, which is four cycles after
+  // the port register, to match the framer's decision latency. The unit
+  // clock runs from the write to the read.
+  logic [LINE_ENTRIES-1:0]       line_slot;
+  logic [LINE_ENTRIES-1:0]       next_slot;
+  logic [LINE_ENTRIES-1:0]       port_slot;
+  logic [LINE_ENTRIES-1:0][19:0] line_entry;
+  logic [19:0]                   line_out;
+  logic [19:0]                   line_next;
+  logic [19:0]                   port_sample;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= adc_valid;
-    end
-  end
-
-  bce_clock_gate u_port_gate (
-    .clk         (unit_clk),
-    .enable      (in_reset | adc_valid),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_i <= '0;
-      in_q <= '0;
-    end else begin
-      in_i <= adc_i;
-      in_q <= adc_q;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Delay line
-  // --------------------------------------------------------------------------
-  // Four entries match the framer's four-cycle decision latency. Each sample
-  // is written once, into the entry under a one-hot slot that rotates with
-  // every unit clock, so the entry under the slot holds the sample of four
-  // cycles before. The unit clock runs from the write to the read.
-  logic [LINE_DEPTH-1:0]       line_slot;
-  logic [LINE_DEPTH-1:0][19:0] line_entry;
-  logic [19:0]                 line_out;
-
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      in_valid   <= 1'b0;
       line_valid <= '0;
-      line_slot  <= LINE_DEPTH'(1);
+      line_slot  <= LINE_ENTRIES'(1);
     end else begin
+      in_valid   <= adc_valid;
       line_valid <= {line_valid[LINE_DEPTH-2:0], in_valid};
-      line_slot  <= {line_slot[LINE_DEPTH-2:0], line_slot[LINE_DEPTH-1]};
+      line_slot  <= next_slot;
     end
   end
 
-  for (genvar k = 0; k < LINE_DEPTH; k++) begin : gen_line
+  for (genvar k = 0; k < LINE_ENTRIES; k++) begin : gen_line
     logic        entry_clk;
     logic [19:0] sample_q;
+    logic [19:0] sample_in;
+
+    assign sample_in = {adc_q, adc_i} & {20{line_slot[k]}};
 
     bce_clock_gate u_gate (
       .clk         (unit_clk),
-      .enable      (in_reset | (in_valid & line_slot[k])),
+      .enable      (in_reset | (adc_valid & line_slot[k])),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -238,21 +225,35 @@ module bce_input (
       if (!rst_n) begin
         sample_q <= '0;
       end else begin
-        sample_q <= {in_q, in_i};
+        sample_q <= sample_in;
       end
     end
 
     assign line_entry[k] = sample_q;
   end
 
+  assign next_slot = {line_slot[LINE_ENTRIES-2:0], line_slot[LINE_ENTRIES-1]};
+  assign port_slot = {line_slot[0], line_slot[LINE_ENTRIES-1:1]};
+
   always_comb begin
-    line_out = '0;
-    for (int k = 0; k < LINE_DEPTH; k++) begin
+    line_out    = '0;
+    line_next   = '0;
+    port_sample = '0;
+    for (int k = 0; k < LINE_ENTRIES; k++) begin
       if (line_slot[k]) begin
         line_out = line_out | line_entry[k];
       end
+      if (next_slot[k]) begin
+        line_next = line_next | line_entry[k];
+      end
+      if (port_slot[k]) begin
+        port_sample = port_sample | line_entry[k];
+      end
     end
   end
+
+  assign in_i = port_sample[9:0];
+  assign in_q = port_sample[19:10];
 
   // Between samples the line output shows the last sample that left it,
   // which is the previous sample.
@@ -263,13 +264,21 @@ module bce_input (
   // --------------------------------------------------------------------------
   // Previous sample
   // --------------------------------------------------------------------------
-  // Holds the last valid sample that left the line, so it is x(n-1) while
-  // the line output carries x(n), whatever gap lies between them.
-  logic previous_clk;
+  // Holds the last valid sample that left the line before a gap. It is
+  // loaded only when the next cycle has no sample, so that it stays still
+  // while samples stream, and its data pins see the line output only then.
+  logic       previous_clk;
+  logic       previous_load;
+  logic [9:0] previous_i;
+  logic [9:0] previous_q;
+
+  assign previous_load = dl_valid & !line_valid[LINE_DEPTH-2];
+  assign previous_i    = dl_i & {10{previous_load}};
+  assign previous_q    = dl_q & {10{previous_load}};
 
   bce_clock_gate u_previous_gate (
     .clk         (unit_clk),
-    .enable      (in_reset | dl_valid),
+    .enable      (in_reset | previous_load),
     .test_enable (scan_en),
     .gated_clk   (previous_clk)
   );
@@ -279,8 +288,45 @@ module bce_input (
       prev_i <= '0;
       prev_q <= '0;
     end else begin
-      prev_i <= dl_i;
-      prev_q <= dl_q;
+      prev_i <= previous_i;
+      prev_q <= previous_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Burst operands
+  // --------------------------------------------------------------------------
+  // The units that work only on tagged samples take x(n) and x(n-1) from
+  // registers that load in the cycle before a tagged sample reaches the line
+  // output, and hold between bursts. Gates on the line output would not do:
+  // synthesis moves them behind the multipliers, which then toggle at idle.
+  // x(n) is the entry under the next slot, and x(n-1) is the line output,
+  // or the held sample across a gap. Their data pins are held too.
+  logic        burst_clk;
+  logic [19:0] burst_next;
+  logic [19:0] burst_prev_next;
+
+  assign burst_next      = line_next & {20{tag_next}};
+  assign burst_prev_next = {dl_q, dl_i} & {20{tag_next}};
+
+  bce_clock_gate u_burst_gate (
+    .clk         (unit_clk),
+    .enable      (in_reset | tag_next),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_i      <= '0;
+      burst_q      <= '0;
+      burst_prev_i <= '0;
+      burst_prev_q <= '0;
+    end else begin
+      burst_i      <= burst_next[9:0];
+      burst_q      <= burst_next[19:10];
+      burst_prev_i <= burst_prev_next[9:0];
+      burst_prev_q <= burst_prev_next[19:10];
     end
   end
 

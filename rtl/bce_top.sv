@@ -80,13 +80,16 @@ module bce_top
   logic                             dl_valid;
   logic [9:0]                       dl_i;
   logic [9:0]                       dl_q;
-  logic [9:0]                       prev_i;
-  logic [9:0]                       prev_q;
+  logic [9:0]                       burst_i;
+  logic [9:0]                       burst_q;
+  logic [9:0]                       burst_prev_i;
+  logic [9:0]                       burst_prev_q;
   logic [39:0]                      ts_value;
   logic                             ts_carry38;
 
   // framer
   logic                             tag;
+  logic                             tag_next;
   logic                             tag_first;
   logic                             open_pulse;
   logic                             close;
@@ -192,6 +195,7 @@ module bce_top
     .adc_valid     (adc_valid),
     .ts_load       (ts_load),
     .ts_load_value (ts_load_value),
+    .tag_next      (tag_next),
     .in_valid      (in_valid),
     .in_i          (in_i),
     .in_q          (in_q),
@@ -199,8 +203,10 @@ module bce_top
     .dl_valid      (dl_valid),
     .dl_i          (dl_i),
     .dl_q          (dl_q),
-    .prev_i        (prev_i),
-    .prev_q        (prev_q),
+    .burst_i       (burst_i),
+    .burst_q       (burst_q),
+    .burst_prev_i  (burst_prev_i),
+    .burst_prev_q  (burst_prev_q),
     .ts_value      (ts_value),
     .ts_carry38    (ts_carry38)
   );
@@ -220,6 +226,7 @@ module bce_top
     .bst_hang      (bst_hang),
     .bst_burst_max (bst_burst_max),
     .tag           (tag),
+    .tag_next      (tag_next),
     .tag_first     (tag_first),
     .open_pulse    (open_pulse),
     .close         (close),
@@ -243,10 +250,10 @@ module bce_top
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .dl_valid        (dl_valid),
-    .dl_i            (dl_i),
-    .dl_q            (dl_q),
-    .prev_i          (prev_i),
-    .prev_q          (prev_q),
+    .burst_i         (burst_i),
+    .burst_q         (burst_q),
+    .burst_prev_i    (burst_prev_i),
+    .burst_prev_q    (burst_prev_q),
     .tag             (tag),
     .tag_first       (tag_first),
     .close           (close),
@@ -267,6 +274,8 @@ module bce_top
     .dl_valid     (dl_valid),
     .dl_i         (dl_i),
     .dl_q         (dl_q),
+    .burst_i      (burst_i),
+    .burst_q      (burst_q),
     .tag          (tag),
     .tag_first    (tag_first),
     .close        (close),
