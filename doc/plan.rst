@@ -101,8 +101,10 @@ the tracks (section 7.3).
 
 The delay line delays the sample, its timestamp and its valid bit by the
 detector's decision latency of 4 cycles, so that each sample leaves it
-together with its tag from the framer. The delay line and the register that
-holds the previous sample for the frequency path are never gated.
+together with its tag from the framer. The port register is the line's
+newest entry. The frequency and cyclic paths read a measured sample and its
+predecessor from burst operand registers, which load in the cycle before
+that sample leaves the line and hold between bursts.
 
 4. Energy detector and framer
 =============================
@@ -494,9 +496,10 @@ In function mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are
 At least 85% of flops sit behind clock gates. Every register group that
 shares a load enable is clocked through an instantiated ``bce_clock_gate``,
 whose enable is that load enable. The port register, timestamp, detector,
-delay line, lag-line write path and previous-sample register load on every
-valid sample, so their gates follow the sample valid bit and never the burst
-tag. The frequency and cyclic pipelines are gated per stage by the tag, and
+delay line and lag-line write path load on every valid sample, so their
+gates follow the sample valid bit and never the burst tag. The
+previous-sample register loads only on the last sample before a gap in
+``adc_valid``, the one case in which it is read. The frequency and cyclic pipelines are gated per stage by the tag, and
 tracks, histogram bins, accumulators, configuration and AXI channel
 registers by their write enables. The valid and tag bits of gated stages,
 small state machines and counters that step every cycle run ungated, so a
@@ -518,7 +521,10 @@ scorer, and a host request for the register file and AXI front end. The
 long sample delays (the detector's delay line and the lag-line write delay)
 are rings with a stepping pointer, so that one entry is written a cycle,
 and the timestamp counter is clocked in segments that load only on a carry
-or a timestamp load.
+or a timestamp load. Only the ring entry under the pointer sees the sample
+bus on its data inputs, and the detector's accumulators and the frequency
+path's operands are held between bursts, because a toggling data input
+costs nearly as much as a clock edge.
 
 10. RTL freeze
 ==============
