@@ -10,18 +10,20 @@ Eleuthera-BCE integration notes
 ========
 
 Eleuthera-BCE is delivered as the hardened block ``bce`` (module
-``bce_top``). The views listed in the following table are built by the
-project's Makefile from its own sources.
+``bce_top``). The views listed in the following table are built by
+``make views`` into ``build/views/`` from the project's own sources.
 
 ==========  =================================================================
 View        Content
 ==========  =================================================================
 GDS         layout of the block, standard cells and SRAMs merged
 LEF         abstract with pins on the block edge and supply pins on TopMetal1
-Liberty     one timing model for each corner (slow, typical, fast)
-Netlist     final Verilog netlist with scan chains
-SPEF        extracted parasitics for each corner
-SDC         function-mode and shift-mode constraints at the block boundary
+Liberty     one timing model for each corner (slow, typical, fast), each
+            written in a session with only that corner loaded
+Netlist     final Verilog netlist with scan chains, without fill cells
+SPEF        parasitics of the final layout, extracted with nominal rules
+SDC         function-mode constraints without driving cells; the shift-mode
+            constraints are ``constraints/bce_shift.sdc``
 ==========  =================================================================
 
 2. Clocks
@@ -35,7 +37,9 @@ at the block boundary. The block's constraints add this to the uncertainty
 between the clocks, so a larger difference is not covered by the block's
 sign-off.
 
-Both clocks enter at the southwest corner. Both must run while either reset
+The Liberty views include the block's own clock insertion delay, about
+2.3 ns at the slow corner and 1.0 ns at the fast corner (run r06), which the
+chip top's tree must allow for. Both clocks enter at the southwest corner. Both must run while either reset
 is held, because each reset is asserted and released through a synchronizer
 in its own domain.
 
