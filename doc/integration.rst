@@ -38,7 +38,7 @@ between the clocks, so a larger difference is not covered by the block's
 sign-off.
 
 The Liberty views include the block's own clock insertion delay, about
-2.3 ns at the slow corner and 1.0 ns at the fast corner (run r06), which the
+2.5 ns at the slow corner and 1.1 ns at the fast corner (run r07), which the
 chip top's tree must allow for. Both clocks enter at the southwest corner. Both must run while either reset
 is held, because each reset is asserted and released through a synchronizer
 in its own domain.

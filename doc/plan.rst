@@ -529,8 +529,10 @@ costs nearly as much as a clock edge.
 10. RTL freeze
 ==============
 
-The RTL is frozen at commit c077142 with ``NUM_LAGS`` = 3, the lag count
-that comes nearest to the planned cell count (run r01). Later changes to the
+The RTL is frozen at commit 8a29bbe with ``NUM_LAGS`` = 3, the lag count
+that comes nearest to the planned cell count (run r01). Its last change
+held the sample operands still between bursts, because the idle power
+limit was missed before (run r07). Later changes to the
 RTL need a reason from a report, a review or a failing test. The outline is
 derived in the physical plan (section 1.1) so that the standard cells of the
 first placement take 52% of the core area that the SRAMs and their 20 um
@@ -542,6 +544,6 @@ Quantity                          Value
 Die                               1,839.36 x 1,341.90 um (2,468,237 um2)
 Core                              1,820.16 x 1,319.22 um (2,401,191 um2)
 Area left by SRAMs and halos      1,627,356 um2
-Utilization of that area          52.1% placed, 61.0% routed
+Utilization of that area          52.1% placed, 61.8% routed
 Aspect ratio of the die           1.37:1
 ================================  ========================================

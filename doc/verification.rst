@@ -318,24 +318,24 @@ the function-mode constraints and propagated clocks, reads each VCD, requires
 design's total less the SRAM (macro) and pad groups. Idle power must be at
 most 18% and partial power at most 50% of the workload's.
 
-Run r06 used the final netlist and the routed layout of the RTL of commit
-c077142, with the parasitics that the repair stage on the routed block
-extracted. Its results are listed in the following table.
+Run r07 used the final netlist and the routed layout of the frozen RTL
+(commit 8a29bbe), with the parasitics that the repair stage on the routed
+block extracted. Its results are listed in the following table.
 
 ==========  ===================  ==========  ===============  ============
 Run         Window (us)          Cycles      Standard cells   Share
 ==========  ===================  ==========  ===============  ============
-workload    27.3 to 1,655.1      195,338     30.56 mW         100%
-idle        1.4 to 168.1         20,000      6.47 mW          21.2%
-partial     27.1 to 373.1        41,531      14.69 mW         48.1%
+workload    27.3 to 1,655.1      195,338     28.84 mW         100%
+idle        1.4 to 168.1         20,000      4.12 mW          14.3%
+partial     27.1 to 373.1        41,531      12.54 mW         43.5%
 ==========  ===================  ==========  ===============  ============
 
-The partial run meets its limit and the idle run misses it, so the check
-fails. Of the idle power, 2.42 mW is in the flops, 2.04 mW in the clock
-network and 2.02 mW in the other logic, against 13.93, 8.47 and 8.17 mW in
-the workload. The SRAMs, which are left out, take 15.3 mW at idle and
-25.4 mW in the workload. The workload's activity offered as the idle run
-gives 100.0%, and the check fails as it should.
+Both limits are met. Of the idle power, 1.17 mW is in the flops, 1.61 mW in
+the clock network and 1.34 mW in the other logic, against 13.02, 7.60 and
+8.23 mW in the workload. The SRAMs, which are left out, take 15.3 mW at idle
+and 25.4 mW in the workload. The RTL before it (run r06) gave 21.2% at idle
+and 48.1% partial. The workload's activity offered as the idle run gives
+100.0%, and the check fails as it should.
 
 6. Mutation survivors
 =====================

@@ -21,10 +21,12 @@ r03    a95be2c  placement        +0.634      0          -0.533                  
 r04    03cb4e5  clock tree       +0.158      0          +0.100                         2,401,192    tree skew bound 0.2 ns
 r05    03cb4e5  routing          +0.423      0          +0.081        0         7,468  2,401,192    port buffers, grid markers open
 r06    f3bf7dc  sign-off         +0.640      0          +0.084        0         0      2,401,192    repair on routed block, PASS
+r07    8a29bbe  sign-off         +0.442      0          +0.086        0         0      2,401,192    idle power met, RTL frozen
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
 core area for layout runs. Slack from run r04 on is with propagated clocks,
-hold at the fast corner; run r06 gives sign-off's figures, with the RTL of
-commit c077142. ``signoff.csv`` holds the figures that sign-off's record
-check compares with, written by run r06.
+hold at the fast corner. Runs r06 and r07 give sign-off's figures, run r06
+with the RTL of commit c077142 and run r07 with the frozen RTL and the
+layout scripts of f3bf7dc. ``signoff.csv`` holds the figures that sign-off's
+record check compares with, written by run r07.

@@ -141,8 +141,9 @@ Utilization over the free area, final        61.0% (52.1% at placement)        f
 
 The clock figures meet the limits of 2.7 ns and 0.6 ns, and the skew meets
 its 0.4 ns target, but insertion is over the 2.0 ns target in both domains.
-Idle power misses its limit. Both stand in ``signoff/pending``, together
-with the planned clock trunk, which is not built.
+Idle power misses its limit. Both were listed in ``signoff/pending``,
+together with the planned clock trunk, which is not built. Run r07 meets the
+idle limit with a change to the RTL.
 
 4. Not checked
 ==============
