@@ -14,7 +14,7 @@ export BCE_BUILD     := $(BUILD)
 export BCE_RTL_FILES := $(RTL_FILES)
 export QT_QPA_PLATFORM := offscreen
 
-FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl
+FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/kit.tcl
 CONSTRAINTS  := constraints/bce_func.sdc constraints/bce_shift.sdc constraints/bce_flow.sdc
 
 .PHONY: all synth floorplan pins scan pdn place cts route eco finish gds views timing image check-floorplan test-check-floorplan \
@@ -37,7 +37,7 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 $(BUILD)/synth/inputs.sha256: $(RTL_FILES) FORCE
-	$(call stamp,$@,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/libraries.tcl,$(SYNTH_VERSION))
+	$(call stamp,$@,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/libraries.tcl flow/kit.tcl,$(SYNTH_VERSION))
 
 $(BUILD)/synth/bce_top.v: $(BUILD)/synth/inputs.sha256
 	$(call SYNTH,$(BUILD)/synth,constraints/bce_func.sdc,$(RTL_FILES))
@@ -80,7 +80,7 @@ gds: finish
 # stages' own.
 VIEW_CORNERS := slow typ fast
 
-$(BUILD)/views/bce_top_%.lib: $(BUILD)/finish/bce_top.odb flow/views.tcl flow/settings.tcl constraints/bce_func.sdc
+$(BUILD)/views/bce_top_%.lib: $(BUILD)/finish/bce_top.odb flow/views.tcl flow/settings.tcl flow/kit.tcl constraints/bce_func.sdc
 	@mkdir -p $(BUILD)/views/$*
 	BCE_CORNER=$* $(call PNR,$(BUILD)/views/$*,flow/views.tcl)
 	@grep "^views:" $(BUILD)/views/$*/log.txt

@@ -4,10 +4,8 @@
 
 # libraries.tcl has read the slow views. The fast views are read beside them,
 # and each scene then names its own set, as sign-off times one corner a run.
-read_liberty $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach sram $sram_list {
-    read_liberty [kit_view $platform_dir/lib/${sram}_fast_1p32V_m55C.lib \
-        $kit_dir/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
+foreach liberty [corner_liberty fast] {
+    read_liberty $liberty
 }
 
 set slow_libraries {}

@@ -11,29 +11,11 @@ set build  $::env(BCE_BUILD)
 set corner $::env(BCE_CORNER)
 set out    $build/views
 
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set srams {
-    RM_IHPSG13_2P_512x32_c2_bm_bist
-    RM_IHPSG13_1P_512x64_c2_bm_bist
-    RM_IHPSG13_1P_256x32_c2_bm_bist
-}
-set corner_names {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    typ  {typ_1p20V_25C   typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-if {![dict exists $corner_names $corner]} { error "views: unknown corner $corner" }
-lassign [dict get $corner_names $corner] cell_corner sram_corner
-
-proc view_of {platform_file kit_file} {
-    expr {[file exists $platform_file] ? $platform_file : $kit_file}
-}
+source flow/kit.tcl
 
 read_db $build/finish/bce_top.odb
-read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
-foreach sram $srams {
-    read_liberty [view_of $platform_dir/lib/${sram}_$sram_corner.lib $kit_dir/sg13g2_sram/lib/${sram}_$sram_corner.lib]
+foreach liberty [corner_liberty $corner] {
+    read_liberty $liberty
 }
 
 # ----------------------------------------------------------------------------

@@ -17,28 +17,13 @@ set clocks           {clk_core clk_axi}
 # ----------------------------------------------------------------------------
 # Views of the corner
 # ----------------------------------------------------------------------------
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_list {
-    RM_IHPSG13_2P_512x32_c2_bm_bist
-    RM_IHPSG13_1P_512x64_c2_bm_bist
-    RM_IHPSG13_1P_256x32_c2_bm_bist
-}
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+source flow/kit.tcl
 
-proc kit_view {platform_file kit_file} {
-    expr {[file exists $platform_file] ? $platform_file : $kit_file}
+foreach lef [kit_lefs] {
+    read_lef $lef
 }
-
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach sram $sram_list {
-    read_lef [kit_view $platform_dir/lef/$sram.lef $kit_dir/sg13g2_sram/lef/$sram.lef]
-}
-read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
-foreach sram $sram_list {
-    read_liberty [kit_view $platform_dir/lib/${sram}_$sram_corner.lib $kit_dir/sg13g2_sram/lib/${sram}_$sram_corner.lib]
+foreach liberty [corner_liberty $corner] {
+    read_liberty $liberty
 }
 
 # ----------------------------------------------------------------------------
@@ -60,7 +45,7 @@ if {$spef ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
-puts "clock_tree: $layout, corner $corner ($cell_corner), parasitics $parasitics, no derates"
+puts "clock_tree: $layout, corner $corner ([file tail [lindex [corner_liberty $corner] 0]]), parasitics $parasitics, no derates"
 
 # ----------------------------------------------------------------------------
 # Tree present

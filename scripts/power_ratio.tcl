@@ -13,27 +13,13 @@ set annotated_least   95.0
 # ----------------------------------------------------------------------------
 # Views at the typical corner
 # ----------------------------------------------------------------------------
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_list {
-    RM_IHPSG13_2P_512x32_c2_bm_bist
-    RM_IHPSG13_1P_512x64_c2_bm_bist
-    RM_IHPSG13_1P_256x32_c2_bm_bist
-}
-set corner typ_1p20V_25C
+source flow/kit.tcl
 
-proc kit_view {platform_file kit_file} {
-    expr {[file exists $platform_file] ? $platform_file : $kit_file}
+foreach lef [kit_lefs] {
+    read_lef $lef
 }
-
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach sram $sram_list {
-    read_lef [kit_view $platform_dir/lef/$sram.lef $kit_dir/sg13g2_sram/lef/$sram.lef]
-}
-read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
-foreach sram $sram_list {
-    read_liberty [kit_view $platform_dir/lib/${sram}_$corner.lib $kit_dir/sg13g2_sram/lib/${sram}_$corner.lib]
+foreach liberty [corner_liberty typ] {
+    read_liberty $liberty
 }
 
 # ----------------------------------------------------------------------------
