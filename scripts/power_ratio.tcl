@@ -14,11 +14,12 @@ set annotated_least   95.0
 # Views at the typical corner
 # ----------------------------------------------------------------------------
 source flow/kit.tcl
+set corner typ
 
 foreach lef [kit_lefs] {
     read_lef $lef
 }
-foreach liberty [corner_liberty typ] {
+foreach liberty [corner_liberty $corner] {
     read_liberty $liberty
 }
 
