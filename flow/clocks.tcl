@@ -110,6 +110,144 @@ proc balance_clk_axi {estimate} {
 }
 
 # ----------------------------------------------------------------------------
+# Trims on the extracted tree
+# ----------------------------------------------------------------------------
+# The tree stage decides on estimated wires. On the extraction of the routed
+# block of run r07 the clk_axi root buffers had put the clk_axi crossing
+# registers 0.2 ns after the mean of clk_core's, and the SRAM clock pins led
+# their capture registers by 0.2 to 0.3 ns, which made them the earliest sinks
+# of clk_core. The repair stage on the routed block trims both, timing on the
+# extraction that is loaded; the new nets are timed without wires until the
+# block is extracted again.
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Puts a buffer of the given cell in front of one pin, beside it, and returns
+# the buffer.
+proc buffer_pin {pin_name cell name} {
+    set block [ord::get_db_block]
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set input [$iterm getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation {*}[lrange [$iterm getAvgXY] 1 2]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $iterm connect $output
+    return $inst
+}
+
+# Takes a buffer out: its loads go back on its input net.
+proc unbuffer {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    foreach bterm [$output getBTerms] { error "clocks: [$inst getName] drives a port" }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# A clock pin that leads its reference pins by more than the most gets
+# buffers at the pin, one at a time: of the cells in trim_buffers, the one
+# that leaves the least lead that is still the least or more. Returns the
+# lead before and after, and the count of buffers.
+proc trim_pin {pin refs most least} {
+    global trim_buffers trim_count
+    set lead [sram_lead $pin $refs slow]
+    set first $lead
+    set added 0
+    while {$lead > $most && $added < 3} {
+        set best ""
+        foreach cell $trim_buffers {
+            set inst [buffer_pin $pin $cell clock_trim_try]
+            set trial [sram_lead $pin $refs slow]
+            unbuffer $inst
+            if {$trial >= $least && ($best eq "" || $trial < $best_lead)} {
+                set best $cell
+                set best_lead $trial
+            }
+        }
+        if {$best eq ""} break
+        buffer_pin $pin $best clock_trim_[incr trim_count]
+        set lead [sram_lead $pin $refs slow]
+        incr added
+    }
+    list $first $lead $added
+}
+
+# Each SRAM read clock pin is trimmed against its capture registers, to a
+# lead between sram_trim_least and sram_trim_most. A lag line's write clock
+# pin has no capture registers, and is then trimmed against the read clock
+# pin of its own SRAM, to within write_trim_most before it and no later.
+proc trim_sram_leads {} {
+    global sram_trim_most sram_trim_least write_trim_most
+    set ::trim_count 0
+    set read_pins [sram_captures]
+    dict for {sram_pin capture_pins} $read_pins {
+        lassign [trim_pin $sram_pin $capture_pins $sram_trim_most $sram_trim_least] first lead added
+        puts [format "clocks: %s leads its capture registers by %+.3f ns, %+.3f ns after %d trim buffers" \
+            [string map {\\ {}} $sram_pin] $first $lead $added]
+    }
+    dict for {sram_pin capture_pins} $read_pins {
+        set inst [[ord::get_db_block] findInst [file dirname $sram_pin]]
+        foreach iterm [$inst getITerms] {
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [dict exists $read_pins $name]} continue
+            lassign [trim_pin $name [list $sram_pin] $write_trim_most 0.0] first lead added
+            puts [format "clocks: %s leads the read clock pin by %+.3f ns, %+.3f ns after %d trim buffers" \
+                [string map {\\ {}} $name] $first $lead $added]
+        }
+    }
+}
+
+# The largest arrival difference between the crossing registers of the two
+# domains, with clk_axi moved by the given time.
+proc crossing_spread {crossing shift} {
+    foreach clock {clk_core clk_axi} {
+        set times [lmap pin [dict keys [dict get $crossing $clock]] { lindex [pin_arrival [get_pins $pin] $clock slow] 1 }]
+        set first($clock) [tcl::mathfunc::min {*}$times]
+        set last($clock)  [tcl::mathfunc::max {*}$times]
+    }
+    expr {max($last(clk_core) - $first(clk_axi) - $shift, $last(clk_axi) + $shift - $first(clk_core))}
+}
+
+# The clk_axi root buffers are taken out one at a time, first the one at the
+# port, while that lowers the largest difference at the crossing registers.
+proc trim_clk_axi {} {
+    set crossing [crossing_registers slow]
+    set spread [crossing_spread $crossing 0.0]
+    set first $spread
+    set removed 0
+    while {1} {
+        set port_net [[[ord::get_db_block] findBTerm clk_axi] getNet]
+        set loads [lmap iterm [$port_net getITerms] { $iterm getInst }]
+        if {[llength $loads] != 1 || ![string match clk_axi_balance* [[lindex $loads 0] getName]]} break
+        set inst [lindex $loads 0]
+        set in_time  [lindex [pin_arrival [get_pins [$inst getName]/A] clk_axi slow] 1]
+        set out_time [lindex [pin_arrival [get_pins [$inst getName]/X] clk_axi slow] 1]
+        set trial [crossing_spread $crossing [expr {$in_time - $out_time}]]
+        if {$trial >= $spread - 0.005} break
+        unbuffer $inst
+        set spread [crossing_spread $crossing 0.0]
+        incr removed
+    }
+    puts [format "clocks: %d clk_axi root buffers taken out, largest difference at the crossing registers %.3f ns, was %.3f ns" \
+        $removed $spread $first]
+}
+
+# ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 # Insertion delay and skew per domain, SRAM clock pins against their capture

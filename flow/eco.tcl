@@ -71,6 +71,15 @@ set before [net_signatures]
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+
+# The clock trims of flow/clocks.tcl, on the extracted tree. The port budgets
+# follow the registers' mean clock arrival, so the constraints are read again.
+trim_clk_axi
+trim_sram_leads
+read_constraints constraints/bce_flow.sdc
+set_propagated_clock [all_clocks]
+report_slack "after the clock trims"
+
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -71,6 +71,10 @@ set balance_buffer      sg13g2_buf_4
 set balance_step        0.10
 set balance_most        6
 set sram_lead_margin    0.05
+set sram_trim_most      0.15
+set sram_trim_least     0.08
+set write_trim_most     0.05
+set trim_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sram_feed_buffer    sg13g2_buf_8
 
 set tree_fanout         8
