@@ -37,9 +37,10 @@ at the block boundary. The block's constraints add this to the uncertainty
 between the clocks, so a larger difference is not covered by the block's
 sign-off.
 
-The Liberty views include the block's own clock insertion delay, about
-2.5 ns at the slow corner and 1.1 ns at the fast corner (run r07), which the
-chip top's tree must allow for. Both clocks enter at the southwest corner. Both must run while either reset
+The Liberty views include the block's own clock insertion delay, which the
+chip top's tree must allow for: 2.42 ns on ``clk_core`` and 2.24 ns on
+``clk_axi`` at the slow corner, 1.08 ns and 0.98 ns at the fast corner, to
+the latest register and without derates (run r08). Both clocks enter at the southwest corner. Both must run while either reset
 is held, because each reset is asserted and released through a synchronizer
 in its own domain.
 

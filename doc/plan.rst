@@ -531,8 +531,8 @@ costs nearly as much as a clock edge.
 
 The RTL is frozen at commit 8a29bbe with ``NUM_LAGS`` = 3, the lag count
 that comes nearest to the planned cell count (run r01). Its last change
-held the sample operands still between bursts, because the idle power
-limit was missed before (run r07). Later changes to the
+held the sample operands still between bursts, because run r06 missed the
+idle power limit (run r07 records the fix). Later changes to the
 RTL need a reason from a report, a review or a failing test. The outline is
 derived in the physical plan (section 1.1) so that the standard cells of the
 first placement take 52% of the core area that the SRAMs and their 20 um

@@ -284,24 +284,29 @@ Skew                               0.6 ns     0.4 ns
 Difference at crossing registers   none       0.3 ns
 =================================  =========  ==========
 
-The last run used the first clock-tree database (``build/cts``), built on the
-placement of commit 2d0b2ec, with parasitics estimated from placement. Its
-results are listed in the following table, in ns. Every limit is met. The
-insertion delay at the slow corner misses the target in both domains, and so
-does the ``clk_core`` skew.
+The last run (run r08) read the final layout of the repair stage on the
+routed block (``build/eco``) with that stage's extraction. Its results are
+listed in the following table, in ns. Every limit is met, and the skew and
+crossing targets are met at every corner. The insertion delay at the slow
+corner misses the 2.0 ns target in both domains.
 
 =======  =====================  =====================  ==========
 Corner   clk_core insertion,    clk_axi insertion,     Crossing
          skew                   skew
 =======  =====================  =====================  ==========
-slow     2.379, 0.464           2.205, 0.099           0.227
-typ      1.733, 0.380           1.560, 0.109           0.204
-fast     1.347, 0.319           1.188, 0.117           0.176
+slow     2.420, 0.386           2.239, 0.049           0.132
+typ      1.569, 0.243           1.433, 0.037           0.104
+fast     1.084, 0.172           0.975, 0.022           0.074
 =======  =====================  =====================  ==========
 
-The earliest ``clk_core`` sink is the ``B_CLK`` pin of a lag-line SRAM. On
-the placed layout the check stops at once, because ``clk_core`` drives 435
-pins from its port (``no tree``).
+The earliest ``clk_core`` sinks are SRAM clock pins, which the repair stage
+sets 0.08 to 0.15 ns ahead of their capture registers at the slow corner,
+and the latest are registers of ``u_assoc`` behind two cascaded clock gates.
+In run r07, before the repair stage trimmed the SRAM clock pins and the
+``clk_axi`` root, the slow-corner figures were 0.525 ns of ``clk_core`` skew
+and 0.385 ns at the crossing, both over their targets. On the placed layout
+the check stops at once, because ``clk_core`` drives 435 pins from its port
+(``no tree``).
 
 5.4 Power ratios
 ----------------
@@ -318,23 +323,25 @@ the function-mode constraints and propagated clocks, reads each VCD, requires
 design's total less the SRAM (macro) and pad groups. Idle power must be at
 most 18% and partial power at most 50% of the workload's.
 
-Run r07 used the final netlist and the routed layout of the frozen RTL
-(commit 8a29bbe), with the parasitics that the repair stage on the routed
-block extracted. Its results are listed in the following table.
+Run r08 used the final netlist and the routed layout of the frozen RTL
+(commit 8a29bbe, layout scripts of commit fe6b74d), with the parasitics that
+the repair stage on the routed block extracted. Its results are listed in
+the following table.
 
 ==========  ===================  ==========  ===============  ============
 Run         Window (us)          Cycles      Standard cells   Share
 ==========  ===================  ==========  ===============  ============
-workload    27.3 to 1,655.1      195,338     28.84 mW         100%
-idle        1.4 to 168.1         20,000      4.12 mW          14.3%
-partial     27.1 to 373.1        41,531      12.54 mW         43.5%
+workload    27.3 to 1,655.1      195,338     28.88 mW         100%
+idle        1.4 to 168.1         20,000      4.16 mW          14.4%
+partial     27.1 to 373.1        41,531      12.58 mW         43.6%
 ==========  ===================  ==========  ===============  ============
 
-Both limits are met. Of the idle power, 1.17 mW is in the flops, 1.61 mW in
-the clock network and 1.34 mW in the other logic, against 13.02, 7.60 and
+Both limits are met. Of the idle power, 1.17 mW is in the flops, 1.65 mW in
+the clock network and 1.34 mW in the other logic, against 13.02, 7.64 and
 8.23 mW in the workload. The SRAMs, which are left out, take 15.3 mW at idle
-and 25.4 mW in the workload. The RTL before it (run r06) gave 21.2% at idle
-and 48.1% partial. The workload's activity offered as the idle run gives
+and 25.4 mW in the workload. Run r07, before the clock trims, gave 14.3% and
+43.5%; the RTL before the freeze (run r06) gave 21.2% at idle and 48.1%
+partial. The workload's activity offered as the idle run gives
 100.0%, and the check fails as it should.
 
 6. Mutation survivors

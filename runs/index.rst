@@ -22,11 +22,13 @@ r04    03cb4e5  clock tree       +0.158      0          +0.100                  
 r05    03cb4e5  routing          +0.423      0          +0.081        0         7,468  2,401,192    port buffers, grid markers open
 r06    f3bf7dc  sign-off         +0.640      0          +0.084        0         0      2,401,192    repair on routed block, PASS
 r07    8a29bbe  sign-off         +0.442      0          +0.086        0         0      2,401,192    idle power met, RTL frozen
+r08    8a29bbe  sign-off         +0.547      0          +0.094        0         0      2,401,192    clock trims, skew target met
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
 core area for layout runs. Slack from run r04 on is with propagated clocks,
-hold at the fast corner. Runs r06 and r07 give sign-off's figures, run r06
-with the RTL of commit c077142 and run r07 with the frozen RTL and the
-layout scripts of f3bf7dc. ``signoff.csv`` holds the figures that sign-off's
-record check compares with, written by run r07.
+hold at the fast corner. Runs r06 to r08 give sign-off's figures, run r06
+with the RTL of commit c077142, run r07 with the frozen RTL and the layout
+scripts of f3bf7dc, and run r08 with the frozen RTL and the layout scripts of
+fe6b74d. ``signoff.csv`` holds the figures that sign-off's
+record check compares with, written by run r08.

@@ -11,22 +11,23 @@ It is built as one flat block, `bce` (top `bce_top`), on IHP SG13G2 at
 
 ![Routed layout](doc/bce_routed.png)
 
-The picture shows the routed block of run r07 (1,839 x 1,342 um die): three
+The picture shows the routed block of run r08 (1,839 x 1,342 um die): three
 lag-line SRAMs at the east, the record store and template table on the north
 edge, and the clock and sample pins at the southwest corner.
 
 ## Status
 
 The block is signed off: the full sign-off of the routed GDS gives
-`SIGNOFF PASS` (run r07), in both modes at every corner, and the project's
+`SIGNOFF PASS` (run r08), in both modes at every corner, and the project's
 own checks of the requirements that sign-off does not measure all pass.
-Three targets below the limits stay open: the clock insertion delay is
-over its 2.0 ns target, the `clk_core` skew over its 0.4 ns target (both
-within their limits), and the planned clock trunk is not built.
+Two items below the limits stay open: the clock insertion delay is over
+its 2.0 ns target at the slow corner in both domains (within its 2.7 ns
+limit), and the planned clock trunk is not built. The clock skew and the
+crossing balance meet their targets since run r08.
 
 The block is one flat level, so the sign-off's timing is its flat timing.
 The targets and the measured results are listed below. Figures come from
-run r07 on commit ed0ef29 (RTL of commit 8a29bbe, layout scripts of f3bf7dc): the full `signoff run signoff/bce.toml`
+run r08 (RTL of commit 8a29bbe, layout scripts of commit fe6b74d): the full `signoff run signoff/bce.toml`
 (both modes, slow and fast corners, extracted parasitics, 5% OCV) and the
 project's own checks (`make own-checks`).
 
@@ -37,29 +38,30 @@ project's own checks (`make own-checks`).
 | Bit-exact against the model | all records and reads | 12 of 12 runs pass, RTL and both netlists | sign-off bench and gatesim |
 | Coverage, lines and branches | 90% | 100%, 99.8% | sign-off coverage |
 | Mutants caught, all and control logic | 85%, 70% | 90% (27 of 30), 85% (17 of 20) | sign-off mutants |
-| Setup, function mode, slow / typ / fast | 0 ns | +0.442 / +2.043 / +2.866 ns | sign-off slack |
-| Hold, function mode, slow / typ / fast | 0 ns | +0.282 / +0.161 / +0.086 ns | sign-off slack |
-| Setup and hold, shift mode | 0 ns | +7.379 ns, +0.086 ns | sign-off slack |
-| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.421 ns `clk_core`, 2.487 ns `clk_axi` (target missed) | `make check-clock-tree` |
-| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.525 ns `clk_core` (target missed), 0.050 ns `clk_axi` | `make check-clock-tree` |
+| Setup, function mode, slow / typ / fast | 0 ns | +0.547 / +2.043 / +2.866 ns | sign-off slack |
+| Hold, function mode, slow / typ / fast | 0 ns | +0.277 / +0.175 / +0.094 ns | sign-off slack |
+| Setup and hold, shift mode | 0 ns | +7.380 ns, +0.094 ns | sign-off slack |
+| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.420 ns `clk_core`, 2.239 ns `clk_axi` (target missed) | `make check-clock-tree` |
+| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.386 ns `clk_core`, 0.049 ns `clk_axi` | `make check-clock-tree` |
+| Clock difference at crossing registers, slow corner | 0.3 ns target | 0.132 ns | `make check-clock-tree` |
 | Clock skew at port registers | 0.5 ns | 0.191 ns | sign-off clocks |
 | Static IR drop per rail | 3% | 0.054% VDD, 0.050% VSS | sign-off ir |
-| Idle power, of full load | 18% | 14.3% (4.12 of 28.84 mW) | `make check-power` |
-| 30% occupancy power, of full load | 50% | 43.5% (12.54 of 28.84 mW) | `make check-power` |
+| Idle power, of full load | 18% | 14.4% (4.16 of 28.88 mW) | `make check-power` |
+| 30% occupancy power, of full load | 50% | 43.6% (12.58 of 28.88 mW) | `make check-power` |
 | Flops behind clock gates | 85% | 99.9% (4 of 7,752 free) | `scripts/gated_share.py` on the final netlist |
 | Scan chains | 8, shift through each | 8 chains pass (1,085 to 1,087 flops x 7, 155) | `make check-scan-shift` |
 | Control outputs after reset from X | none unknown | none, synthesized and final netlists | `make check-reset` |
 | Utilization over the area left by SRAMs and halos | 52% at placement | 52.1% placed (run r03), 61.8% final | `scripts/check_floorplan.py` |
 | Outline aspect ratio | 1.4:1 | 1.37:1 | sign-off placement |
-| Cells | about 33,000 | 39,256 synthesized (buffers and ties aside), 54,115 placed | sign-off size, placement |
+| Cells | about 33,000 | 39,256 synthesized (buffers and ties aside), 54,054 placed | sign-off size, placement |
 | Router violations, DRC, LVS, antennas | none | 0, 0, clean, clean | sign-off routing, drc, lvs, antenna |
 | Final netlist equal to the RTL | equivalent | equivalent | sign-off equiv and rtl |
 
-Open items, each listed in `signoff/pending`: clock insertion and
-`clk_core` skew over their targets, and the planned clock trunk. At the
+Open items, each listed in `signoff/pending`: clock insertion over its
+target, and the planned clock trunk. At the
 smallest allowed lag count (run r01) synthesis gives 39,256 logic cells,
 19% above the planned 33,000, and with buffers, ties, the clock tree and
-repair the routed block holds 54,115 cells.
+repair the routed block holds 54,054 cells.
 
 ## RTL freeze
 
@@ -76,7 +78,7 @@ and their halos leave, is listed below.
 | Die | 1,839.36 x 1,341.90 um, 2,468,237 um2, aspect 1.37:1 |
 | Core | 1,820.16 x 1,319.22 um (3,792 sites x 349 rows), 2,401,191 um2 |
 | Area left by the SRAMs and halos | 1,627,356 um2 |
-| Utilization of that area | 52.1% placed (run r03), 61.8% final (run r07) |
+| Utilization of that area | 52.1% placed (run r03), 61.8% final (run r08) |
 
 ## Layout of the repository
 
