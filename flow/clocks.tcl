@@ -120,13 +120,6 @@ proc balance_clk_axi {estimate} {
 # extraction that is loaded; the new nets are timed without wires until the
 # block is extracted again.
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
 # Puts a buffer of the given cell in front of one pin, beside it, and returns
 # the buffer.
 proc buffer_pin {pin_name cell name} {
