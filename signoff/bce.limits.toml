@@ -93,3 +93,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 1,839.36 x 1,341.90 um, so that the cells of
+# the first placement take 52% of the area that the SRAMs and halos leave
+[[goal]]
+figure = "die_area_um2"
+max = 2468240.0
