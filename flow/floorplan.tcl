@@ -44,7 +44,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# Placement prices every net on the signal layers. The clock trunks move up
+# to their own layers from the tree stage on.
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ----------------------------------------------------------------------------
 # SRAMs by master

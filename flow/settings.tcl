@@ -25,7 +25,11 @@ set table_master     RM_IHPSG13_1P_256x32_c2_bm_bist
 set track_pitch_x    0.48
 set track_pitch_y    0.42
 set signal_layers    Metal2-Metal5
-set clock_layers     Metal2-Metal5
+
+# Clock nets above the register pins (trunk, gate inputs and branches) take
+# Metal4 and Metal5, which have a quarter of the resistance of Metal2. The
+# tree builder prices trunks by these layers, so it plans fewer repeaters.
+set clock_layers     Metal4-Metal5
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -64,9 +68,13 @@ set place_density    0.60
 # Clock tree
 # ----------------------------------------------------------------------------
 set cts_root_buffer     sg13g2_buf_16
-set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size    8
-set cts_cluster_span    60.0
+
+# The buf_4 stages were the slowest of the run r08 latest paths, and the
+# registers of one gate spread over 200 um and more, where 60 um clusters
+# left leaf buffers driving two registers.
+set cts_buffers         {sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_span    150.0
 set balance_buffer      sg13g2_buf_4
 set balance_step        0.10
 set balance_most        6
