@@ -75,19 +75,26 @@ gds: finish
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner's timing view is written in a session of its own; the slow one
-# writes the LEF abstract too. The netlist, parasitics and GDS are the final
-# stages' own.
+# Each mode's constraints are written as plain SDC from the final layout with
+# every corner loaded. Each corner's timing view is then written in a session
+# of its own from the function-mode file; the slow one writes the LEF abstract
+# too. The netlist, parasitics and GDS are the final stages' own.
 VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift
 
-$(BUILD)/views/bce_top_%.lib: $(BUILD)/finish/bce_top.odb flow/views.tcl flow/settings.tcl flow/kit.tcl constraints/bce_func.sdc
+$(BUILD)/views/bce_top_%.sdc: $(BUILD)/finish/bce_top.odb flow/handoff_sdc.tcl flow/kit.tcl constraints/bce_%.sdc
+	@mkdir -p $(BUILD)/views/$*
+	BCE_MODE=$* $(call PNR,$(BUILD)/views/$*,flow/handoff_sdc.tcl)
+	@grep "^handoff_sdc:" $(BUILD)/views/$*/log.txt
+
+$(BUILD)/views/bce_top_%.lib: $(BUILD)/finish/bce_top.odb $(BUILD)/views/bce_top_func.sdc flow/views.tcl flow/settings.tcl flow/kit.tcl
 	@mkdir -p $(BUILD)/views/$*
 	BCE_CORNER=$* $(call PNR,$(BUILD)/views/$*,flow/views.tcl)
 	@grep "^views:" $(BUILD)/views/$*/log.txt
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/bce_top_$(corner).lib)
+views: $(foreach mode,$(VIEW_MODES),$(BUILD)/views/bce_top_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/bce_top_$(corner).lib)
 	cp $(BUILD)/finish/bce_top.v $(BUILD)/eco/bce_top.spef $(BUILD)/eco/bce_top.gds $(BUILD)/views/
-	@ls $(BUILD)/views/bce_top.*
+	@ls $(BUILD)/views/bce_top.* $(BUILD)/views/bce_top_*.sdc
 
 # ----------------------------------------------------------------------------
 # Timing by mode
