@@ -10,6 +10,7 @@ RTL_FILES ?= $(RTL_DIR)/bce_pkg.sv $(filter-out $(RTL_DIR)/bce_pkg.sv,$(sort $(w
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/views.mk
 
 export BCE_BUILD     := $(BUILD)
 export BCE_RTL_FILES := $(RTL_FILES)
