@@ -94,9 +94,8 @@ foreach port $ports {
 # ============================================================================
 # Flat timing of the routed block at one corner
 # ============================================================================
-# The port budgets of the views SDC count from the clock pins in both
-# sessions: without ::clock_tree_built the SDC's mean-arrival helper leaves
-# out the reference register, which the model session has no way to name.
+# The port budgets count from the clock pins in both sessions, since the
+# model session has no register to name as the reference pin.
 if {$step eq "flat"} {
     set corner $::env(BCE_CORNER)
     foreach liberty [corner_liberty $corner] {
@@ -105,7 +104,7 @@ if {$step eq "flat"} {
     read_verilog $netlist
     link_design bce_top
     read_spef $views/bce_top.spef
-    read_sdc $views/bce_top.sdc
+    read_sdc $out/ports.sdc
     set_propagated_clock [all_clocks]
     time_resets_as_recovery
 
@@ -161,7 +160,7 @@ link_design chip_top
 # The derates of the views SDC apply at the top as well. The model's setup and
 # hold arcs carry the block's own derates, but its clock-to-output arcs carry
 # none and come out up to 0.2 ns early at the slow corner without them.
-read_sdc $views/bce_top.sdc
+read_sdc $out/ports.sdc
 set_propagated_clock [all_clocks]
 time_resets_as_recovery
 

@@ -4,14 +4,14 @@
 
 .PHONY: check-handoff-sdc test-check-handoff-sdc
 
-# Views as handed to the chip top, and the sign-off they must agree with. A
-# full sign-off writes its report under build/signoff/bce; the record holds
-# the figures of the signed-off run.
+# Views as handed to the chip top, and the sign-off they must agree with. The
+# full sign-off of make signoff writes its report under build/signoff; the
+# record holds the figures of the signed-off run.
 HANDOFF_VIEWS   ?= $(BUILD)/views
 HANDOFF_SDC_DIR ?= $(HANDOFF_VIEWS)
 HANDOFF_MODES   ?= func shift
 HANDOFF_CORNERS ?= slow fast
-SIGNOFF_REPORT  ?= build/signoff/bce/report.json
+SIGNOFF_REPORT  ?= $(BUILD)/signoff/report.json
 SIGNOFF_RECORD  ?= runs/signoff.csv
 
 # ----------------------------------------------------------------------------

@@ -16,9 +16,20 @@ views_session = BCE_VIEWS=$(VIEWS) BCE_VIEWS_OUT=$(VIEWS_CHECKS) BCE_VIEWS_STEP=
     $(1) -no_splash -threads 1 -exit scripts/check_views.tcl > $(3) 2>&1
 
 # ----------------------------------------------------------------------------
+# Constraints of both sessions
+# ----------------------------------------------------------------------------
+# The hand-off function-mode file without its driving cells, and with the
+# port delays counted from the clock ports, since the model session has no
+# register pin to refer them to.
+$(VIEWS_CHECKS)/ports.sdc: $(VIEWS)/bce_top_func.sdc
+	@mkdir -p $(VIEWS_CHECKS)
+	sed -e '/^ *set_driving_cell /d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $@
+	@! grep -q "reference_pin\|set_driving_cell" $@ || { echo "views: $@ still holds a reference pin or driving cell"; false; }
+
+# ----------------------------------------------------------------------------
 # Flat timing of the routed block, one corner a session
 # ----------------------------------------------------------------------------
-$(VIEWS_CHECKS)/flat_%.txt: $(VIEWS)/bce_top.v $(VIEWS)/bce_top.spef $(VIEWS)/bce_top.sdc scripts/check_views.tcl flow/kit.tcl
+$(VIEWS_CHECKS)/flat_%.txt: $(VIEWS)/bce_top.v $(VIEWS)/bce_top.spef $(VIEWS_CHECKS)/ports.sdc scripts/check_views.tcl flow/kit.tcl
 	@mkdir -p $(VIEWS_CHECKS)
 	$(call views_session,sta,flat,$(VIEWS_CHECKS)/flat_$*.log,BCE_CORNER=$*) || { tail -5 $(VIEWS_CHECKS)/flat_$*.log; false; }
 	@test -s $@ || { echo "views: no flat timing at $*"; false; }
