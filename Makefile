@@ -20,7 +20,7 @@ FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/kit.tcl
 CONSTRAINTS  := constraints/bce_func.sdc constraints/bce_shift.sdc constraints/bce_flow.sdc
 
 .PHONY: all synth floorplan pins scan pdn place cts route eco finish gds views timing image check-floorplan test-check-floorplan \
-        lec signoff-early model-test cases check-cases sim signoff-function ci picture clean FORCE
+        lec signoff-early signoff model-test cases check-cases sim signoff-function ci picture clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -184,6 +184,28 @@ signoff-function:
 # Landing checks
 # ----------------------------------------------------------------------------
 ci: model-test check-cases sim signoff-function place check-floorplan test-check-floorplan lec signoff-early
+
+# ----------------------------------------------------------------------------
+# Full rebuild and sign-off
+# ----------------------------------------------------------------------------
+# Outside CI. The build folder is emptied first, every level is rebuilt to
+# GDS on a fixed thread count, and each step stops the target when it fails.
+# The views come before the sign-off run, which compares them with the
+# released ones in views/.
+SIGNOFF_THREADS := 8
+SIGNOFF_FLAGS   ?=
+
+signoff:
+	rm -rf $(BUILD)/*
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) finish
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) views
+	signoff run signoff/bce.toml --out $(BUILD)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) own-checks
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) check-views check-handoff-sdc
+	@echo "GDS and DEF:           $(BUILD)/eco/bce_top.gds, $(BUILD)/eco/bce_top.def"
+	@echo "sign-off report:       $(BUILD)/signoff"
+	@echo "own checks:            $(BUILD)/checks"
+	@echo "hand-off views:        $(BUILD)/views"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
