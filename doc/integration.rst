@@ -6,66 +6,290 @@
 Eleuthera-BCE integration notes
 ===================================
 
-1. Block
-========
+1. Block and views
+==================
 
 Eleuthera-BCE is delivered as the hardened block ``bce`` (module
-``bce_top``). The views listed in the following table are built by
-``make views`` into ``build/views/`` from the project's own sources.
+``bce_top``), with a die of 1,839.36 x 1,341.90 um. ``make views`` writes
+the views listed in the following table into ``build/views/`` from a
+finished build.
 
-==========  =================================================================
-View        Content
-==========  =================================================================
-GDS         layout of the block, standard cells and SRAMs merged
-LEF         abstract with pins on the block edge and supply pins on TopMetal1
-Liberty     one timing model for each corner (slow, typical, fast), each
-            written in a session with only that corner loaded
-Netlist     final Verilog netlist with scan chains, without fill cells
-SPEF        parasitics of the final layout, extracted with nominal rules
-SDC         function-mode constraints without driving cells; the shift-mode
-            constraints are ``constraints/bce_shift.sdc``
-==========  =================================================================
+=======  ==========================  ==========================================
+View     File in ``build/views/``    Written by
+=======  ==========================  ==========================================
+GDS      ``bce_top.gds``             ``make finish``, copied by ``make views``
+LEF      ``bce_top.lef``             ``make build/views/bce_top_slow.lib``
+Liberty  ``bce_top_slow.lib``        ``make build/views/bce_top_slow.lib``
+Liberty  ``bce_top_typ.lib``         ``make build/views/bce_top_typ.lib``
+Liberty  ``bce_top_fast.lib``        ``make build/views/bce_top_fast.lib``
+Netlist  ``bce_top.v``               ``make finish``, copied by ``make views``
+SPEF     ``bce_top.spef``            ``make finish``, copied by ``make views``
+SDC      ``bce_top_func.sdc``        ``make build/views/bce_top_func.sdc``
+SDC      ``bce_top_shift.sdc``       ``make build/views/bce_top_shift.sdc``
+=======  ==========================  ==========================================
 
-2. Clocks
+The GDS holds the standard cells and the SRAMs merged. The netlist is the
+final one with the scan chains and without fill cells. The SPEF is the
+router's single extraction of the final layout with nominal rules, and it
+serves all three corners.
+
+The Liberty views and the abstract are written by ``flow/views.tcl``, one
+corner a session, and the slow session writes the abstract as well. Each
+session loads the Liberty of its corner only, because with several
+corners loaded a written model can take one corner's clock-to-output delays
+into another's and hide hold misses at the top. Each model is timed with the
+hand-off function-mode SDC without its driving cells, since the chip top
+drives the ports itself. The two SDC files are written by
+``flow/handoff_sdc.tcl`` and described in section 7.
+
+The layout stages rerun only when the checksums of their inputs change, so
+``make views`` on a finished build writes the views again without touching
+the layout. To rebuild them, ``build/views/`` is removed and ``make views``
+is run again. ``make signoff`` empties the build folder, rebuilds the block to
+GDS, writes the views and runs the full sign-off. It then runs the project's
+own checks, the views check (section 9) and the hand-off SDC check
+(section 7). At release the LEF abstract and the three Liberty views are
+committed in ``views/``, and the full sign-off compares them with the rebuilt
+ones.
+
+2. Pins
+=======
+
+The signal pins are 0.20 um wide and 0.72 um deep, on Metal3 on the west edge
+and on Metal4 on the north and south edges. Their positions are listed by
+interface in the following table. A range covers the pin shapes along the
+edge, in um from the block origin at the lower left. The figures come from
+the abstract of run r08, whose pin placement the final layout keeps.
+
+=======================  ===========================================  ====  =====  ======  ======================
+Interface                Ports                                        Pins  Edge   Layer   Range (um)
+=======================  ===========================================  ====  =====  ======  ======================
+Sample input             ``adc_i``, ``adc_q``, ``adc_valid``          21    west   Metal3  y 171.68 to 213.88
+Record stream            ``rec_data``, ``rec_valid``, ``rec_last``,   67    north  Metal4  x 865.82 to 1,024.42
+                         ``rec_ready``
+AXI4-Lite and interrupt  ``s_axi_*``, ``irq``                         107   north  Metal4  x 448.22 to 702.82
+Scan                     ``scan_in``, ``scan_out``                    16    south  Metal4  x 160.22 to 359.62
+Clocks                   ``clk_core``, ``clk_axi``                    2     west   Metal3  y 26.78 to 29.08
+Resets                   ``rst_core_n``, ``rst_axi_n``                2     west   Metal3  y 51.98 to 54.28
+Test control             ``test_mode``                                1     south  Metal4  x 198.62 to 198.82
+Test control             ``scan_en``                                  1     south  Metal4  x 376.22 to 376.42
+=======================  ===========================================  ====  =====  ======  ======================
+
+The scan inputs lie between x = 160.22 and 314.02 um and the scan outputs
+between x = 342.62 and 359.62 um. ``clk_core`` is the lower of the two clock
+pins and ``rst_core_n`` the lower of the two reset pins.
+
+3. Clocks
 =========
 
 ``clk_axi`` must be ``clk_core`` divided by 2, with every rising edge of
 ``clk_axi`` on a rising edge of ``clk_core``. The block times the paths
 between the two domains as synchronous paths, and the chip top cannot see
-them in the Liberty model. The two clock pins may arrive up to 0.5 ns apart
-at the block boundary. The block's constraints add this to the uncertainty
-between the clocks, so a larger difference is not covered by the block's
-sign-off.
+them in the Liberty views. The two clock pins may arrive up to 0.5 ns apart.
+The block's constraints add this to the uncertainty between the clocks, so a
+larger difference is not covered by the block's sign-off. Both clocks enter
+at the southwest corner.
 
 The Liberty views include the block's own clock insertion delay, which the
-chip top's tree must allow for: 2.42 ns on ``clk_core`` and 2.24 ns on
-``clk_axi`` at the slow corner, 1.08 ns and 0.98 ns at the fast corner, to
-the latest register and without derates (run r08). Both clocks enter at the southwest corner. Both must run while either reset
-is held, because each reset is asserted and released through a synchronizer
-in its own domain.
+chip top's tree must allow for. The insertion to the latest register of each
+domain is listed by corner in the following table. The figures were measured
+by ``make check-clock-tree`` on the final layout's extraction, without
+derates (final layout, commit 787cdf5).
 
-3. Resets
-=========
+======  ============================  ============================
+Corner  ``clk_core`` insertion (ns)   ``clk_axi`` insertion (ns)
+======  ============================  ============================
+slow    2.078                         2.031
+typ     TYP_CORE                      TYP_AXI
+fast    0.921                         0.922
+======  ============================  ============================
 
-``rst_core_n`` and ``rst_axi_n`` are asynchronous, active low, and each
-takes effect two clock edges after it is sampled. The behaviour of each
-reset alone, and the first accepting edge of every port after its release,
-are given in the Eleuthera-BCE interface specification, section 5.
+At the slow corner the skew is 0.269 ns in the ``clk_core`` domain and
+0.105 ns in the ``clk_axi`` domain (final layout, commit 787cdf5).
 
-4. Test
+4. Clock and reset sequencing
+=============================
+
+``rst_core_n`` and ``rst_axi_n`` are asynchronous and active low. Each pin
+passes through a two-flop synchronizer clocked by its domain, for
+assertion as well as release, so the domain reset changes only on a clock
+edge. Both clocks must therefore run while either reset is held. In test
+mode the synchronizers are bypassed and the reset pins act directly. The
+behaviour of each reset alone, and the first accepting edge of each port
+after its release, are given in the Eleuthera-BCE interface specification,
+section 5.
+
+5. Test
 =======
 
-In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-25 MHz from the tester. ``test_mode`` also bypasses the reset synchronizers,
-so the reset pins then act directly. The eight chains run from
-``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 shift on ``clk_core`` and
-chain 7 on ``clk_axi``.
+Full scan uses eight chains, each from ``scan_in[k]`` to ``scan_out[k]``.
+The chains are listed in the following table with their lengths in run r08.
 
-5. Power
+=======  ============  =======================
+Chains   Clock         Flops in each chain
+=======  ============  =======================
+0 to 6   ``clk_core``  1,085 to 1,087
+7        ``clk_axi``   155
+=======  ============  =======================
+
+In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+25 MHz from the tester. ``scan_en`` also holds the clock gates open through
+their test enable. ``test_mode`` is static within a test session.
+
+The shift-mode constraints (``bce_top_shift.sdc``, section 7) time the shift
+at 40 ns on both clocks with ``test_mode`` and ``scan_en`` held at 1. Chain 7
+and the AXI ports are timed against ``clk_axi``, and the other chains and
+ports against ``clk_core``.
+
+6. Power
 ========
 
-The block has one supply, VDD and VSS, with pins on TopMetal1 straps. The
-chip top connects to them from TopMetal2 and must leave TopMetal2 over the
-block to itself. The block's own static drop is held to 3% of the supply on
-each rail, measured from its TopMetal1 pins. The chip top budgets its own
-grid's drop on top of this figure.
+The block has one supply at 1.2 V. The VDD and VSS pins are the TopMetal1
+straps over their full length. The straps are listed in the following table,
+from the abstract of run r08.
+
+===  ======  ==========  ==========  ========================
+Net  Straps  Width (um)  Pitch (um)  Centre of first strap (um)
+===  ======  ==========  ==========  ========================
+VSS  48      2.20        37.80       x 16.86
+VDD  48      2.20        37.80       x 35.76
+===  ======  ==========  ==========  ========================
+
+The straps run from y = 10.71 um or 11.12 um up to y = 1,330.78 um. The
+block uses no TopMetal2, which is left to the chip top over the whole block,
+and the chip top connects to the straps from it.
+
+The block's static drop is held to 3% of the supply on each rail,
+measured from its TopMetal1 pins. The sign-off of run r08 measured 0.054% on
+VDD and 0.050% on VSS. The chip top budgets the drop of its grid on top of
+this figure.
+
+7. Timing constraints
+=====================
+
+``bce_top_func.sdc`` and ``bce_top_shift.sdc`` are plain SDC, written by
+``flow/handoff_sdc.tcl`` from the signed-off mode constraints
+``constraints/bce_func.sdc`` and ``constraints/bce_shift.sdc``. They contain
+no ``source``, no procedures and no Tcl variables, and each exception keeps
+the comment that gives its reason. Their content is listed in the following
+table. The function-mode port budgets are those of the Eleuthera-BCE
+interface specification, section 1.
+
+===============================  ===============================  ===============================
+Setting                          ``bce_top_func.sdc``             ``bce_top_shift.sdc``
+===============================  ===============================  ===============================
+Periods of ``clk_core``,         8.3333 and 16.6666 ns            40 and 40 ns
+``clk_axi``
+Uncertainty per clock            as the Eleuthera-BCE             as in function mode
+                                 specification, section 8.1
+Uncertainty between domains      0.5 ns added to setup and hold   as in function mode
+Cell and net derates             0.95 early, 1.05 late            as in function mode
+Design rules                     fanout 8, transition 1.0 ns,     as in function mode
+                                 clock transition 0.5 ns
+``test_mode``, ``scan_en``       case analysis 0                  case analysis 1
+Reset pins                       ``set_max_delay`` 8 ns,          ``set_max_delay`` 20 ns,
+                                 hold false                       hold false
+Port delays                      interface budgets, and 4.0 ns    10 ns on each data and
+                                 on the scan ports                scan port
+Boundary drive and load          ``sg13g2_buf_4``, 20 fF          as in function mode
+Analysis                         propagated clocks, on-chip       as in function mode
+                                 variation
+===============================  ===============================  ===============================
+
+The reset bound stands in for the clock relation of the asynchronous reset
+pins. It covers the first stage of each synchronizer and, in test mode, the
+bypass to the domain reset. Hold is false from the reset pins because the
+synchronizer absorbs any arrival.
+
+Port delays count from a ``-reference_pin``, the clock pin of the register of
+the handed netlist whose arrival lies nearest the mean register arrival of
+its clock at all three corners. The delays therefore follow the block's clock
+tree at each corner. A comment in each file gives the mean arrivals for
+tools that need plain numbers.
+
+Sign-off also times recovery, removal and clock-gating checks. These are
+settings of the timer that SDC cannot carry, so the chip top must enable
+them in its timer.
+
+``make check-handoff-sdc`` times both modes at the slow and fast corners in a
+timer session that reads only the handed netlist, the SPEF, the kit's
+Liberty and these files. The worst slacks must agree with the block's
+sign-off within 0.15 ns. The largest difference on run r08 was 0.137 ns, for
+shift-mode setup at the slow corner on the reset bound to ``s_axi_wready``.
+The difference comes from the parasitics, because the handed SPEF is the
+router's single extraction and sign-off extracts each corner with that
+corner's rules.
+
+8. Antenna figures
+==================
+
+The abstract gives antenna figures for every signal pin, on the pin's layer.
+VDD and VSS carry none. The figures are listed in the following table, with
+their ranges in the abstract of run r08.
+
+=======  =====================================  ==============================================
+Pins     Figures                                Content
+=======  =====================================  ==============================================
+Input    ``ANTENNAGATEAREA``                    gate area of the one cell input on the net
+                                                (the port buffer), 0.109 to 1.451 um2
+Input    ``ANTENNAMAXAREACAR``,                 cumulative ratios inside the block
+         ``ANTENNAMAXSIDEAREACAR``,
+         ``ANTENNAMAXCUTCAR``
+Output   ``ANTENNADIFFAREA``                    diffusion area of the driver, 0.632 to
+                                                2.827 um2
+Either   ``ANTENNAPARTIALMETALAREA``,           metal on the pin layer and the layers above
+         ``ANTENNAPARTIALMETALSIDEAREA``        it that the net reaches
+=======  =====================================  ==============================================
+
+A net that leaves its pin through a via to the layer below has no partial
+metal area listed, which is the case for 61 inputs and 20 outputs in run
+r08. Metal below the pin layer is not listed. That metal is under 1 um2 on
+each net, against gate areas of 0.1 um2 and more. No diodes were added at the pins. The figures
+were present in the abstract as written, so it needed no post-processing.
+
+9. Views check
+==============
+
+``make check-views`` reads the technology LEF, the abstract, a top with one
+instance of the block and the three corner models in one session. For each
+port it checks the presence, direction and bus width in the LEF and the
+models, the edge against the port table of the interface specification and
+the antenna figures of section 8. It then compares the setup and hold slack
+of each port through the model with the flat routed block at the same
+corner, to a tolerance of 20 ps. The largest differences on run r08, model
+minus flat, are listed in the following table.
+
+======  ==========  =========
+Corner  Setup (ps)  Hold (ps)
+======  ==========  =========
+slow    -6.5        -2.0
+typ     -2.5        -1.5
+fast    -1.9        -0.9
+======  ==========  =========
+
+The chip top must apply 5% late and early cell derates to the block instance,
+because the clock-to-output arcs of the models carry no derate. Without them
+the output slacks of run r08 came out optimistic by up to 0.195 ns at the
+slow corner, 0.129 ns at the typical corner and 0.088 ns at the fast corner.
+The reset pins must be timed as recovery against their clock, since the
+models have recovery arcs and no removal arcs.
+
+Shift mode is not compared by the check. The arcs of the clock pins (minimum
+period and pulse width) are not compared either.
+
+10. Open items
+==============
+
+The items still open in ``signoff/pending`` are listed in the following
+table. Neither breaks a limit of the sign-off.
+
+=======================  ====================================================================
+Item                     State
+=======================  ====================================================================
+``own:clock_insertion``  The 2.0 ns target is missed at the slow corner, with 2.078 ns on
+                         ``clk_core`` and 2.031 ns on ``clk_axi`` (final layout, commit
+                         787cdf5). Both are within the 2.7 ns limit.
+``own:clock_trunk``      The planned hand-built trunk with the unit gates at its taps is not
+                         built. The router's tree builder places the trunk on Metal4 and
+                         Metal5 instead.
+=======================  ====================================================================
