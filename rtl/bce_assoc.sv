@@ -596,9 +596,20 @@ module bce_assoc
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  // The sweep results must be complete when the scores are taken.
+  // The check starts after the first edge with the reset low, because until
+  // the synchronizer has passed the pin the domain reset can read high while
+  // the registers still hold their power-up values.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  // The sweep results must be complete when the scores are taken. The
+  // property has no implication, which the formal front end cannot read.
   sweep_done_before_score: assert property (
-    @(posedge clk) disable iff (!rst_n) freq_done |-> !(close || sweep_busy || s0_valid || s1_valid || s2_valid)
+    @(posedge clk) disable iff (!rst_n)
+      !(reset_seen && freq_done) || !(close || sweep_busy || s0_valid || s1_valid || s2_valid)
   );
 
 endmodule
