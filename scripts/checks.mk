@@ -3,7 +3,8 @@
 # ============================================================================
 
 .PHONY: check-scan-shift test-check-scan-shift check-reset test-check-reset \
-        check-clock-tree test-check-clock-tree check-power test-check-power own-checks test-own-checks
+        check-clock-tree test-check-clock-tree check-power test-check-power own-checks test-own-checks \
+        prove-assoc test-prove-assoc
 
 CHECKS := $(BUILD)/checks
 
@@ -146,6 +147,45 @@ test-check-power: $(foreach run,$(POWER_RUNS),$(CHECKS)/power/$(run).vcd)
 	@grep -q "FAIL: idle at 100.0% of the workload" $(CHECKS)/power_bad.log || \
 	    { cat $(CHECKS)/power_bad.log; echo "power check failed for another reason"; exit 1; }
 	@echo "power check rejects the workload as idle, as it should"
+
+# ----------------------------------------------------------------------------
+# Sweep order of the association unit, by proof
+# ----------------------------------------------------------------------------
+# The framer task proves the close spacing that the sweep task assumes.
+FORMAL      := $(BUILD)/formal
+ASSOC_SBY   ?= tb/formal/assoc_sweep.sby
+ASSOC_TASKS := framer sweep
+
+prove-assoc:
+	@mkdir -p $(FORMAL)
+	@status=0; for task in $(ASSOC_TASKS); do \
+	    log=$(FORMAL)/assoc_$$task.log; \
+	    sby -f -d $(FORMAL)/assoc_$$task $(ASSOC_SBY) $$task > $$log 2>&1; code=$$?; \
+	    grep "summary:   failed assertion" $$log; \
+	    if [ $$code -eq 0 ] && grep -q "DONE (PASS, rc=0)" $$log; then \
+	        echo "prove-assoc: $$task PASS in $$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $$log) s"; \
+	    else echo "prove-assoc: $$task FAIL ($$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $$log || echo 'no verdict'))"; status=1; fi; \
+	done; exit $$status
+
+# A readout that starts two cycles after the close gives freq_done while the
+# sweep is still in its pipeline, and a finish window of 20 samples lets
+# closes come 22 cycles apart.
+test-prove-assoc:
+	@mkdir -p $(FORMAL)/bad
+	sed -f tests/cases/freq_early_scan.sed rtl/bce_freq.sv > $(FORMAL)/bad/bce_freq.sv
+	sed -f tests/cases/framer_short_window.sed rtl/bce_energy.sv > $(FORMAL)/bad/bce_energy.sv
+	@! cmp -s rtl/bce_freq.sv $(FORMAL)/bad/bce_freq.sv || { echo "freq_early_scan.sed changed nothing"; false; }
+	@! cmp -s rtl/bce_energy.sv $(FORMAL)/bad/bce_energy.sv || { echo "framer_short_window.sed changed nothing"; false; }
+	sed -e 's|^rtl/bce_freq.sv$$|$(FORMAL)/bad/bce_freq.sv|' -e 's|^rtl/bce_energy.sv$$|$(FORMAL)/bad/bce_energy.sv|' \
+	    $(ASSOC_SBY) > $(FORMAL)/bad/assoc_sweep.sby
+	@test $$(diff $(ASSOC_SBY) $(FORMAL)/bad/assoc_sweep.sby | grep -c '^>') -eq 2 || { echo "the proof does not read both units"; false; }
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory prove-assoc ASSOC_SBY=$(FORMAL)/bad/assoc_sweep.sby \
+	    FORMAL=$(FORMAL)/bad > $(FORMAL)/bad.log 2>&1; then \
+	    echo "sweep proof passed an early readout and a short window"; exit 1; fi
+	@grep -q "failed assertion .*u_assoc.sweep_done_before_score" $(FORMAL)/bad/assoc_sweep.log && \
+	    grep -q "failed assertion .*close_gap" $(FORMAL)/bad/assoc_framer.log || \
+	    { cat $(FORMAL)/bad.log; echo "sweep proof failed for another reason"; exit 1; }
+	@echo "sweep proof rejects the early readout and the short window, as it should"
 
 # ----------------------------------------------------------------------------
 # All own checks and their bad inputs
