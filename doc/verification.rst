@@ -410,3 +410,71 @@ The sign-off check simulates each mutant as a flattened netlist with the
 sign-off bench, which leaves the white-box checks out, so the six remain
 survivors there. With the longer ``reset_core`` run the draw and every
 verdict of the last mutant run are unchanged.
+
+7. Sweep order in the association unit
+======================================
+
+``bce_assoc`` carries the assertion ``sweep_done_before_score``, which
+requires ``close``, ``sweep_busy`` and the valid flags of pipeline stages 0
+to 2 to be low whenever ``freq_done`` is high. After a close the sweep keeps
+``sweep_busy`` high in cycles 1 to 11 and stage 2 valid up to cycle 14, while
+``freq_done`` follows in cycle 25, after the CORDIC and the histogram
+readout. The framer opens no burst inside the finish window of 40 samples,
+so two closes are at least 42 cycles apart.
+
+The assertion is enabled only after the first ``clk_core`` edge at which the
+domain reset is low (``reset_seen``). Until the synchronizer has passed the
+pin, the domain reset can read high while every register still holds its
+power-up value, and there the assertion is not meant to hold. In the
+simulator, with ``bce_top`` started from a random two-state start, the
+``idle`` run was repeated for seeds 1 to 200. The assertion of commit 8a29bbe fired
+in 47 of them, always at the first ``clk_core`` edge, and that of commit
+029a35e fired in none. In the same runs the white-box checks of the
+testbench (``pending_words``, ``single_write`` and ``dropped_in_access``)
+still failed at the first edge in 57 seeds. Synthesis removes ``reset_seen``
+as unused, and the netlist synthesized from commit 029a35e equals that of
+commit 8a29bbe.
+
+7.1 Proof
+---------
+
+``tb/formal/assoc_sweep.sby`` proves the order with SymbiYosys, Yosys and its
+SystemVerilog front end, by k-induction with Yices (``make prove-assoc``, from
+the project root, results under ``build/formal``). Each task starts with the
+domain reset low and lets it change on any later clock edge. Every other
+input is free, ``scan_en`` is 0, and the clock gates use the cell model of
+``tb/models``, with two solver steps to a clock cycle. The tasks are listed in
+the following table.
+
+========  ===========================  ==================  =======================================
+Task      Units                        Assumed             Proved
+========  ===========================  ==================  =======================================
+framer    ``bce_energy``               nothing             ``close`` is 0 in reset, and two closes
+                                                           are at least 42 cycles apart
+sweep     ``bce_freq``, ``bce_assoc``  the framer's        ``sweep_done_before_score``
+                                       ``close`` spacing
+========  ===========================  ==================  =======================================
+
+The results of commit b78ac2a are listed in the following table. With one
+step less, each induction fails from states that no reset leads to.
+
+========  ===============  ==============  ==========
+Task      Induction depth  Fails at depth  Time
+========  ===============  ==============  ==========
+framer    85 steps         84 steps        31 s
+sweep     55 steps         54 steps        2 s
+========  ===============  ==============  ==========
+
+``make test-prove-assoc`` runs both tasks on two bad inputs in
+``tests/cases``. With ``freq_early_scan.sed`` the readout starts two cycles
+after the close, and the sweep task fails on ``sweep_done_before_score`` with
+a trace from reset (step 27). With ``framer_short_window.sed`` the finish
+window is 20 samples, and the framer task fails on the close spacing (step
+57). The early readout in the ``ties`` run of the simulator fired the
+assertion 31 times.
+
+The assertion of commit 8a29bbe, without ``reset_seen`` and written without
+the implication, was also run by the sweep task on a copy of the unit. It is
+proved from reset, and with the domain reset free at the start it fails at
+the first clock edge (step 1). The assertion of commit 029a35e is proved from
+that start as well.
