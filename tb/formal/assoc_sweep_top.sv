@@ -2,9 +2,7 @@
 // assoc_sweep_top.sv  Formal harness of the sweep and histogram readout
 // ============================================================================
 
-module assoc_sweep_top
-  import bce_pkg::*;
-(
+module assoc_sweep_top (
   input  logic        clk,
   input  logic        reset_pin_n,
 
