@@ -100,7 +100,7 @@ derates (final layout, commit 787cdf5).
 Corner  ``clk_core`` insertion (ns)   ``clk_axi`` insertion (ns)
 ======  ============================  ============================
 slow    2.078                         2.031
-typ     TYP_CORE                      TYP_AXI
+typ     1.353                      1.326
 fast    0.921                         0.922
 ======  ============================  ============================
 

@@ -169,9 +169,9 @@ strap, is under half the budget at 20 times the mean density, and under
 1 mV at the mean.
 
 The TopMetal1 straps are the pins, so they add no drop of their own to the
-block's figure. A strap carries about 3.3 mA (167 mA over 50 straps of each
+block's figure. A strap carries about 3.5 mA (167 mA over 48 straps of each
 net), against 33 mA allowed at 2.2 um. Fed at its two ends only, a strap would
-drop 5.8 mV (13.9 ohm over its length). Metal5 is also a signal layer. The
+drop 6.0 mV (13.9 ohm over its length). Metal5 is also a signal layer. The
 core straps take 6.3% of it (two 1.2 um straps in 37.80 um), and the SRAM
 straps 14.6% over the macros.
 

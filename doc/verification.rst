@@ -429,10 +429,10 @@ power-up value, and there the assertion is not meant to hold. In the
 simulator, with ``bce_top`` started from a random two-state start, the
 ``idle`` run was repeated for seeds 1 to 200. The assertion of commit 8a29bbe fired
 in 47 of them, always at the first ``clk_core`` edge, and that of commit
-029a35e fired in none. In the same runs the white-box checks of the
+f41ac95 fired in none. In the same runs the white-box checks of the
 testbench (``pending_words``, ``single_write`` and ``dropped_in_access``)
 still failed at the first edge in 57 seeds. Synthesis removes ``reset_seen``
-as unused, and the netlist synthesized from commit 029a35e equals that of
+as unused, and the netlist synthesized from commit f41ac95 equals that of
 commit 8a29bbe.
 
 7.1 Proof
@@ -455,7 +455,7 @@ sweep     ``bce_freq``, ``bce_assoc``  the framer's        ``sweep_done_before_s
                                        ``close`` spacing
 ========  ===========================  ==================  =======================================
 
-The results of commit b78ac2a are listed in the following table. With one
+The results of commit 9891d87 are listed in the following table. With one
 step less, each induction fails from states that no reset leads to.
 
 ========  ===============  ==============  ==========
@@ -476,5 +476,5 @@ assertion 31 times.
 The assertion of commit 8a29bbe, without ``reset_seen`` and written without
 the implication, was also run by the sweep task on a copy of the unit. It is
 proved from reset, and with the domain reset free at the start it fails at
-the first clock edge (step 1). The assertion of commit 029a35e is proved from
+the first clock edge (step 1). The assertion of commit f41ac95 is proved from
 that start as well.
