@@ -28,6 +28,19 @@ def   = "build/eco/bce_top.def"
 gds   = "build/eco/bce_top.gds"
 
 # ----------------------------------------------------------------------------
+# Released views
+# ----------------------------------------------------------------------------
+# The abstract and the timing models in views/ are those of the release
+# build, and make views must write the same again.
+[[rebuilt]]
+committed = "views/bce_top.lef"
+built     = "build/views/bce_top.lef"
+
+[[rebuilt]]
+committed = "views/bce_top_*.lib"
+built     = "build/views/bce_top_*.lib"
+
+# ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
 [[macro]]
