@@ -59,7 +59,7 @@ The signal pins are 0.20 um wide and 0.72 um deep, on Metal3 on the west edge
 and on Metal4 on the north and south edges. Their positions are listed by
 interface in the following table. A range covers the pin shapes along the
 edge, in um from the block origin at the lower left. The figures come from
-the abstract of run r08, whose pin placement the final layout keeps.
+the released abstract (``views/bce_top.lef``), whose pins are those of run r08.
 
 =======================  ===========================================  ====  =====  ======  ======================
 Interface                Ports                                        Pins  Edge   Layer   Range (um)
@@ -94,18 +94,18 @@ The Liberty views include the block's own clock insertion delay, which the
 chip top's tree must allow for. The insertion to the latest register of each
 domain is listed by corner in the following table. The figures were measured
 by ``make check-clock-tree`` on the final layout's extraction, without
-derates (final layout, commit 787cdf5).
+derates (run r10, the release build).
 
 ======  ============================  ============================
 Corner  ``clk_core`` insertion (ns)   ``clk_axi`` insertion (ns)
 ======  ============================  ============================
 slow    2.078                         2.031
-typ     1.353                      1.326
+typ     1.353                         1.326
 fast    0.921                         0.922
 ======  ============================  ============================
 
 At the slow corner the skew is 0.269 ns in the ``clk_core`` domain and
-0.105 ns in the ``clk_axi`` domain (final layout, commit 787cdf5).
+0.105 ns in the ``clk_axi`` domain (run r10, the release build).
 
 4. Clock and reset sequencing
 =============================
@@ -123,7 +123,7 @@ section 5.
 =======
 
 Full scan uses eight chains, each from ``scan_in[k]`` to ``scan_out[k]``.
-The chains are listed in the following table with their lengths in run r08.
+The chains are listed in the following table with their lengths in run r10.
 
 =======  ============  =======================
 Chains   Clock         Flops in each chain
@@ -160,8 +160,8 @@ block uses no TopMetal2, which is left to the chip top over the whole block,
 and the chip top connects to the straps from it.
 
 The block's static drop is held to 3% of the supply on each rail,
-measured from its TopMetal1 pins. The sign-off of run r08 measured 0.054% on
-VDD and 0.050% on VSS. The chip top budgets the drop of its grid on top of
+measured from its TopMetal1 pins. The sign-off of run r10 measured 0.054% on
+VDD and 0.047% on VSS. The chip top budgets the drop of its grid on top of
 this figure.
 
 7. Timing constraints
@@ -214,8 +214,9 @@ them in its timer.
 ``make check-handoff-sdc`` times both modes at the slow and fast corners in a
 timer session that reads only the handed netlist, the SPEF, the kit's
 Liberty and these files. The worst slacks must agree with the block's
-sign-off within 0.15 ns. The largest difference on run r08 was 0.137 ns, for
-shift-mode setup at the slow corner on the reset bound to ``s_axi_wready``.
+sign-off within 0.15 ns. The largest difference in run r10 was 0.113 ns, for
+shift-mode setup at the slow corner (0.137 ns in run r08, on the reset bound
+to ``s_axi_wready``).
 The difference comes from the parasitics, because the handed SPEF is the
 router's single extraction and sign-off extracts each corner with that
 corner's rules.
@@ -256,15 +257,15 @@ port it checks the presence, direction and bus width in the LEF and the
 models, the edge against the port table of the interface specification and
 the antenna figures of section 8. It then compares the setup and hold slack
 of each port through the model with the flat routed block at the same
-corner, to a tolerance of 20 ps. The largest differences on run r08, model
+corner, to a tolerance of 20 ps. The largest differences in run r10, model
 minus flat, are listed in the following table.
 
 ======  ==========  =========
 Corner  Setup (ps)  Hold (ps)
 ======  ==========  =========
-slow    -6.5        -2.0
-typ     -2.5        -1.5
-fast    -1.9        -0.9
+slow    -2.2        -2.5
+typ     -1.1        -1.2
+fast    -1.2        -0.7
 ======  ==========  =========
 
 The chip top must apply 5% late and early cell derates to the block instance,
@@ -287,8 +288,8 @@ table. Neither breaks a limit of the sign-off.
 Item                     State
 =======================  ====================================================================
 ``own:clock_insertion``  The 2.0 ns target is missed at the slow corner, with 2.078 ns on
-                         ``clk_core`` and 2.031 ns on ``clk_axi`` (final layout, commit
-                         787cdf5). Both are within the 2.7 ns limit.
+                         ``clk_core`` and 2.031 ns on ``clk_axi`` (run r10). Both are
+                         within the 2.7 ns limit.
 ``own:clock_trunk``      The planned hand-built trunk with the unit gates at its taps is not
                          built. The router's tree builder places the trunk on Metal4 and
                          Metal5 instead.

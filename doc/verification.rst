@@ -284,29 +284,30 @@ Skew                               0.6 ns     0.4 ns
 Difference at crossing registers   none       0.3 ns
 =================================  =========  ==========
 
-The last run (run r08) read the final layout of the repair stage on the
-routed block (``build/eco``) with that stage's extraction. Its results are
-listed in the following table, in ns. Every limit is met, and the skew and
-crossing targets are met at every corner. The insertion delay at the slow
-corner misses the 2.0 ns target in both domains.
+The last run (run r10, the release build) read the final layout of the
+repair stage on the routed block (``build/eco``) with that stage's
+extraction. Its results are listed in the following table, in ns. Every
+limit is met, and the skew and crossing targets are met at every corner. The
+insertion delay at the slow corner misses the 2.0 ns target in both
+domains.
 
 =======  =====================  =====================  ==========
 Corner   clk_core insertion,    clk_axi insertion,     Crossing
          skew                   skew
 =======  =====================  =====================  ==========
-slow     2.420, 0.386           2.239, 0.049           0.132
-typ      1.569, 0.243           1.433, 0.037           0.104
-fast     1.084, 0.172           0.975, 0.022           0.074
+slow     2.078, 0.269           2.031, 0.106           0.144
+typ      1.353, 0.183           1.326, 0.050           0.105
+fast     0.921, 0.133           0.922, 0.031           0.085
 =======  =====================  =====================  ==========
 
 The earliest ``clk_core`` sinks are SRAM clock pins, which the repair stage
-sets 0.08 to 0.15 ns ahead of their capture registers at the slow corner,
-and the latest are registers of ``u_assoc`` behind two cascaded clock gates.
-In run r07, before the repair stage trimmed the SRAM clock pins and the
-``clk_axi`` root, the slow-corner figures were 0.525 ns of ``clk_core`` skew
-and 0.385 ns at the crossing, both over their targets. On the placed layout
-the check stops at once, because ``clk_core`` drives 435 pins from its port
-(``no tree``).
+sets ahead of their capture registers at the slow corner, and the latest are
+registers behind two cascaded clock gates. Run r08, before the clock trunks
+moved to Metal4 and Metal5 (run r09), gave 2.420 ns and 0.386 ns for
+``clk_core`` at the slow corner, and run r07, before the repair stage trimmed
+the SRAM clock pins and the ``clk_axi`` root, 0.525 ns of ``clk_core`` skew
+and 0.385 ns at the crossing. On the placed layout the check stops at once,
+because ``clk_core`` drives 435 pins from its port (``no tree``).
 
 5.4 Power ratios
 ----------------
@@ -323,25 +324,24 @@ the function-mode constraints and propagated clocks, reads each VCD, requires
 design's total less the SRAM (macro) and pad groups. Idle power must be at
 most 18% and partial power at most 50% of the workload's.
 
-Run r08 used the final netlist and the routed layout of the frozen RTL
-(commit 8a29bbe, layout scripts of commit fe6b74d), with the parasitics that
-the repair stage on the routed block extracted. Its results are listed in
-the following table.
+Run r10 used the final netlist and the routed layout of the release build,
+with the parasitics that the repair stage on the routed block extracted. Its
+results are listed in the following table.
 
 ==========  ===================  ==========  ===============  ============
 Run         Window (us)          Cycles      Standard cells   Share
 ==========  ===================  ==========  ===============  ============
-workload    27.3 to 1,655.1      195,338     28.88 mW         100%
-idle        1.4 to 168.1         20,000      4.16 mW          14.4%
-partial     27.1 to 373.1        41,531      12.58 mW         43.6%
+workload    27.3 to 1,655.1      195,338     30.20 mW         100%
+idle        1.4 to 168.1         20,000      4.57 mW          15.1%
+partial     27.1 to 373.1        41,531      13.32 mW         44.1%
 ==========  ===================  ==========  ===============  ============
 
-Both limits are met. Of the idle power, 1.17 mW is in the flops, 1.65 mW in
-the clock network and 1.34 mW in the other logic, against 13.02, 7.64 and
-8.23 mW in the workload. The SRAMs, which are left out, take 15.3 mW at idle
-and 25.4 mW in the workload. Run r07, before the clock trims, gave 14.3% and
-43.5%; the RTL before the freeze (run r06) gave 21.2% at idle and 48.1%
-partial. The workload's activity offered as the idle run gives
+Both limits are met. Of the idle power, 1.17 mW is in the flops, 2.10 mW in
+the clock network and 1.30 mW in the other logic, against 13.06, 8.99 and
+8.15 mW in the workload. The SRAMs, which are left out, take 15.3 mW at idle
+and 25.4 mW in the workload. Run r08, before the clock tree lost its
+``sg13g2_buf_4`` stages (run r09), gave 14.4% and 43.6%; the RTL before the
+freeze (run r06) gave 21.2% at idle and 48.1% partial. The workload's activity offered as the idle run gives
 100.0%, and the check fails as it should.
 
 6. Mutation survivors

@@ -2,9 +2,9 @@
 ..  index.rst  Table of layout runs
 ..  ===========================================================================
 
-=================
+==================
 Eleuthera-BCE runs
-=================
+==================
 
 Each run that decided something is listed in the following table, with a
 record of its own. Timing before the clock tree uses ideal clocks. Hold,
@@ -23,12 +23,17 @@ r05    03cb4e5  routing          +0.423      0          +0.081        0         
 r06    f3bf7dc  sign-off         +0.640      0          +0.084        0         0      2,401,192    repair on routed block, PASS
 r07    8a29bbe  sign-off         +0.442      0          +0.086        0         0      2,401,192    idle power met, RTL frozen
 r08    8a29bbe  sign-off         +0.547      0          +0.094        0         0      2,401,192    clock trims, skew target met
+r09    787cdf5  sign-off         +0.613      0          +0.084        0         0      2,401,192    Metal4-Metal5 clock trunks
+r10    c70382c  sign-off         +0.613      0          +0.084        0         0      2,401,192    release 1.0, PASS
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
 core area for layout runs. Slack from run r04 on is with propagated clocks,
-hold at the fast corner. Runs r06 to r08 give sign-off's figures, run r06
+hold at the fast corner. Runs r06 to r10 give sign-off's figures, run r06
 with the RTL of commit c077142, run r07 with the frozen RTL and the layout
-scripts of f3bf7dc, and run r08 with the frozen RTL and the layout scripts of
-fe6b74d. ``signoff.csv`` holds the figures that sign-off's
-record check compares with, written by run r08.
+scripts of f3bf7dc, run r08 with the frozen RTL and the layout scripts of
+fe6b74d, and run r09 with the clock trunks of commit 5fd5a57 (its sign-off
+failed only the record check, on 2.5% more power). Run r10 is ``make
+signoff`` from a clean checkout of commit c70382c, the release 1.0 build.
+``signoff.csv`` holds the figures that sign-off's record check compares
+with, written by run r10.

@@ -1,15 +1,15 @@
 name,figure,value
 bce,bench_samples_per_cycle,1
-bce,cell_area_um2,1.00539e+06
+bce,cell_area_um2,990457
 bce,core_area_um2,2.40119e+06
 bce,die_area_um2,2.46824e+06
 bce,excepted_endpoints,16042
 bce,exceptions,8
-bce,hold_slack_ns,0.093527
+bce,hold_slack_ns,0.083938
 bce,max_delays_ns,28
 bce,period_ns,8.3333
-bce,power_mw,52.97
-bce,setup_slack_ns,0.547441
+bce,power_mw,54.2744
+bce,setup_slack_ns,0.613368
 bce,synth_cells,41765
 bce,timed_endpoints,47500
-bce,wire_length_um,3.32301e+06
+bce,wire_length_um,3.2861e+06
