@@ -48,9 +48,9 @@ the layout. To rebuild them, ``build/views/`` is removed and ``make views``
 is run again. ``make signoff`` empties the build folder, rebuilds the block to
 GDS, writes the views and runs the full sign-off. It then runs the project's
 own checks, the views check (section 9) and the hand-off SDC check
-(section 7). At release the LEF abstract and the three Liberty views are
-committed in ``views/``, and the full sign-off compares them with the rebuilt
-ones.
+(section 7). The LEF abstract and the three Liberty views of release 1.0
+are committed in ``views/``, and every full sign-off compares them with the
+rebuilt ones.
 
 2. Pins
 =======
