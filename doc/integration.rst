@@ -105,7 +105,7 @@ fast    0.921                         0.922
 ======  ============================  ============================
 
 At the slow corner the skew is 0.269 ns in the ``clk_core`` domain and
-0.105 ns in the ``clk_axi`` domain (run r10, the release build).
+0.106 ns in the ``clk_axi`` domain (run r10, the release build).
 
 4. Clock and reset sequencing
 =============================
@@ -146,7 +146,7 @@ ports against ``clk_core``.
 
 The block has one supply at 1.2 V. The VDD and VSS pins are the TopMetal1
 straps over their full length. The straps are listed in the following table,
-from the abstract of run r08.
+from the released abstract.
 
 ===  ======  ==========  ==========  ========================
 Net  Straps  Width (um)  Pitch (um)  Centre of first strap (um)
@@ -226,7 +226,7 @@ corner's rules.
 
 The abstract gives antenna figures for every signal pin, on the pin's layer.
 VDD and VSS carry none. The figures are listed in the following table, with
-their ranges in the abstract of run r08.
+their ranges in the released abstract.
 
 =======  =====================================  ==============================================
 Pins     Figures                                Content
@@ -236,15 +236,15 @@ Input    ``ANTENNAGATEAREA``                    gate area of the one cell input 
 Input    ``ANTENNAMAXAREACAR``,                 cumulative ratios inside the block
          ``ANTENNAMAXSIDEAREACAR``,
          ``ANTENNAMAXCUTCAR``
-Output   ``ANTENNADIFFAREA``                    diffusion area of the driver, 0.632 to
+Output   ``ANTENNADIFFAREA``                    diffusion area of the driver, 0.707 to
                                                 2.827 um2
 Either   ``ANTENNAPARTIALMETALAREA``,           metal on the pin layer and the layers above
          ``ANTENNAPARTIALMETALSIDEAREA``        it that the net reaches
 =======  =====================================  ==============================================
 
 A net that leaves its pin through a via to the layer below has no partial
-metal area listed, which is the case for 61 inputs and 20 outputs in run
-r08. Metal below the pin layer is not listed. That metal is under 1 um2 on
+metal area listed, which is the case for 62 inputs and 21 outputs in the
+released abstract. Metal below the pin layer is not listed. That metal is under 1 um2 on
 each net, against gate areas of 0.1 um2 and more. No diodes were added at the pins. The figures
 were present in the abstract as written, so it needed no post-processing.
 
