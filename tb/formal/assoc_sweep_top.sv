@@ -23,10 +23,6 @@ module assoc_sweep_top (
   input  logic [15:0] bst_bw_thresh
 );
 
-  // Shortest close to close spacing of the framer, proved by framer_gap_top
-  localparam int CloseGap = 42;
-  localparam int GapMax   = 63;
-
   // --------------------------------------------------------------------------
   // Domain reset
   // --------------------------------------------------------------------------
@@ -103,24 +99,21 @@ module assoc_sweep_top (
   // --------------------------------------------------------------------------
   // Cycles since the last close
   // --------------------------------------------------------------------------
-  logic [5:0] gap;
+  logic gap_ok;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gap <= 6'(GapMax);
-    end else if (close) begin
-      gap <= 6'd1;
-    end else if (gap != 6'(GapMax)) begin
-      gap <= gap + 6'd1;
-    end
-  end
+  close_gap u_gap (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .close  (close),
+    .gap_ok (gap_ok)
+  );
 
   // --------------------------------------------------------------------------
   // Framer
   // --------------------------------------------------------------------------
   always @(posedge clk) begin
     assume (rst_n || !close);
-    assume (!rst_n || !close || gap >= 6'(CloseGap));
+    assume (!rst_n || !close || gap_ok);
   end
 
 endmodule

@@ -18,11 +18,6 @@ module framer_gap_top (
   input  logic [19:0] bst_burst_max
 );
 
-  // A close opens the finish window of 40 samples, and the next burst needs
-  // one sample to open and one more to close.
-  localparam int CloseGap = 42;
-  localparam int GapMax   = 63;
-
   // --------------------------------------------------------------------------
   // Domain reset
   // --------------------------------------------------------------------------
@@ -71,17 +66,14 @@ module framer_gap_top (
   // --------------------------------------------------------------------------
   // Cycles since the last close
   // --------------------------------------------------------------------------
-  logic [5:0] gap;
+  logic gap_ok;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gap <= 6'(GapMax);
-    end else if (close) begin
-      gap <= 6'd1;
-    end else if (gap != 6'(GapMax)) begin
-      gap <= gap + 6'd1;
-    end
-  end
+  close_gap u_gap (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .close  (close),
+    .gap_ok (gap_ok)
+  );
 
   // --------------------------------------------------------------------------
   // Close spacing
@@ -89,7 +81,7 @@ module framer_gap_top (
   always @(posedge clk) begin
     assert (rst_n || !close);
     if (rst_n) begin
-      close_gap: assert (!close || gap >= 6'(CloseGap));
+      close_gap: assert (!close || gap_ok);
     end
   end
 
