@@ -287,10 +287,10 @@ table. Neither breaks a limit of the sign-off.
 =======================  ====================================================================
 Item                     State
 =======================  ====================================================================
-``own:clock_insertion``  The 2.0 ns target is missed at the slow corner, with 2.078 ns on
+``clock_insertion``      The 2.0 ns target is missed at the slow corner, with 2.078 ns on
                          ``clk_core`` and 2.031 ns on ``clk_axi`` (run r10). Both are
                          within the 2.7 ns limit.
-``own:clock_trunk``      The planned hand-built trunk with the unit gates at its taps is not
+``clock_trunk``          The planned hand-built trunk with the unit gates at its taps is not
                          built. The router's tree builder places the trunk on Metal4 and
                          Metal5 instead.
 =======================  ====================================================================
