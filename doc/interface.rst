@@ -139,6 +139,10 @@ write with no strobe set has no effect and is answered OKAY.
 register on ``clk_axi`` and follows the status within 4 cycles of
 ``clk_core``.
 
+In release 1.0 ``IRQ_STATUS.RECORD`` is set by every completed record. In
+release 1.1 it is set by the coalescing rule of section 6.2, which gives
+the release 1.0 behaviour while ``IRQ_COALESCE.HOLDOFF`` is 0.
+
 5. Resets
 =========
 
@@ -180,7 +184,9 @@ Reset            First accepting edge
 6. Registers
 ============
 
-The registers are listed in the following table. Offsets are bytes. The
+The registers are listed in the following table. Offsets are bytes. Rows
+marked 1.1 exist in release 1.1 only, and in release 1.0 their offsets are
+unmapped (SLVERR). The
 access types are RW, RO (read only, a write gets SLVERR), W1C (a 1 clears
 the bit) and RC (any strobed write clears the register). Settings of kind
 "burst" are latched at a burst's first sample, and settings of kind
@@ -189,7 +195,8 @@ the bit) and RC (any strobed write clears the register). Settings of kind
 =============  ========  ======  ==========  =========  ==================================
 Offset         Name      Access  Reset       Kind       Content
 =============  ========  ======  ==========  =========  ==================================
-0x000          ID        RO      see text               bits 31..16 0x0BCE, 15..8 version 1,
+0x000          ID        RO      see text               bits 31..16 0x0BCE, 15..8 version
+                                                        (1 in release 1.0, 2 in release 1.1),
                                                         7..0 ``NUM_LAGS``
 0x004          CTRL      RW      0                      bit 0 ``DET_EN``, bit 1 ``SCORER_EN``
 0x008          STATUS    RO      0                      bit 0 burst open, bit 1 in finish window,
@@ -214,6 +221,10 @@ Offset         Name      Access  Reset       Kind       Content
 0x03C          BURST_CNT RO      0                      bits 15..0 bursts closed, wrapping
 0x040          DROP_CNT  RC      0                      bits 15..0 records dropped, saturating
 0x044          BLOCK_CNT RC      0                      bits 15..0 blocked samples, saturating
+0x048          IRQ_COALESCE RW   0x00000001             1.1: bits 5..0 ``LEVEL`` (1 to 63, a write
+                                                        of 0 stores 1), bits 31..16 ``HOLDOFF``
+                                                        in units of 256 ``clk_core`` cycles,
+                                                        other bits read 0
 0x080 + 4k     LAG[k]    RW      k + 1       burst      bits 8..0, for k below ``NUM_LAGS``;
                                                         a write of 0 stores 1
 0x100 + 16t    TRK_INFO  RO      0                      track t below 12: bit 0 valid, 1 gen,
@@ -229,7 +240,8 @@ Offset         Name      Access  Reset       Kind       Content
 0x400 + 4a     TABLE     RW      undefined              template table word a (0 to 255)
 =============  ========  ======  ==========  =========  ==================================
 
-The ID register reads 0x0BCE0100 plus ``NUM_LAGS``. A timestamp read reads
+The ID register reads 0x0BCE0100 plus ``NUM_LAGS`` in release 1.0 and
+0x0BCE0200 plus ``NUM_LAGS`` in release 1.1. A timestamp read reads
 ``TS_LO`` first and then ``TS_HI``, which returns the upper bits captured
 with the low half.
 
@@ -251,6 +263,46 @@ Bits     Name      Meaning
 23..12   lo        lowest feature value that hits
 11..0    hi        highest feature value that hits
 =======  ========  ==========================================================
+
+6.2 Record interrupt coalescing (release 1.1)
+---------------------------------------------
+
+A record completes in the ``clk_core`` cycle in which the record writer
+stores it, which is the cycle whose edge sets ``IRQ_STATUS.RECORD`` in
+release 1.0. A record that is dropped sets ``DROP`` and is not counted.
+Release 1.1 keeps a count P of completed records not yet announced (0 to
+63) and a 24-bit timer T. Both are 0 after a core reset.
+
+In every ``clk_core`` cycle let C be 1 if a record completes in that cycle
+and 0 otherwise, and N = P + C. The cycle flushes when N is not 0 and at
+least one of these holds:
+
+* N is at least ``LEVEL``,
+* ``HOLDOFF`` is 0,
+* T is at least ``HOLDOFF`` x 256.
+
+At the edge that ends a flushing cycle ``IRQ_STATUS.RECORD`` is set and P
+and T become 0. At the edge that ends any other cycle P becomes N, and T
+steps by 1 if P was not 0 and ``HOLDOFF`` is not 0. ``LEVEL`` and
+``HOLDOFF`` in the rule are the register values during the cycle.
+
+The rule has these consequences, which the tests check:
+
+* With ``HOLDOFF`` = 0 every completion flushes, so ``RECORD`` is set at
+  exactly the edge at which release 1.0 sets it, whatever ``LEVEL`` is.
+* T runs only while P is not 0, from the cycle after the first counted
+  completion. P is therefore never non-zero for more than ``HOLDOFF`` x 256
+  + 1 consecutive cycles, and no completed record is left unannounced.
+* P never exceeds ``LEVEL``, and T never exceeds ``HOLDOFF`` x 256.
+
+A write of ``IRQ_COALESCE`` lands at the edge that ends the cycle in which
+the core carries it out, and the rule uses the new values from the next
+cycle. A write that leaves P at or above the new ``LEVEL``, sets
+``HOLDOFF`` to 0 while P is not 0, or leaves T at or above the new
+``HOLDOFF`` x 256, therefore flushes in the cycle after it lands. A write
+that raises either field continues the count and the timer. Write strobes
+select bytes: byte 0 holds ``LEVEL``, whose bits 7..6 are ignored, bytes 2
+and 3 hold ``HOLDOFF``, and byte 1 has no effect.
 
 7. Ordering where requests meet
 ===============================
@@ -276,4 +328,23 @@ Counter clear and a step, one cycle   the counter reads 1 after the edge
 Timestamp load and a sample, one      the sample carries the loaded value
 cycle
 Track age step and track write        the write wins (age 0)
+Flush and ``IRQ_STATUS`` clear of     1.1: the flush wins and ``RECORD`` stays set; a
+``RECORD``, one cycle                 completion that does not flush does not set it, and
+                                      the clear takes effect
+Completion and ``IRQ_COALESCE``       1.1: the completion is counted and judged with the
+write, one cycle                      old values; the new values act from the next cycle
+Drop and coalescing                   1.1: ``DROP`` is set, and P and T are unchanged
+``LEVEL`` raised while P is not 0     1.1: no flush; P and T continue
+``LEVEL`` lowered to P or below       1.1: flush in the cycle after the write lands
+``HOLDOFF`` raised while P is not 0   1.1: T continues against the new bound
+``HOLDOFF`` lowered to T / 256 or     1.1: flush in the cycle after the write lands
+below, or set to 0, while P is not 0
+Timer at its end                      1.1: the cycle in which T reaches ``HOLDOFF`` x 256
+                                      flushes, with or without a completion
+Core reset while P is not 0           1.1: P, T and ``IRQ_STATUS`` become 0 and the
+                                      gathered records are not announced; ``LEVEL``
+                                      reads 1 and ``HOLDOFF`` 0 at the first access
+AXI reset while P is not 0            1.1: P and T run on and the fields keep their
+                                      values; the first access after the reset reads
+                                      them, and ``irq`` follows ``IRQ_STATUS`` again
 ====================================  =====================================================
