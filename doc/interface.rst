@@ -291,9 +291,11 @@ The rule has these consequences, which the tests check:
 * With ``HOLDOFF`` = 0 every completion flushes, so ``RECORD`` is set at
   exactly the edge at which release 1.0 sets it, whatever ``LEVEL`` is.
 * T runs only while P is not 0, from the cycle after the first counted
-  completion. P is therefore never non-zero for more than ``HOLDOFF`` x 256
-  + 1 consecutive cycles, and no completed record is left unannounced.
-* P never exceeds ``LEVEL``, and T never exceeds ``HOLDOFF`` x 256.
+  completion. P is therefore never non-zero for more than H x 256 + 1
+  consecutive cycles, where H is the largest ``HOLDOFF`` value during those
+  cycles, and no completed record is left unannounced.
+* P never exceeds ``LEVEL``, and T never exceeds ``HOLDOFF`` x 256, except
+  in the one cycle after a write has lowered that field.
 
 A write of ``IRQ_COALESCE`` lands at the edge that ends the cycle in which
 the core carries it out, and the rule uses the new values from the next
