@@ -11,6 +11,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/views.mk
+include scripts/eco11.mk
 
 export BCE_BUILD     := $(BUILD)
 export BCE_RTL_FILES := $(RTL_FILES)
@@ -183,29 +184,48 @@ signoff-function:
 # ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
-ci: model-test check-cases sim signoff-function place check-floorplan test-check-floorplan lec signoff-early
+ci: model-test check-cases sim signoff-function place check-floorplan test-check-floorplan lec signoff-early eco11-ci
 
 # ----------------------------------------------------------------------------
 # Full rebuild and sign-off
 # ----------------------------------------------------------------------------
-# Outside CI. The build folder is emptied first, every level is rebuilt to
-# GDS on a fixed thread count, and each step stops the target when it fails.
-# The views come before the sign-off run, which compares them with the
-# released ones in views/.
+# Outside CI. The build folder is emptied first, release 1.0 is rebuilt to
+# GDS on a fixed thread count, and release 1.1 as the ECO on its final
+# layout. The views come before the sign-off runs, which compare them with
+# the released ones in views/ and views/1.1/. Both sign-off runs go side by
+# side, and each step stops the target when it fails.
 SIGNOFF_THREADS := 8
+SIGNOFF_JOBS    := 7
 SIGNOFF_FLAGS   ?=
+
+.PHONY: signoff-release signoff-eco11
 
 signoff:
 	rm -rf $(BUILD)/*
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) finish
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) views
-	signoff run signoff/bce.toml --out $(BUILD)/signoff -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) eco11
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) eco11-views
+	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco11
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) own-checks
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) check-views check-handoff-sdc
-	@echo "GDS and DEF:           $(BUILD)/eco/bce_top.gds, $(BUILD)/eco/bce_top.def"
-	@echo "sign-off report:       $(BUILD)/signoff"
-	@echo "own checks:            $(BUILD)/checks"
-	@echo "hand-off views:        $(BUILD)/views"
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) eco11-own-checks
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) eco11-check-views
+	@echo "release 1.0 GDS, DEF:  $(BUILD)/eco/bce_top.gds, $(BUILD)/eco/bce_top.def"
+	@echo "release 1.1 GDS, DEF:  $(BUILD)/eco11/eco/bce_top.gds, $(BUILD)/eco11/eco/bce_top.def"
+	@echo "sign-off reports:      $(BUILD)/signoff, $(BUILD)/signoff_eco11"
+	@echo "own checks:            $(BUILD)/checks, $(BUILD)/eco11/checks"
+	@echo "hand-off views:        $(BUILD)/views, $(BUILD)/eco11/views"
+
+# The two runs write their figures into one record file, each under its
+# own name, when SIGNOFF_FLAGS holds --record.
+signoff-release:
+	signoff run signoff/bce.toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
+	    status=$$?; tail -3 $(BUILD)/signoff.log; exit $$status
+
+signoff-eco11:
+	signoff run signoff/bce_eco11.toml --out $(ECO11_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco11.log 2>&1; \
+	    status=$$?; tail -3 $(BUILD)/signoff_eco11.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \

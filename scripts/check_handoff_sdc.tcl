@@ -11,6 +11,7 @@ set netlist   $::env(BCE_HANDOFF_NETLIST)
 set spef      $::env(BCE_HANDOFF_SPEF)
 set report    $::env(BCE_SIGNOFF_REPORT)
 set record    $::env(BCE_SIGNOFF_RECORD)
+set level     $::env(BCE_SIGNOFF_NAME)
 
 # The handed SPEF is the router's one extraction for every corner, and
 # sign-off extracts each corner with its own rules. On the final layout of
@@ -51,7 +52,7 @@ proc figure {text pattern name} {
     return $value
 }
 set json_pattern {"%s":\s*([-+0-9.eE]+)}
-set csv_pattern  {(?n)^bce,%s,([-+0-9.eE]+)$}
+set csv_pattern  "(?n)^$level,%s,(\[-+0-9.eE\]+)\$"
 
 # The report must be the sign-off of the recorded run.
 foreach name {setup_slack_ns hold_slack_ns} {

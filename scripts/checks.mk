@@ -25,6 +25,8 @@ $(BUILD)/eco/bce_top.def $(BUILD)/eco/bce_top.spef: $(BUILD)/eco/bce_top.odb
 CORNERS        := slow typ fast
 POWER_RUNS     := workload idle partial
 POWER_IDLE_RUN ?= idle
+POWER_BENCH    ?= tb/bce_tb.sv
+POWER_PLUSARGS ?=
 
 # Typical views, for the cell models and the pin directions of the chain trace
 TYPICAL_LIB    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -127,8 +129,8 @@ $(CHECKS)/power/bce_top.v: $(POWER_NETLIST) $(POWER_DEF)
 	cp $(POWER_DEF) $(CHECKS)/power/bce_top.def
 	cp $(POWER_NETLIST) $@
 
-$(CHECKS)/power/%.vcd: $(CHECKS)/power/bce_top.v $(CHECKS)/cells.v tb/bce_tb.sv tb/power_tb.sv
-	$(call netlist_sim,power_tb,tb/bce_tb.sv tb/power_tb.sv $< +test=$* +dump=$@,$(CHECKS)/power/$*.log) || true
+$(CHECKS)/power/%.vcd: $(CHECKS)/power/bce_top.v $(CHECKS)/cells.v $(POWER_BENCH) tb/power_tb.sv
+	$(call netlist_sim,power_tb,$(POWER_BENCH) tb/power_tb.sv $< +test=$* +dump=$@ $(POWER_PLUSARGS),$(CHECKS)/power/$*.log) || true
 	@tail -1 $(CHECKS)/power/$*.log | grep -q "^FIGURE power_window" && \
 	    grep -q "^BENCH PASS" $(CHECKS)/power/$*.log || { tail -5 $(CHECKS)/power/$*.log; rm -f $@; false; }
 

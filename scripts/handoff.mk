@@ -13,6 +13,7 @@ HANDOFF_MODES   ?= func shift
 HANDOFF_CORNERS ?= slow fast
 SIGNOFF_REPORT  ?= $(BUILD)/signoff/report.json
 SIGNOFF_RECORD  ?= runs/signoff.csv
+SIGNOFF_NAME    ?= bce
 
 # ----------------------------------------------------------------------------
 # Worst slacks of each mode and corner
@@ -25,7 +26,7 @@ check-handoff-sdc:
 	    log=$(CHECKS)/handoff/$${mode}_$$corner.log; \
 	    BCE_MODE=$$mode BCE_CORNER=$$corner BCE_HANDOFF_SDC=$(HANDOFF_SDC_DIR)/bce_top_$$mode.sdc \
 	    BCE_HANDOFF_NETLIST=$(HANDOFF_VIEWS)/bce_top.v BCE_HANDOFF_SPEF=$(HANDOFF_VIEWS)/bce_top.spef \
-	    BCE_SIGNOFF_REPORT=$(SIGNOFF_REPORT) BCE_SIGNOFF_RECORD=$(SIGNOFF_RECORD) \
+	    BCE_SIGNOFF_REPORT=$(SIGNOFF_REPORT) BCE_SIGNOFF_RECORD=$(SIGNOFF_RECORD) BCE_SIGNOFF_NAME=$(SIGNOFF_NAME) \
 	        sta -no_splash -exit -threads $(THREADS) scripts/check_handoff_sdc.tcl > $$log 2>&1; \
 	    grep "^handoff_sdc: \|^Error\|^Warning" $$log; \
 	    grep -q "^handoff_sdc: PASS $$mode $$corner$$" $$log || status=1; \
