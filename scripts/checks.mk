@@ -42,7 +42,8 @@ $(CHECKS)/cells.v: $(TYPICAL_LIB)
 	$(call CELL_MODELS,$<,$@)
 
 # $(call netlist_sim,TOP,SOURCES AND PLUSARGS,LOG)
-netlist_sim = $(call SIM,tb/gate_sim.f,$(1),1) $(2) $(CHECKS)/cells.v > $(3) 2>&1
+GATE_SIM_LIST ?= tb/gate_sim.f
+netlist_sim = $(call SIM,$(GATE_SIM_LIST),$(1),1) $(2) $(CHECKS)/cells.v > $(3) 2>&1
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

@@ -127,9 +127,14 @@ $(ECO11)/eco/bce_top.odb: $(ECO11)/finish/bce_top.odb
 ECO11_SIGNOFF := $(BUILD)/signoff_eco11
 
 ECO11_LEVEL = $(MAKE) --no-print-directory BUILD=$(ECO11) RTL_DIR=$(ECO11_SRC)/rtl \
-    -o $(ECO11)/finish/bce_top.odb -o $(ECO11)/eco/bce_top.odb \
+    -o $(ECO11)/finish/bce_top.odb -o $(ECO11)/eco/bce_top.odb GATE_SIM_LIST=$(ECO11_SRC)/gate_sim.f \
     POWER_BENCH=$(ECO11_SRC)/tb/bce_tb.sv POWER_PLUSARGS=+cases=$(ECO11_SRC)/tests/cases \
     SIGNOFF_REPORT=$(ECO11_SIGNOFF)/report.json SIGNOFF_NAME=bce_eco11
+
+# The netlist models of the patched bench, which reads the ID version from
+# the package
+$(ECO11_SRC)/gate_sim.f: $(ECO11_SRC)/applied
+	sed -e 's|^rtl/|$(ECO11_SRC)/rtl/|' -e 's|^tb/|$(ECO11_SRC)/tb/|' $(ECO11_SRC)/tb/gate_sim.f > $@
 
 .PHONY: eco11-views eco11-own-checks eco11-check-views
 
@@ -142,9 +147,32 @@ $(ECO11)/views/bce_top.lef: $(ECO11)/eco/bce_top.odb flow/views.tcl flow/handoff
 
 eco11-views: $(ECO11)/views/bce_top.lef
 
-eco11-own-checks: $(ECO11)/eco/bce_top.odb
+eco11-own-checks: $(ECO11)/eco/bce_top.odb $(ECO11_SRC)/gate_sim.f
 	rm -rf $(ECO11)/checks
 	$(ECO11_LEVEL) own-checks
+	$(MAKE) --no-print-directory -j 4 eco11-gate-runs
+	$(MAKE) --no-print-directory test-eco11-gate-runs
+
+# The design's bench may hold twelve runs, which release 1.0's runs take, so
+# sign-off simulates the coalescing runs on the RTL alone. They are run here
+# on the synthesized and the final netlist.
+ECO11_NEW_RUNS := coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic
+ECO11_GATES    := $(ECO11)/checks/gates
+ECO11_GATE_LOGS := $(foreach stage,synth finish,$(foreach run,$(ECO11_NEW_RUNS),$(ECO11_GATES)/$(stage)_$(run).log))
+
+.PHONY: eco11-gate-runs
+eco11-gate-runs: $(ECO11_GATE_LOGS)
+	@for log in $(ECO11_GATE_LOGS); do \
+	    tail -1 $$log | grep -q "^BENCH PASS" || { echo "$$log: FAIL"; exit 1; }; \
+	done
+	@echo "gate runs: PASS, $(words $(ECO11_NEW_RUNS)) runs on the synthesized and the final netlist"
+
+$(ECO11_GATES)/%.log: $(ECO11_SRC)/gate_sim.f $(CHECKS)/cells.v
+	@mkdir -p $(ECO11_GATES)
+	stage=$$(echo $* | cut -d_ -f1); run=$$(echo $* | cut -d_ -f2-); \
+	$(call SIM,$(ECO11_SRC)/gate_sim.f,bce_tb,1) $(ECO11_SRC)/tb/bce_tb.sv $(ECO11)/$$stage/bce_top.v $(CHECKS)/cells.v \
+	    +test=$$run +cases=$(ECO11_SRC)/tests/cases > $@ 2>&1 || true
+	@tail -1 $@
 
 eco11-check-views: $(ECO11)/eco/bce_top.odb
 	$(ECO11_LEVEL) check-views check-handoff-sdc
@@ -152,8 +180,7 @@ eco11-check-views: $(ECO11)/eco/bce_top.odb
 # ----------------------------------------------------------------------------
 # Model, cases, testbench and early sign-off of release 1.1
 # ----------------------------------------------------------------------------
-ECO11_RUNS := $(TEST_RUNS) coalesce coalesce_reset coalesce_register coalesce_level coalesce_timer \
-              coalesce_edges coalesce_resets coalesce_traffic
+ECO11_RUNS  = $(TEST_RUNS) coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic
 
 .PHONY: eco11-model-test eco11-check-cases eco11-sim eco11-signoff-function eco11-signoff-early eco11-ci
 
@@ -187,3 +214,15 @@ eco11-signoff-early: $(ECO11)/synth/bce_top.v
 	signoff run signoff/bce_eco11.toml --early $(ECO11)/synth/bce_top.v --out $(ECO11)/signoff-early
 
 eco11-ci: eco11-model-test eco11-check-cases eco11-sim eco11-signoff-function eco11-signoff-early
+
+# Release 1.0's final netlist has no coalescing, and the runs must say so.
+.PHONY: test-eco11-gate-runs
+test-eco11-gate-runs: $(ECO11_SRC)/gate_sim.f $(CHECKS)/cells.v
+	@mkdir -p $(ECO11_GATES)
+	$(call SIM,$(ECO11_SRC)/gate_sim.f,bce_tb,1) $(ECO11_SRC)/tb/bce_tb.sv $(BUILD)/finish/bce_top.v $(CHECKS)/cells.v \
+	    +test=irq_level > $(ECO11_GATES)/release_irq_level.log 2>&1 || true
+	@! tail -1 $(ECO11_GATES)/release_irq_level.log | grep -q "^BENCH PASS" || \
+	    { echo "gate runs passed release 1.0's netlist"; exit 1; }
+	@grep -q "LEVEL 4, HOLDOFF 0: access of 048: bresp 2, expected 0" $(ECO11_GATES)/release_irq_level.log || \
+	    { tail -5 $(ECO11_GATES)/release_irq_level.log; echo "gate runs failed for another reason"; exit 1; }
+	@echo "gate runs reject release 1.0's netlist, as they should"

@@ -31,6 +31,88 @@ def   = "build/eco11/route/bce_top.def"
 gds   = "build/eco11/route/bce_top.gds"
 
 # ----------------------------------------------------------------------------
+# Runs of release 1.1
+# ----------------------------------------------------------------------------
+# The design's bench keeps release 1.0's twelve runs, the most that it may
+# hold. The coalescing runs are a second bench of the same testbench: the
+# irq runs drive their own bursts, and the coalesce runs read cases of the
+# patched model.
+[[extra_bench]]
+top      = "bce_tb"
+files    = ["build/eco11/src/rtl/bce_pkg.sv", "build/eco11/src/tb/bce_tb.sv"]
+plusargs = ["+test=coalesce +cases=build/eco11/src/tests/cases",
+            "+test=coalesce_reset +cases=build/eco11/src/tests/cases",
+            "+test=irq_register", "+test=irq_level", "+test=irq_timer",
+            "+test=irq_edges", "+test=irq_resets", "+test=irq_traffic"]
+
+# ----------------------------------------------------------------------------
+# Faults of the new logic
+# ----------------------------------------------------------------------------
+# Each patch breaks one term of the patched RTL in the build's copy. The
+# coalescing runs must fail on it in the simulator, since the design's bench
+# holds only release 1.0's runs.
+
+[[fault]]
+patch   = "tests/faults/eco11/01_flush_level_strict.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/eco11/02_flush_holdoff_inverted.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/eco11/03_flush_guard_count.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/eco11/04_timer_end_late.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/eco11/05_level_zero_stored.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/eco11/06_count_gate_completion.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/eco11/07_timer_gate_running.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/eco11/08_unit_gate_timer.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/eco11/09_decode_word18.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/eco11/10_read_level.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/eco11/11_id_version.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/eco11/12_level_reset.patch"
+command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+says    = ": FAIL"
+
+# ----------------------------------------------------------------------------
 # Frozen release 1.0 layout
 # ----------------------------------------------------------------------------
 # Release 1.0's final layout is the start. Its ports, pins, outline and
