@@ -217,14 +217,17 @@ signoff:
 	@echo "own checks:            $(BUILD)/checks, $(BUILD)/eco11/checks"
 	@echo "hand-off views:        $(BUILD)/views, $(BUILD)/eco11/views"
 
-# The two runs write their figures into one record file, each under its
-# own name, when SIGNOFF_FLAGS holds --record.
+# Both runs write their figures into one record file, each under its own
+# name. They end at about the same time, so --record is given to one level
+# at a time: ECO11_SIGNOFF_FLAGS=--record records release 1.1 alone.
+ECO11_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
 signoff-release:
 	signoff run signoff/bce.toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD)/signoff.log; exit $$status
 
 signoff-eco11:
-	signoff run signoff/bce_eco11.toml --out $(ECO11_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco11.log 2>&1; \
+	signoff run signoff/bce_eco11.toml --out $(ECO11_SIGNOFF) -j $(SIGNOFF_JOBS) $(ECO11_SIGNOFF_FLAGS) > $(BUILD)/signoff_eco11.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD)/signoff_eco11.log; exit $$status
 
 clean:
