@@ -3,7 +3,8 @@
 # ============================================================================
 
 .PHONY: check-scan-shift test-check-scan-shift check-reset test-check-reset \
-        check-clock-tree test-check-clock-tree check-power test-check-power own-checks test-own-checks \
+        check-clock-tree test-check-clock-tree check-power test-check-power check-gated-share test-check-gated-share \
+        own-checks test-own-checks \
         prove-assoc test-prove-assoc
 
 CHECKS := $(BUILD)/checks
@@ -191,8 +192,29 @@ test-prove-assoc:
 	@echo "sweep proof rejects the early readout and the short window, as it should"
 
 # ----------------------------------------------------------------------------
+# Share of flops behind clock gates
+# ----------------------------------------------------------------------------
+GATED_NETLIST ?= $(BUILD)/finish/bce_top.v
+
+check-gated-share:
+	@mkdir -p $(CHECKS)/gated
+	python3 scripts/gated_share.py $(GATED_NETLIST) > $(CHECKS)/gated/share.log; \
+	    status=$$?; grep "^FIGURE\|^gated_share" $(CHECKS)/gated/share.log; exit $$status
+
+# With the clock gates renamed to a cell that gates nothing, the share must
+# fall below the target.
+test-check-gated-share:
+	@mkdir -p $(CHECKS)/gated_bad
+	sed 's/^\( *\)sg13g2_slgcp_1 /\1sg13g2_gate_removed /' $(GATED_NETLIST) > $(CHECKS)/gated_bad/bce_top.v
+	@if python3 scripts/gated_share.py $(CHECKS)/gated_bad/bce_top.v > $(CHECKS)/gated_bad.log 2>&1; then \
+	    echo "gated share passed a netlist without clock gates"; exit 1; fi
+	@grep -q "^gated_share: FAIL" $(CHECKS)/gated_bad.log || \
+	    { cat $(CHECKS)/gated_bad.log; echo "gated share failed for another reason"; exit 1; }
+	@echo "gated share rejects the netlist without clock gates, as it should"
+
+# ----------------------------------------------------------------------------
 # All own checks and their bad inputs
 # ----------------------------------------------------------------------------
-own-checks: check-scan-shift check-reset check-clock-tree check-power
+own-checks: check-scan-shift check-reset check-clock-tree check-power check-gated-share
 
-test-own-checks: test-check-scan-shift test-check-reset test-check-clock-tree test-check-power
+test-own-checks: test-check-scan-shift test-check-reset test-check-clock-tree test-check-power test-check-gated-share
