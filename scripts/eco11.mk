@@ -226,3 +226,12 @@ test-eco11-gate-runs: $(ECO11_SRC)/gate_sim.f $(CHECKS)/cells.v
 	@grep -q "LEVEL 4, HOLDOFF 0: access of 048: bresp 2, expected 0" $(ECO11_GATES)/release_irq_level.log || \
 	    { tail -5 $(ECO11_GATES)/release_irq_level.log; echo "gate runs failed for another reason"; exit 1; }
 	@echo "gate runs reject release 1.0's netlist, as they should"
+
+# ----------------------------------------------------------------------------
+# Picture of release 1.1
+# ----------------------------------------------------------------------------
+$(ECO11)/eco/bce_top.png: $(ECO11)/eco/bce_top.odb flow/image.tcl
+	BCE_DEF=$(ECO11)/eco/bce_top.def BCE_IMAGE=$@ openroad -exit flow/image.tcl > $(ECO11)/eco/image.log 2>&1
+
+doc/bce_eco11_routed.png: $(ECO11)/eco/bce_top.png
+	convert $< -resize 480x -colors 32 $@
