@@ -25,6 +25,9 @@ r07    8a29bbe  sign-off         +0.442      0          +0.086        0         
 r08    8a29bbe  sign-off         +0.547      0          +0.094        0         0      2,401,192    clock trims, skew target met
 r09    787cdf5  sign-off         +0.613      0          +0.084        0         0      2,401,192    Metal4-Metal5 clock trunks
 r10    c70382c  sign-off         +0.613      0          +0.084        0         0      2,401,192    release 1.0, PASS
+r11    1f505f4  sign-off (ECO)   -0.227      -0.258     +0.091        0         0      2,401,192    timer split in the RTL
+r11    e106fad  sign-off (ECO)   +0.390      0          +0.045        0         0      2,401,192    coalescing runs as extra bench
+r12    7fc8c1d  sign-off (ECO)   +0.390      0          +0.045        0         0      2,401,192    release 1.1, PASS
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
@@ -35,5 +38,11 @@ scripts of f3bf7dc, run r08 with the frozen RTL and the layout scripts of
 fe6b74d, and run r09 with the clock trunks of commit 5fd5a57 (its sign-off
 failed only the record check, on 2.5% more power). Run r10 is ``make
 signoff`` from a clean checkout of commit c70382c, the release 1.0 build.
-``signoff.csv`` holds the figures that sign-off's record check compares
-with, written by run r10.
+Runs r11 and r12 are release 1.1, the ECO on run r10's final layout, timed
+by ``signoff/bce_eco11.toml``. The first row of run r11 is its first
+whole-timing sign-off, whose new cells lacked parasitics (section 2 of its
+record), and the second its last sign-off before the testbench patch. Run
+r12 is ``make signoff`` from a clean checkout of commit 7fc8c1d, which
+rebuilt and signed off both releases. ``signoff.csv`` holds the figures
+that sign-off's record check compares with, those of ``bce`` written by run
+r10 and those of ``bce_eco11`` by run r12.

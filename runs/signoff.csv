@@ -13,3 +13,17 @@ bce,setup_slack_ns,0.613368
 bce,synth_cells,41765
 bce,timed_endpoints,47500
 bce,wire_length_um,3.2861e+06
+bce_eco11,bench_samples_per_cycle,1
+bce_eco11,cell_area_um2,998316
+bce_eco11,core_area_um2,2.40119e+06
+bce_eco11,die_area_um2,2.46824e+06
+bce_eco11,excepted_endpoints,16154
+bce_eco11,exceptions,8
+bce_eco11,hold_slack_ns,0.045201
+bce_eco11,max_delays_ns,28
+bce_eco11,period_ns,8.3333
+bce_eco11,power_mw,54.2832
+bce_eco11,setup_slack_ns,0.389838
+bce_eco11,synth_cells,42004
+bce_eco11,timed_endpoints,47824
+bce_eco11,wire_length_um,3.34626e+06
