@@ -52,6 +52,12 @@ own checks, the views check (section 9) and the hand-off SDC check
 are committed in ``views/``, and every full sign-off compares them with the
 rebuilt ones.
 
+Release 1.1 is the same block with record interrupt coalescing, made as an
+ECO on release 1.0's final layout. ``make eco11 eco11-views`` writes its
+views, with the same names, into ``build/eco11/views/``, and its abstract
+and Liberty views are committed in ``views/1.1/``. Section 11 gives what
+changes for the chip top.
+
 2. Pins
 =======
 
@@ -282,15 +288,65 @@ period and pulse width) are not compared either.
 ==============
 
 The items still open in ``signoff/pending`` are listed in the following
-table. Neither breaks a limit of the sign-off.
+table. None breaks a limit of the sign-off.
 
 =======================  ====================================================================
 Item                     State
 =======================  ====================================================================
 ``clock_insertion``      The 2.0 ns target is missed at the slow corner, with 2.078 ns on
-                         ``clk_core`` and 2.031 ns on ``clk_axi`` (run r10). Both are
-                         within the 2.7 ns limit.
+                         ``clk_core`` and 2.031 ns on ``clk_axi`` (run r10), and 2.095 ns
+                         and 2.033 ns in release 1.1 (run r12). All are within the
+                         2.7 ns limit.
 ``clock_trunk``          The planned hand-built trunk with the unit gates at its taps is not
                          built. The router's tree builder places the trunk on Metal4 and
                          Metal5 instead.
+``handoff_sdc``          Release 1.1 only: timed from the hand-off views alone, function-mode
+                         setup at the slow corner reads +0.627 ns against the sign-off's
+                         +0.390 ns (run r12), beyond the check's 0.15 ns. The handed SPEF
+                         prices the long wires of the AXI read path lower than the
+                         sign-off's extraction, so the chip top's flat timing of the block
+                         with this SPEF is up to 0.24 ns optimistic there.
 =======================  ====================================================================
+
+11. Changes in release 1.1
+==========================
+
+Release 1.1 adds the register ``IRQ_COALESCE`` at 0x048 and reads ``ID``
+version 2 (Eleuthera-BCE interface specification, sections 6 and 6.2).
+With ``HOLDOFF`` at its reset value of 0, ``irq`` behaves exactly as in
+release 1.0, so software written for release 1.0 runs unchanged, except
+where it reads the version or expects SLVERR at 0x048. Ports, pins, clocks,
+modes and every other register are unchanged. The differences that the chip
+top sees are listed in the following table, with release 1.0's figures from
+run r10 and release 1.1's from run r12.
+
+==========================================  =========================  =========================
+Item                                        Release 1.0                Release 1.1
+==========================================  =========================  =========================
+LEF abstract                                ``views/bce_top.lef``      ``views/1.1/bce_top.lef``,
+                                                                       equal to release 1.0's
+Liberty views                               ``views/*.lib``            ``views/1.1/*.lib``, new
+                                                                       arc values
+Hand-off SDC                                written from the release   same constraints, written
+                                            layout                     from the ECO layout
+``clk_core`` insertion, slow / typ / fast   2.078 / 1.353 / 0.921 ns   2.095 / 1.371 / 0.938 ns
+``clk_axi`` insertion, slow / typ / fast    2.031 / 1.326 / 0.922 ns   2.033 / 1.328 / 0.924 ns
+``clk_core`` skew, slow                     0.269 ns                   0.285 ns
+Scan chains 0 to 6                          1,085 to 1,087 flops       1,092 to 1,093 flops
+Scan chain 7 (``clk_axi``)                  155 flops                  155 flops
+Flops                                       7,752                      7,805
+Setup, function mode, slow corner           +0.613 ns                  +0.390 ns
+Hold, function mode, fast corner            +0.084 ns                  +0.045 ns
+Workload power                              54.27 mW                   54.28 mW
+Static drop, VDD and VSS                    0.054%, 0.047%             0.054%, 0.047%
+==========================================  =========================  =========================
+
+The chip top's clock tree must allow for the 17 ps of extra ``clk_core``
+insertion at the slow corner, which comes from the new timer's gated branch.
+The worst setup path of release 1.1 is the AXI read path into the read data
+register, and its worst hold path runs from the AXI request registers into
+the new cones, both inside the block. The port budgets are unchanged.
+A scan test needs 6 more shift cycles a pattern. The new flops sit in the
+``clk_core`` chains between the flops listed in the run record of run r11,
+so the tester's chain descriptions must be rewritten from the release 1.1
+netlist (``scripts/scan_chains.py``).

@@ -300,8 +300,10 @@ The record store holds 32 slots of 16 words. A slot is taken at cycle 0 and
 is freed only by the handshake of its ``rec_last`` word, so a record being
 streamed is never overwritten. When all 32 slots are taken at cycle 0 the
 record is dropped: ``DROP_COUNT`` steps, ``IRQ_STATUS.DROP`` is set, and the
-burst's track is still updated. A complete record sets ``IRQ_STATUS.RECORD``.
-The writer has priority over the stream reader on the single SRAM port.
+burst's track is still updated. A complete record sets ``IRQ_STATUS.RECORD``
+in release 1.0. In release 1.1 complete records are counted, and
+``IRQ_STATUS.RECORD`` is set by the coalescing rule of the Eleuthera-BCE
+interface specification, section 6.2. The writer has priority over the stream reader on the single SRAM port.
 
 Records are streamed in the order of their bursts, one word a cycle while
 ``rec_ready`` is high, word 0 first. The record layout is given in the

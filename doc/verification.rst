@@ -478,3 +478,136 @@ the implication, was also run by the sweep task on a copy of the unit. It is
 proved from reset, and with the domain reset free at the start it fails at
 the first clock edge (step 1). The assertion of commit f41ac95 is proved from
 that start as well.
+
+8. Release 1.1
+==============
+
+Release 1.1 adds record interrupt coalescing (Eleuthera-BCE interface
+specification, section 6.2). Its RTL, model and testbench are the release
+1.0 sources with ``eco/eco11.patch`` applied, which ``make eco11-src``
+does in ``build/eco11/src``. The testbench runs were written from the
+specification, not from the RTL.
+
+8.1 Release 1.0 runs
+--------------------
+
+The twelve release 1.0 runs pass on release 1.1 at the reset values, where
+``HOLDOFF`` is 0 and every completion flushes. Two edits were made, and no
+other. The first is the expected ``ID`` version, which the model and the
+testbench's reset probe now take from ``BCE_VERSION`` in the package. The
+second moves the unmapped-address probe of ``axi_errors`` from 0x048 to
+0x04C. Against release 1.0's cases, the regenerated case files differ in
+six lines of three files, which are listed in the following table. All
+twelve ``.rec`` files are unchanged.
+
+==================  =====================================================
+File                Lines changed
+==================  =====================================================
+``axi_errors``      two ``ID`` reads, and the probe's write and read
+``reset_axi``       one ``ID`` read
+``reset_core``      one ``ID`` read
+==================  =====================================================
+
+8.2 Coalescing runs
+-------------------
+
+The runs of release 1.1 are listed in the following table. The ``irq_*``
+runs drive their own bursts of four samples and read no case file, and
+every check that decides them is made at the ports. The completion cycle is
+not visible at the ports, so these runs work in record time. With the
+stream idle, word 0 of a record follows the burst's last sample by a fixed
+number of cycles, which every record must keep, and ``irq`` rises 2 cycles
+after a flush on an even ``clk_core`` edge and 1 cycle after one on an odd
+edge, as measured on release 1.0's RTL. Each predicted rise must come on
+its edge, and no other rise may come.
+
+====================  ===========================================================
+Run                   What it checks
+====================  ===========================================================
+``coalesce``          generated: 0x048 reads and writes, ``LEVEL`` 4 announcing
+                      every fourth record, ``HOLDOFF`` lowered, raised and set to
+                      0 while counting, ``LEVEL`` lowered below the count, the
+                      timer cleared by a level flush, drops not counted
+``coalesce_reset``    generated: an AXI reset and then a core reset in mid-count,
+                      and the first reads after each
+``irq_register``      reset value, write and read of 0x048, a ``LEVEL`` write of 0,
+                      byte strobes, SLVERR at 0x049, 0x04A and 0x04C, ``ID`` version
+                      2, 0x048 as the first access after a core reset
+``irq_level``         ``RECORD`` at release 1.0's edge with ``HOLDOFF`` 0, ``LEVEL``
+                      2, 4 and 63, ``LEVEL`` raised and lowered to and below the
+                      count (8 to 2 at a count of 5), a drop with the store full
+``irq_timer``         the timer's end at ``HOLDOFF`` 1 and 2 on both edge parities,
+                      completions one cycle before, at and after the end,
+                      ``HOLDOFF`` set to 0 at a count of 3, raised and lowered
+                      above and below the timer, the level flush at T = 1,023 and
+                      then a lone record (finding 20)
+``irq_edges``         three sweeps of 11 offsets: a W1C clear against a flushing
+                      completion, an ``IRQ_COALESCE`` write against a completion,
+                      and a clear against a completion that does not flush
+``irq_resets``        a core reset with a count of 2, an AXI reset with a count of
+                      2 and a completion inside it, an AXI reset over a timer flush
+``irq_traffic``       120 records at random gaps with ``LEVEL`` 8 and ``HOLDOFF`` 3:
+                      every ``irq`` rise predicted, every record announced within
+                      769 cycles, and the counts printed
+====================  ===========================================================
+
+A same-cycle meeting of a completion and a write cannot be placed from the
+ports, so ``irq_edges`` moves one record by single cycles across a write
+taken at a fixed edge. The specification gives ``RECORD`` set exactly when
+the clear lands no later than the flush, and the old ``LEVEL`` exactly when
+the completion is no later than the landing. Each sweep must change its
+outcome exactly once, and both change at the offset where release 1.0's
+clear meets its event. The sweeps assume that writes of ``IRQ_STATUS`` and
+``IRQ_COALESCE`` land with the same latency, which the specification does
+not state and the equal offsets agree with. ``irq_traffic`` printed
+``120 records streamed, 20 irq rises``.
+
+The white-box module ``bce_coalesce_checks`` (``tb/bce_checks.sv``, RTL runs
+of the simulator only) checks that the count is never non-zero for more
+than H x 256 + 1 cycles, with H the largest ``HOLDOFF`` of the count, that
+the count and timer follow the rule, and that ``RECORD`` rises after every
+flush and after no other cycle. With the timer's comparison changed from
+``>=`` to ``>`` in a scratch copy, the bound fired in ``irq_timer`` (``count
+not 0 for 258 cycles with HOLDOFF at most 1``).
+
+The sign-off's bench may hold twelve runs, which release 1.0's runs take.
+The eight coalescing runs are therefore an extra bench of the ECO level's
+sign-off, which counts them for coverage and mutants but does not simulate
+them on netlists. ``make eco11-own-checks`` runs them on the synthesized and
+the final netlist of release 1.1 in the simulator, and shows ``irq_level``
+failing on release 1.0's final netlist. ``make eco11-sim`` runs all twenty
+runs on the patched RTL with the white-box checks.
+
+8.3 Faults of the new logic
+---------------------------
+
+The twelve patches in ``tests/faults/eco11`` each break one term of the new
+logic in the patched RTL: each term of the flush, the ``LEVEL`` write rule,
+the three gate enables, the decode and read data of word 18, the ``ID``
+version and the reset value of ``LEVEL``. The ECO level's sign-off plants
+each one and requires the coalescing runs to fail in the simulator. Two
+more faults were tried and not kept. Removing the flush's ``HOLDOFF`` = 0
+term changes nothing, because the timer term, T >= ``HOLDOFF`` x 256,
+already holds whenever ``HOLDOFF`` is 0. A flush that leaves the timer's
+carry set showed only after a flush with the timer's low byte at 255, so
+the level flush of ``irq_timer`` was moved to T = 1,023, and the run now
+fails on it.
+
+The timer's upper 16 bits step on a carry taken one edge before the low
+byte wraps. A scratch comparison in Verilator ran this RTL against the
+first form, a single 24-bit adder, for 400,000 cycles of random writes of
+``LEVEL`` and ``HOLDOFF`` and random completions, with 242 timer flushes,
+and found the timers, counts and flushes equal in every cycle. With the
+carry taken one value early it found 3,127 differences. That comparison is
+not kept in the project.
+
+8.4 Known limits
+----------------
+
+* The power runs use ``HOLDOFF`` 0. With coalescing on, the register unit's
+  clock runs for as long as the timer runs, up to ``HOLDOFF`` x 256 cycles
+  for each batch of records, and this power is not measured.
+* ``LEVEL`` 63 is reached and flushes at the 63rd record, but no run holds
+  the count at 63.
+* The flush's ``HOLDOFF`` = 0 term cannot be told apart by any test, as
+  said above.

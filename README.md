@@ -9,68 +9,101 @@ streams one 16-word record per burst. Software controls it over AXI4-Lite.
 It is built as one flat block, `bce` (top `bce_top`), on IHP SG13G2 at
 120 MHz with five SRAMs.
 
-![Routed layout](doc/bce_routed.png)
+![Routed layout](doc/bce_eco11_routed.png)
 
-The picture shows the routed block of release 1.0 (1,839 x 1,342 um die):
+The picture shows the routed block of release 1.1 (1,839 x 1,342 um die):
 three lag-line SRAMs at the east, the record store and template table on
 the north edge, and the clock and sample pins at the southwest corner.
 
 ## Status
 
-Release 1.0 is signed off. `make signoff` was run once from a clean
-checkout with an empty build folder (run r10, build inputs of commit
-c70382c): the full `signoff run signoff/bce.toml` of the routed GDS
-gives `SIGNOFF PASS`, in both modes at every corner, and the project's own
-checks, the views check and the hand-off SDC check all pass. Later commits
-add only the run's record, the figures it wrote to `runs/signoff.csv`, and
-documents. Two items below the limits stay
-open in `signoff/pending`: the clock insertion delay misses its 2.0 ns
-target at the slow corner (2.078 ns on `clk_core`, 2.031 ns on `clk_axi`,
-within the 2.7 ns limit), and the planned trunk with the unit clock gates at
-its taps is not built. Three attempts on the clock structure are recorded
-in `runs/r09_clock_structure.rst`. Both rows are the project's own targets,
-which sign-off does not judge: `signoff run signoff/bce.toml --release` on
-the same commit, with the figures that run r10 recorded, also gives
-`SIGNOFF PASS` (31 checks passed).
+Release 1.1 is the current release. It adds record interrupt coalescing
+(the register `IRQ_COALESCE` at 0x048, interface specification section 6.2)
+and was made as a scripted ECO on release 1.0's final layout: the patch in
+`eco/eco11.patch`, the stages `flow/eco11_*` and the sign-off configuration
+`signoff/bce_eco11.toml`. `make signoff` was run once from a clean checkout
+of commit 7fc8c1d with an empty build folder (run r12). It rebuilt release
+1.0 to GDS and release 1.1 on top of it, and both sign-offs give `SIGNOFF
+PASS`: `signoff/bce_eco11.toml` in both modes at every corner (32 checks,
+its `[frozen]` check and its change targets among them) and
+`signoff/bce.toml` on release 1.0's rebuilt database with its committed
+views unchanged (31 checks). `signoff run signoff/bce_eco11.toml
+--release` on the same build also gives `SIGNOFF PASS` (33 checks). The
+own checks (scan shift, reset, clock tree, power, gated share, and the
+coalescing runs on both netlists) and the views checks of both levels
+pass, and so does release 1.0's hand-off SDC check. Release 1.1's hand-off
+SDC check fails in one of its eight mode and corner pairs, so the run
+stopped there: timed from the hand-off views alone, function-mode setup
+at the slow corner reads +0.627 ns against the sign-off's +0.390 ns, 0.237
+ns apart where 0.15 ns are allowed. Release 1.1's worst path is the AXI
+read path into the read data register, whose long wires the handed SPEF,
+the router's single extraction, prices lower than the sign-off's per-corner
+extraction. Release 1.1 is therefore not fully signed off: that item stays
+open. Later commits add the share of gated flops as a make target (run
+afterwards on the same build), the picture, the run's record, the figures
+it wrote to `runs/signoff.csv`, and documents.
 
-The block is one flat level, so the sign-off's timing is its flat timing.
-The targets and the measured results are listed below. Figures come from
-run r10 (commit c70382c): the full sign-off (both modes, slow and fast
-corners, extracted parasitics, 5% OCV) and the project's own checks
-(`make own-checks`).
+Three items stay open in `signoff/pending`, all of them the project's own
+checks, which sign-off does not judge: the hand-off SDC check of release
+1.1 above, the clock insertion delay, which misses its 2.0 ns target at the
+slow corner (release 1.1: 2.095 ns on `clk_core`, 2.033 ns on `clk_axi`,
+within the 2.7 ns limit), and the planned trunk with the unit clock gates
+at its taps, which is not built.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput | 1 sample per cycle | 1.000 | sign-off bench, `FIGURE samples_per_cycle` |
-| Record written after burst end | 40 cycles | 30 cycles, checked on every record | testbench, all runs |
-| Bit-exact against the model | all records and reads | 12 of 12 runs pass, RTL and both netlists | sign-off bench and gatesim |
-| Coverage, lines and branches | 90% | 100%, 99.8% | sign-off coverage |
-| Mutants caught, all and control logic | 85%, 70% | 90% (27 of 30), 85% (17 of 20) | sign-off mutants |
-| Setup, function mode, slow / typ / fast | 0 ns | +0.613 / +2.040 / +2.695 ns | sign-off slack |
-| Hold, function mode, slow / typ / fast | 0 ns | +0.285 / +0.174 / +0.084 ns | sign-off slack |
-| Setup and hold, shift mode | 0 ns | +7.420 ns, +0.084 ns | sign-off slack |
-| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.078 ns `clk_core`, 2.031 ns `clk_axi` (target missed) | `make check-clock-tree` |
-| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.269 ns `clk_core`, 0.106 ns `clk_axi` | `make check-clock-tree` |
-| Clock difference at crossing registers, slow corner | 0.3 ns target | 0.144 ns | `make check-clock-tree` |
-| Clock skew at port registers | 0.5 ns | 0.163 ns | sign-off clocks |
-| Static IR drop per rail | 3% | 0.054% VDD, 0.047% VSS | sign-off ir |
-| Idle power, of full load | 18% | 15.1% (4.57 of 30.20 mW) | `make check-power` |
-| 30% occupancy power, of full load | 50% | 44.1% (13.32 of 30.20 mW) | `make check-power` |
-| Flops behind clock gates | 85% | 99.9% (4 of 7,752 free) | `scripts/gated_share.py` on the final netlist |
-| Scan chains | 8, shift through each | 8 chains pass (1,085 to 1,087 flops x 7, 155) | `make check-scan-shift` |
-| Control outputs after reset from X | none unknown | none, synthesized and final netlists | `make check-reset` |
-| Utilization over the area left by SRAMs and halos | 52% at placement | 52.1% placed (run r03), 60.9% final | `scripts/check_floorplan.py`, sign-off placement |
-| Outline | die at most 2,468,240 um2, aspect 1.4:1 | 2,468,237 um2, 1.37:1 | sign-off goals, placement |
-| Cells | about 33,000 | 39,256 synthesized (buffers and ties aside), 51,501 placed | sign-off size, placement |
-| Router violations, DRC, LVS, antennas | none | 0, 0, clean, clean | sign-off routing, drc, lvs, antenna |
-| Final netlist equal to the RTL | equivalent | equivalent | sign-off equiv and rtl |
-| Released views equal to the rebuilt ones | equal | LEF and 3 Liberty views equal | sign-off rebuilt |
-| Hand-off views against the routed block | 20 ps per port arc | largest 2.5 ps (slow corner, hold) | `make check-views` |
-| Hand-off SDC against sign-off, worst slacks | 0.15 ns | largest 0.113 ns (shift mode, slow setup) | `make check-handoff-sdc` |
+The targets and the measured results are listed below, for release 1.1
+from run r12 (commit 7fc8c1d) and for release 1.0 from run r10 (commit
+c70382c). Sign-off figures are from the full sign-off (both modes, slow and
+fast corners, extracted parasitics, 5% OCV), the others from the project's
+own checks.
 
-At the smallest allowed lag count (run r01) synthesis gives 39,256 logic
-cells, 19% above the planned 33,000, and with buffers, ties, the clock tree
-and repair the routed block holds 51,501 cells.
+| Target | Limit | Release 1.1 (r12) | Release 1.0 (r10) | Source |
+|---|---|---|---|---|
+| Throughput | 1 sample per cycle | 1.000 | 1.000 | sign-off bench |
+| Record written after burst end | 40 cycles | 30 cycles | 30 cycles | testbench, all runs |
+| Bit-exact against the model | all records and reads | 12 runs on RTL and both netlists, 8 coalescing runs on RTL and both netlists | 12 runs | sign-off bench and gatesim, `make eco11-own-checks` |
+| Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | sign-off coverage |
+| Mutants caught, all and control logic | 85%, 70% | 90%, 90% | 90%, 85% | sign-off mutants |
+| Faults of the new logic caught | all | 12 of 12 | | sign-off faults |
+| Setup, function mode, slow / typ / fast | 0 ns | +0.390 / +2.037 / +2.693 ns | +0.613 / +2.040 / +2.695 ns | sign-off slack |
+| Hold, function mode, slow / typ / fast | 0 ns | +0.284 / +0.174 / +0.045 ns | +0.285 / +0.174 / +0.084 ns | sign-off slack |
+| Setup and hold, shift mode | 0 ns | +7.424 ns, +0.045 ns | +7.420 ns, +0.084 ns | sign-off slack |
+| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.095 ns `clk_core`, 2.033 ns `clk_axi` (target missed) | 2.078 ns, 2.031 ns (target missed) | `make check-clock-tree` |
+| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.285 ns, 0.106 ns | 0.269 ns, 0.106 ns | `make check-clock-tree` |
+| Clock difference at crossing registers, slow corner | 0.3 ns target | 0.162 ns | 0.144 ns | `make check-clock-tree` |
+| Clock skew at port registers | 0.5 ns | 0.166 ns | 0.163 ns | sign-off clocks |
+| Static IR drop per rail | 3% | 0.054% | 0.054% | sign-off ir |
+| Workload power | | 54.28 mW | 54.27 mW | sign-off power |
+| Idle power, of full load | 18% | 15.2% (4.59 of 30.21 mW) | 15.1% (4.57 of 30.20 mW) | `make check-power` |
+| 30% occupancy power, of full load | 50% | 44.1% (13.32 of 30.21 mW) | 44.1% (13.32 of 30.20 mW) | `make check-power` |
+| Flops behind clock gates | 85% | 99.9% (4 of 7,805 free) | 99.9% | `make check-gated-share` |
+| Scan chains | 8, shift through each | 8 pass (1,092 to 1,093 x 7, 155) | 8 pass (1,085 to 1,087 x 7, 155) | `make check-scan-shift` |
+| Control outputs after reset from X | none unknown | none | none | `make check-reset` |
+| Utilization over the area left by SRAMs and halos | 52% at placement | 61.3% final | 52.1% placed, 60.9% final | sign-off placement |
+| Outline | die at most 2,468,240 um2 | 2,468,237 um2 | 2,468,237 um2 | sign-off goals |
+| Cells | about 33,000 | 52,022 placed | 39,256 synthesized, 51,501 placed | sign-off size, placement |
+| Router violations, DRC, LVS, antennas | none | 0, 0, clean, clean | 0, 0, clean, clean | sign-off |
+| Final netlist equal to the RTL | equivalent | equivalent to the patched RTL | equivalent | sign-off equiv and rtl |
+| Released views equal to the rebuilt ones | equal | `views/1.1` equal | `views/` equal | sign-off rebuilt |
+| Hand-off views against the routed block | 20 ps per port arc | largest 2.6 ps (slow corner, hold) | 2.5 ps | `make check-views` |
+| Hand-off SDC against sign-off, worst slacks | 0.15 ns | 0.237 ns, function mode slow setup (missed, open) | 0.113 ns | `make check-handoff-sdc` |
+
+The ECO's own targets are goals of `signoff/bce_eco11.toml`, measured
+against release 1.0's final layout by the sign-off's `frozen` check.
+
+| Change target | Goal | Run r12 |
+|---|---|---|
+| Cells added | at most 600 | 528 (53 flops, 3 clock gates, copied cones, local change, clock, slew and hold buffers) |
+| Cells removed | at most 20 | 7 (dead gates of the replaced cones) |
+| Cells resized | 0 | 0 |
+| Release cells moved | 0 | 0 |
+| Nets rerouted | at most 1,200 | 1,069 |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged but the change | pass, with an `except` list naming only the change |
+
+Release 1.1 costs 0.22 ns of setup at the slow corner, on the AXI read path
+into the read data register, which gains one gate, and 0.039 ns of hold at
+the fast corner, on the AXI-to-core paths into the new cones
+(`runs/r11_coalescing_eco.rst`). With `HOLDOFF` at 0, its reset value,
+`irq` behaves exactly as in release 1.0.
 
 ## Hand-off views
 
@@ -78,14 +111,18 @@ and repair the routed block holds 51,501 cells.
 the LEF abstract, Liberty models for the slow, typical and fast corners
 (each written in a session with only its corner loaded), the netlist, SPEF,
 and plain SDC for function mode and shift mode (`bce_top_func.sdc`,
-`bce_top_shift.sdc`). The LEF and the three Liberty models of release 1.0
-are committed in `views/`, and every full sign-off checks that the build
-writes them again unchanged. `doc/integration.rst` gives the pin positions,
-clock and reset sequencing, scan, power and the constraints handed over.
+`bce_top_shift.sdc`). `make eco11-views` writes the same views of release
+1.1 into `build/eco11/views/`. The LEF and the three Liberty models of
+release 1.0 are committed in `views/` and those of release 1.1 in
+`views/1.1/`, and every full sign-off checks that the build writes them
+again unchanged. Release 1.1's abstract equals release 1.0's byte for byte.
+`doc/integration.rst` gives the pin positions, clock and reset sequencing,
+scan, power, the constraints handed over, and what changed for the chip top
+in release 1.1 (section 11).
 
-## RTL freeze
+## RTL freeze and the ECO
 
-The RTL is frozen at commit 8a29bbe, with `NUM_LAGS` = 3. Its last change
+The RTL of release 1.0 is frozen at commit 8a29bbe, with `NUM_LAGS` = 3. Its last change
 before freeze held the sample operands still between bursts, because run
 r06 missed the idle power limit (`runs/r07_idle_power.rst`). Later RTL changes
 need a reason from a report, a review or a failing test, and coverage runs
@@ -103,23 +140,39 @@ leave. It is listed below.
 | Die | 1,839.36 x 1,341.90 um, 2,468,237 um2, aspect 1.37:1 |
 | Core | 1,820.16 x 1,319.22 um (3,792 sites x 349 rows), 2,401,191 um2 |
 | Area left by the SRAMs and halos | 1,627,356 um2 |
-| Utilization of that area | 52.1% placed (run r03), 60.9% final (run r10) |
+| Utilization of that area | 52.1% placed (run r03), 60.9% final (run r10), 61.3% in release 1.1 (run r12) |
+
+Release 1.1 leaves the frozen RTL and the release scripts as they are, so
+`make` still rebuilds release 1.0's database. `make eco11` copies the
+sources into `build/eco11/src` and applies `eco/eco11.patch` (RTL, model,
+cases and testbench), synthesizes the patched RTL with the release
+synthesis script, and runs the ECO on release 1.0's final layout: the
+changed points are found by comparing the two netlists, the cones of the
+new registers, of `IRQ_STATUS.RECORD` and of the error flag are copied from
+the patched netlist, a small hand-written change (`flow/eco11_delta.sv`)
+adds word 18 to the read data, the version bits and the unit clock's new
+term, the dead gates are removed, and the new cells are placed near their
+loads with every release cell locked. The 53 new flops join the seven
+`clk_core` chains, the touched nets are routed again, fill is redone, and
+the GDS is streamed. `runs/r11_coalescing_eco.rst` records the closure.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, physical plan, verification plan, design review, integration notes |
+| `eco/` | release 1.1's patch of the RTL, model, cases and testbench |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench, its runs and white-box checks (`tb/README.rst`) |
 | `tests/cases/` | generated stimulus and expected records, and bad inputs for the own checks |
+| `tests/faults/` | faults of release 1.1's new logic for its sign-off |
 | `constraints/` | SDC by mode: function, shift, and the flow's own |
-| `flow/` | layout scripts, one per stage, and their settings |
+| `flow/` | layout scripts, one per stage, and their settings, the ECO stages `eco11_*` among them |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations of both releases, the locked limits and the open items |
 | `runs/` | run table, a record of each run that decided something, and the sign-off figures |
-| `views/` | released LEF abstract and Liberty models, generated by `flow/views.tcl` |
+| `views/` | released LEF abstract and Liberty models, generated by `flow/views.tcl`, release 1.1's in `views/1.1` |
 | `tools/` | tool command lines, the synthesis script and tool notes |
 
 ## Building and testing
@@ -132,17 +185,25 @@ It runs the model's checks, compares the committed cases with the model,
 runs every testbench run in the simulator, runs the sign-off's function
 checks (design, bench, coverage, mutants), builds the flow through
 placement, checks the floorplan and scan targets, proves the placed netlist
-equal to the RTL, and runs the sign-off's early constraint checks.
+equal to the RTL, and runs the sign-off's early constraint checks. For
+release 1.1 it applies the patch, runs the patched model's checks, compares
+the patched cases, runs all twenty runs in the simulator, runs the ECO
+level's function checks and its early constraint checks on the patched
+synthesis.
 
-`make signoff` empties the build folder, rebuilds every level to GDS on 8
-threads, writes the hand-off views, runs the full sign-off, the own checks
-(scan shift, reset, clock tree, power), the views check and the hand-off SDC
-check, stops at the first failure, and prints where each result lies. It
-runs outside CI and took about 75 minutes in run r10, most of it in
-the sign-off's DRC. `make finish` builds the block to GDS
+`make signoff` empties the build folder, rebuilds release 1.0 to GDS on 8
+threads and release 1.1 on top of it, writes the hand-off views of both,
+runs both full sign-offs side by side, then the own checks (scan shift,
+reset, clock tree, power, gated share), the views check and the hand-off
+SDC check of each level, stops at the first failure, and prints where each
+result lies. It runs outside CI and took about 113 minutes in run
+r12, most of it in the sign-off's DRC. `make signoff
+ECO11_SIGNOFF_FLAGS=--record` records release 1.1's figures. `make finish` builds the block to GDS
 (`build/eco/bce_top.gds`), `make views` writes the hand-off views into
 `build/views/`, and `make own-checks` runs the own checks on the final
-layout. `make prove-assoc` runs the formal proof of the association unit's
+layout. `make eco11`, `make eco11-views`, `make eco11-own-checks` and
+`make eco11-check-views` do the same for release 1.1, and `make eco11-lec`
+proves its final netlist equal to the patched RTL. `make prove-assoc` runs the formal proof of the association unit's
 sweep order. Other targets: `make synth`, `make place`, `make sim`,
 `make cases`, `make lec`, `make check-floorplan`.
 
@@ -151,4 +212,6 @@ layout, simulation and equivalence tools named in `tools/README.rst`,
 OpenROAD with its timer `sta`, KLayout, Verilator, SymbiYosys with Yices
 (for the proof only), Python 3 and the IHP SG13G2 kit under
 `$PDK_ROOT`, with the OpenROAD flow's platform files under `$FLOW_HOME`.
-Only a `SIGNOFF PASS` of `signoff run signoff/bce.toml` signs the block off.
+Only a `SIGNOFF PASS` of `signoff run signoff/bce_eco11.toml` (release
+1.1) and of `signoff run signoff/bce.toml` (release 1.0) signs the block
+off.
