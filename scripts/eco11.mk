@@ -131,10 +131,11 @@ ECO11_LEVEL = $(MAKE) --no-print-directory BUILD=$(ECO11) RTL_DIR=$(ECO11_SRC)/r
     POWER_BENCH=$(ECO11_SRC)/tb/bce_tb.sv POWER_PLUSARGS=+cases=$(ECO11_SRC)/tests/cases \
     SIGNOFF_REPORT=$(ECO11_SIGNOFF)/report.json SIGNOFF_NAME=bce_eco11
 
-# The netlist models of the patched bench, which reads the ID version from
-# the package
-$(ECO11_SRC)/gate_sim.f: $(ECO11_SRC)/applied
-	sed -e 's|^rtl/|$(ECO11_SRC)/rtl/|' -e 's|^tb/|$(ECO11_SRC)/tb/|' $(ECO11_SRC)/tb/gate_sim.f > $@
+# The source lists of the patched bench (bce_tb.f) and of its netlist runs
+# (gate_sim.f, which names the package for the bench's ID version), with
+# paths into the patched copy
+$(ECO11_SRC)/%.f: $(ECO11_SRC)/applied
+	sed -e 's|^rtl/|$(ECO11_SRC)/rtl/|' -e 's|^tb/|$(ECO11_SRC)/tb/|' $(ECO11_SRC)/tb/$*.f > $@
 
 .PHONY: eco11-views eco11-own-checks eco11-check-views
 
@@ -180,7 +181,7 @@ eco11-check-views: $(ECO11)/eco/bce_top.odb
 # ----------------------------------------------------------------------------
 # Model, cases, testbench and early sign-off of release 1.1
 # ----------------------------------------------------------------------------
-ECO11_RUNS  = $(TEST_RUNS) coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic
+ECO11_RUNS  = $(TEST_RUNS) $(ECO11_NEW_RUNS)
 
 .PHONY: eco11-model-test eco11-check-cases eco11-sim eco11-signoff-function eco11-signoff-early eco11-ci
 
@@ -195,10 +196,6 @@ eco11-check-cases: $(ECO11_SRC)/applied
 	done
 	@echo "the patched cases equal the patched model's output"
 
-# The source list of the testbench, with the patched RTL and bench
-$(ECO11_SRC)/bce_tb.f: $(ECO11_SRC)/applied
-	sed -e 's|^rtl/|$(ECO11_SRC)/rtl/|' -e 's|^tb/|$(ECO11_SRC)/tb/|' $(ECO11_SRC)/tb/bce_tb.f > $@
-
 eco11-sim: $(ECO11_SRC)/bce_tb.f
 	@mkdir -p $(ECO11)/sim
 	@for run in $(ECO11_RUNS); do \
@@ -206,6 +203,11 @@ eco11-sim: $(ECO11_SRC)/bce_tb.f
 	    tail -1 $(ECO11)/sim/$$run.log | grep -q "^BENCH PASS" || { echo "$$run: FAIL"; exit 1; }; \
 	    echo "$$run: PASS"; \
 	done
+
+# The coalescing runs alone, which the faults of the new logic must fail
+.PHONY: eco11-sim-coalescing
+eco11-sim-coalescing:
+	$(MAKE) --no-print-directory eco11-sim ECO11_RUNS="$(ECO11_NEW_RUNS)"
 
 eco11-signoff-function: $(ECO11_SRC)/applied
 	signoff run signoff/bce_eco11.toml --only lock,design,bench,coverage,mutants --out $(ECO11)/signoff-function -j $(THREADS)

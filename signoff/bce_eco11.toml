@@ -54,62 +54,62 @@ plusargs = ["+test=coalesce +cases=build/eco11/src/tests/cases",
 
 [[fault]]
 patch   = "tests/faults/eco11/01_flush_level_strict.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 [[fault]]
 patch   = "tests/faults/eco11/02_flush_holdoff_inverted.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 [[fault]]
 patch   = "tests/faults/eco11/03_flush_guard_count.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 [[fault]]
 patch   = "tests/faults/eco11/04_timer_end_late.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 [[fault]]
 patch   = "tests/faults/eco11/05_level_zero_stored.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 [[fault]]
 patch   = "tests/faults/eco11/06_count_gate_completion.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 [[fault]]
 patch   = "tests/faults/eco11/07_timer_gate_running.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 [[fault]]
 patch   = "tests/faults/eco11/08_unit_gate_timer.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 [[fault]]
 patch   = "tests/faults/eco11/09_decode_word18.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 [[fault]]
 patch   = "tests/faults/eco11/10_read_level.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 [[fault]]
 patch   = "tests/faults/eco11/11_id_version.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 [[fault]]
 patch   = "tests/faults/eco11/12_level_reset.patch"
-command = "make eco11-sim ECO11_RUNS='coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic'"
+command = "make eco11-sim-coalescing"
 says    = ": FAIL"
 
 # ----------------------------------------------------------------------------
