@@ -85,18 +85,25 @@ gds: finish
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 
-$(BUILD)/views/bce_top_%.sdc: $(BUILD)/finish/bce_top.odb flow/handoff_sdc.tcl flow/kit.tcl constraints/bce_%.sdc
+# The parasitics that the views are written from and handed with. Release
+# 1.0 hands the repair stage's one extraction; a level with a SPEF for each
+# corner names it with % for the corner (scripts/eco11.mk).
+VIEW_SPEF       ?= $(BUILD)/eco/bce_top.spef
+VIEW_SPEF_FILES ?= $(BUILD)/eco/bce_top.spef
+VIEW_SPEF_ALL   := $(sort $(foreach corner,$(VIEW_CORNERS),$(subst %,$(corner),$(VIEW_SPEF))))
+
+$(BUILD)/views/bce_top_%.sdc: $(BUILD)/finish/bce_top.odb $(VIEW_SPEF_ALL) flow/handoff_sdc.tcl flow/kit.tcl constraints/bce_%.sdc
 	@mkdir -p $(BUILD)/views/$*
-	BCE_MODE=$* $(call PNR,$(BUILD)/views/$*,flow/handoff_sdc.tcl)
+	BCE_MODE=$* BCE_VIEW_SPEF=$(VIEW_SPEF) $(call PNR,$(BUILD)/views/$*,flow/handoff_sdc.tcl)
 	@grep "^handoff_sdc:" $(BUILD)/views/$*/log.txt
 
-$(BUILD)/views/bce_top_%.lib: $(BUILD)/finish/bce_top.odb $(BUILD)/views/bce_top_func.sdc flow/views.tcl flow/settings.tcl flow/kit.tcl
+$(BUILD)/views/bce_top_%.lib: $(BUILD)/finish/bce_top.odb $(VIEW_SPEF) $(BUILD)/views/bce_top_func.sdc flow/views.tcl flow/settings.tcl flow/kit.tcl
 	@mkdir -p $(BUILD)/views/$*
-	BCE_CORNER=$* $(call PNR,$(BUILD)/views/$*,flow/views.tcl)
+	BCE_CORNER=$* BCE_VIEW_SPEF=$(VIEW_SPEF) $(call PNR,$(BUILD)/views/$*,flow/views.tcl)
 	@grep "^views:" $(BUILD)/views/$*/log.txt
 
 views: $(foreach mode,$(VIEW_MODES),$(BUILD)/views/bce_top_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/bce_top_$(corner).lib)
-	cp $(BUILD)/finish/bce_top.v $(BUILD)/eco/bce_top.spef $(BUILD)/eco/bce_top.gds $(BUILD)/views/
+	cp $(BUILD)/finish/bce_top.v $(VIEW_SPEF_FILES) $(BUILD)/eco/bce_top.gds $(BUILD)/views/
 	@ls $(BUILD)/views/bce_top.* $(BUILD)/views/bce_top_*.sdc
 
 # ----------------------------------------------------------------------------

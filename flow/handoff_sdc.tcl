@@ -23,8 +23,10 @@ foreach corner $corners {
     }
 }
 read_db $build/finish/bce_top.odb
+# BCE_VIEW_SPEF names the parasitics, with % for the corner where each
+# corner has its own (release 1.1).
 foreach corner $corners {
-    read_spef -corner $corner $build/eco/bce_top.spef
+    read_spef -corner $corner [string map [list % $corner] $::env(BCE_VIEW_SPEF)]
 }
 set ::clock_tree_built 1
 

@@ -38,7 +38,9 @@ puts $sink [join $kept \n]
 close $sink
 
 read_sdc $sdc
-read_spef $build/eco/bce_top.spef
+# BCE_VIEW_SPEF names the parasitics, with % for the corner where each
+# corner has its own (release 1.1); release 1.0 hands one extraction.
+read_spef [string map [list % $corner] $::env(BCE_VIEW_SPEF)]
 
 puts [format "views: %s setup %.3f ns, hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
 

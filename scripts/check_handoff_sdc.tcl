@@ -13,12 +13,14 @@ set report    $::env(BCE_SIGNOFF_REPORT)
 set record    $::env(BCE_SIGNOFF_RECORD)
 set level     $::env(BCE_SIGNOFF_NAME)
 
-# The handed SPEF is the router's one extraction for every corner, and
+# Release 1.0 hands the router's one extraction for every corner, and
 # sign-off extracts each corner with its own rules. On the final layout of
 # run r08 that alone moved the worst slacks by up to 0.137 ns (shift mode,
 # slow setup, on the reset paths), while the same SDC on sign-off's own
 # extraction gave sign-off's slacks within 0.005 ns. Slacks within 0.15 ns
-# therefore agree.
+# therefore agree. Release 1.1 hands a SPEF for each corner
+# (flow/extract.tcl, flow/spef_corner.py), named by BCE_HANDOFF_SPEF; the
+# same tolerance holds for it.
 set tolerance 0.15
 
 proc fail {text} {

@@ -103,7 +103,7 @@ if {$step eq "flat"} {
     }
     read_verilog $netlist
     link_design bce_top
-    read_spef $views/bce_top.spef
+    read_spef $::env(BCE_VIEWS_SPEF)
     read_sdc $out/ports.sdc
     set_propagated_clock [all_clocks]
     time_resets_as_recovery

@@ -126,10 +126,36 @@ $(ECO11)/eco/bce_top.odb: $(ECO11)/finish/bce_top.odb
 
 ECO11_SIGNOFF := $(BUILD)/signoff_eco11
 
+# Parasitics of each corner for the views of release 1.1. The kit's rules
+# give nominal wires; sign-off times the slow corner at maximum RC and the
+# fast corner at minimum RC, capacitance 12% above and below nominal with
+# resistance as extracted. The hand-off SPEF of each corner takes the same
+# factor, so that the chip top times the block on the wires of its sign-off
+# (flow/extract.tcl and flow/spef_corner.py say more).
+ECO11_RC_FACTOR_slow := 1.12
+ECO11_RC_FACTOR_typ  := 1.00
+ECO11_RC_FACTOR_fast := 0.88
+ECO11_RC_CORNERS     := slow typ fast
+ECO11_CORNER_SPEF    := $(foreach corner,$(ECO11_RC_CORNERS),$(ECO11)/extract/bce_top_$(corner).spef)
+
+$(ECO11)/extract/bce_top.spef: $(ECO11)/eco/bce_top.odb flow/extract.tcl flow/kit.tcl
+	rm -rf $(ECO11)/extract
+	@mkdir -p $(ECO11)/extract
+	BCE_BUILD=$(ECO11) BCE_STAGE=$(ECO11)/extract $(call PNR,$(ECO11)/extract,flow/extract.tcl)
+	@grep "^extract:" $(ECO11)/extract/log.txt
+
+$(ECO11)/extract/bce_top_%.spef: $(ECO11)/extract/bce_top.spef flow/spef_corner.py
+	python3 flow/spef_corner.py --corner $* --factor $(ECO11_RC_FACTOR_$*) $< $@
+
+.PHONY: eco11-extract
+eco11-extract: $(ECO11_CORNER_SPEF)
+
 ECO11_LEVEL = $(MAKE) --no-print-directory BUILD=$(ECO11) RTL_DIR=$(ECO11_SRC)/rtl \
     -o $(ECO11)/finish/bce_top.odb -o $(ECO11)/eco/bce_top.odb GATE_SIM_LIST=$(ECO11_SRC)/gate_sim.f \
     POWER_BENCH=$(ECO11_SRC)/tb/bce_tb.sv POWER_PLUSARGS=+cases=$(ECO11_SRC)/tests/cases \
-    SIGNOFF_REPORT=$(ECO11_SIGNOFF)/report.json SIGNOFF_NAME=bce_eco11
+    SIGNOFF_REPORT=$(ECO11_SIGNOFF)/report.json SIGNOFF_NAME=bce_eco11 \
+    VIEW_SPEF=$(ECO11)/extract/bce_top_%.spef VIEW_SPEF_FILES="$(ECO11_CORNER_SPEF)" \
+    HANDOFF_SPEF=$(ECO11)/views/bce_top_%.spef VIEWS_SPEF=$(ECO11)/views/bce_top_%.spef
 
 # The source lists of the patched bench (bce_tb.f) and of its netlist runs
 # (gate_sim.f, which names the package for the bench's ID version), with
@@ -141,7 +167,7 @@ $(ECO11_SRC)/%.f: $(ECO11_SRC)/applied
 
 # The sub-make takes the linked layout as given, so a new layout clears the
 # views and checks written from the old one.
-$(ECO11)/views/bce_top.lef: $(ECO11)/eco/bce_top.odb flow/views.tcl flow/handoff_sdc.tcl flow/kit.tcl \
+$(ECO11)/views/bce_top.lef: $(ECO11)/eco/bce_top.odb $(ECO11_CORNER_SPEF) flow/views.tcl flow/handoff_sdc.tcl flow/kit.tcl \
                             $(CONSTRAINTS)
 	rm -rf $(ECO11)/views
 	$(ECO11_LEVEL) views

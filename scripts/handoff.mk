@@ -14,6 +14,8 @@ HANDOFF_CORNERS ?= slow fast
 SIGNOFF_REPORT  ?= $(BUILD)/signoff/report.json
 SIGNOFF_RECORD  ?= runs/signoff.csv
 SIGNOFF_NAME    ?= bce
+# The handed parasitics, with % for the corner where each has its own
+HANDOFF_SPEF    ?= $(HANDOFF_VIEWS)/bce_top.spef
 
 # ----------------------------------------------------------------------------
 # Worst slacks of each mode and corner
@@ -25,7 +27,7 @@ check-handoff-sdc:
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    log=$(CHECKS)/handoff/$${mode}_$$corner.log; \
 	    BCE_MODE=$$mode BCE_CORNER=$$corner BCE_HANDOFF_SDC=$(HANDOFF_SDC_DIR)/bce_top_$$mode.sdc \
-	    BCE_HANDOFF_NETLIST=$(HANDOFF_VIEWS)/bce_top.v BCE_HANDOFF_SPEF=$(HANDOFF_VIEWS)/bce_top.spef \
+	    BCE_HANDOFF_NETLIST=$(HANDOFF_VIEWS)/bce_top.v BCE_HANDOFF_SPEF=$(subst %,$$corner,$(HANDOFF_SPEF)) \
 	    BCE_SIGNOFF_REPORT=$(SIGNOFF_REPORT) BCE_SIGNOFF_RECORD=$(SIGNOFF_RECORD) BCE_SIGNOFF_NAME=$(SIGNOFF_NAME) \
 	        sta -no_splash -exit -threads $(THREADS) scripts/check_handoff_sdc.tcl > $$log 2>&1; \
 	    grep "^handoff_sdc: \|^Error\|^Warning" $$log; \

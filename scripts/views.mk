@@ -10,6 +10,8 @@ VIEWS_CORNERS := slow typ fast
 VIEWS_LEF     ?= $(VIEWS)/bce_top.lef
 VIEWS_LIBERTY ?= $(VIEWS)
 VIEWS_LOG     ?= $(VIEWS_CHECKS)/check.log
+# The handed parasitics, with % for the corner where each has its own
+VIEWS_SPEF    ?= $(VIEWS)/bce_top.spef
 
 # $(call views_session,TOOL,STEP,LOG,EXTRA_ENVIRONMENT)
 views_session = BCE_VIEWS=$(VIEWS) BCE_VIEWS_OUT=$(VIEWS_CHECKS) BCE_VIEWS_STEP=$(2) $(4) \
@@ -29,9 +31,9 @@ $(VIEWS_CHECKS)/ports.sdc: $(VIEWS)/bce_top_func.sdc
 # ----------------------------------------------------------------------------
 # Flat timing of the routed block, one corner a session
 # ----------------------------------------------------------------------------
-$(VIEWS_CHECKS)/flat_%.txt: $(VIEWS)/bce_top.v $(VIEWS)/bce_top.spef $(VIEWS_CHECKS)/ports.sdc scripts/check_views.tcl flow/kit.tcl
+$(VIEWS_CHECKS)/flat_%.txt: $(VIEWS)/bce_top.v $(VIEWS_SPEF) $(VIEWS_CHECKS)/ports.sdc scripts/check_views.tcl flow/kit.tcl
 	@mkdir -p $(VIEWS_CHECKS)
-	$(call views_session,sta,flat,$(VIEWS_CHECKS)/flat_$*.log,BCE_CORNER=$*) || { tail -5 $(VIEWS_CHECKS)/flat_$*.log; false; }
+	$(call views_session,sta,flat,$(VIEWS_CHECKS)/flat_$*.log,BCE_CORNER=$* BCE_VIEWS_SPEF=$(subst %,$*,$(VIEWS_SPEF))) || { tail -5 $(VIEWS_CHECKS)/flat_$*.log; false; }
 	@test -s $@ || { echo "views: no flat timing at $*"; false; }
 
 # ----------------------------------------------------------------------------
