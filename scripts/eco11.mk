@@ -241,7 +241,48 @@ eco11-signoff-function: $(ECO11_SRC)/applied
 eco11-signoff-early: $(ECO11)/synth/bce_top.v
 	signoff run signoff/bce_eco11.toml --early $(ECO11)/synth/bce_top.v --out $(ECO11)/signoff-early
 
-eco11-ci: eco11-model-test eco11-check-cases eco11-sim eco11-signoff-function eco11-signoff-early
+eco11-ci: eco11-model-test eco11-check-cases eco11-sim eco11-signoff-function eco11-signoff-early \
+          eco11-prove-timer test-eco11-prove-timer
+
+# ----------------------------------------------------------------------------
+# Holdoff timer of release 1.1, by proof
+# ----------------------------------------------------------------------------
+# The register unit of the patched copy, with the properties of
+# eco/formal/coalesce_timer_props.sv bound into it: the split timer equals a
+# plain 24-bit one, its carry is 1 exactly at 255, and it stays at 0 while no
+# record is counted. TIMER_REGS names the unit's source.
+ECO11_FORMAL := $(ECO11)/formal
+TIMER_REGS   ?= $(ECO11_SRC)/rtl/bce_regs.sv
+
+.PHONY: eco11-prove-timer test-eco11-prove-timer
+eco11-prove-timer: $(ECO11_SRC)/applied
+	@mkdir -p $(ECO11_FORMAL)
+	sed -e 's|^ECO11_SRC/rtl/bce_regs.sv$$|$(abspath $(TIMER_REGS))|' -e 's|^ECO11_SRC/|$(abspath $(ECO11_SRC))/|' \
+	    -e 's|^eco/|$(CURDIR)/eco/|' eco/formal/coalesce_timer.sby > $(ECO11_FORMAL)/coalesce_timer.sby
+	@sby -f -d $(ECO11_FORMAL)/timer $(ECO11_FORMAL)/coalesce_timer.sby > $(ECO11_FORMAL)/timer.log 2>&1; code=$$?; \
+	    grep "summary:   failed assertion" $(ECO11_FORMAL)/timer.log; \
+	    if [ $$code -eq 0 ] && grep -q "DONE (PASS, rc=0)" $(ECO11_FORMAL)/timer.log; then \
+	        echo "eco11-prove-timer: PASS, $(TIMER_REGS)"; \
+	    else echo "eco11-prove-timer: FAIL ($$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $(ECO11_FORMAL)/timer.log || echo 'no verdict'))"; exit 1; fi
+
+# A carry taken at 253 and a timer that runs without a counted record must
+# each fail their own property. The timer fault fails from reset (a trace of
+# 4 steps); the carry fault fails the induction step, since a trace from
+# reset would need 253 cycles, beyond the proof's depth.
+test-eco11-prove-timer: $(ECO11_SRC)/applied
+	@mkdir -p $(ECO11_FORMAL)/bad
+	@for fault in carry_early:carry_at_255 timer_free:timer_idle_without_records; do \
+	    name=$${fault%%:*}; property=$${fault##*:}; \
+	    mkdir -p $(ECO11_FORMAL)/bad/$$name/src; \
+	    sed -f eco/formal/$$name.sed $(TIMER_REGS) > $(ECO11_FORMAL)/bad/$$name/src/bce_regs.sv; \
+	    ! cmp -s $(TIMER_REGS) $(ECO11_FORMAL)/bad/$$name/src/bce_regs.sv || { echo "$$name.sed changed nothing"; exit 1; }; \
+	    if $(MAKE) --no-print-directory eco11-prove-timer TIMER_REGS=$(ECO11_FORMAL)/bad/$$name/src/bce_regs.sv \
+	        ECO11_FORMAL=$(ECO11_FORMAL)/bad/$$name > $(ECO11_FORMAL)/bad/$$name.log 2>&1; then \
+	        echo "timer proof passed $$name"; exit 1; fi; \
+	    grep -q "failed assertion .*u_timer_props.$$property" $(ECO11_FORMAL)/bad/$$name.log || \
+	        { cat $(ECO11_FORMAL)/bad/$$name.log; echo "timer proof failed $$name for another reason"; exit 1; }; \
+	    echo "timer proof rejects $$name at $$property, as it should"; \
+	done
 
 # Release 1.0's final netlist has no coalescing, and the runs must say so.
 .PHONY: test-eco11-gate-runs
