@@ -599,7 +599,18 @@ first form, a single 24-bit adder, for 400,000 cycles of random writes of
 ``LEVEL`` and ``HOLDOFF`` and random completions, with 242 timer flushes,
 and found the timers, counts and flushes equal in every cycle. With the
 carry taken one value early it found 3,127 differences. That comparison is
-not kept in the project.
+not kept in the project. In its place, ``make eco11-prove-timer`` proves
+the split by k-induction on the patched register unit with every input
+free (``eco/formal/coalesce_timer.sby``, properties in
+``coalesce_timer_props.sv``): the timer equals a plain 24-bit timer clocked
+by the same gated clock and cleared by the same flush, its carry is 1
+exactly while the low byte is 255, the timer stays at 0 while no record is
+counted, ``LEVEL`` is never 0 and the count never reaches 63, so it cannot
+wrap. The proof assumes function mode (``scan_en`` at 0) and holds from the
+first reset on. ``make test-eco11-prove-timer`` plants a carry taken at 253,
+which fails the carry property at the induction step, and a timer that runs
+while no record is counted, which fails from reset in 4 steps. Both
+targets run in CI.
 
 8.4 Known limits
 ----------------
