@@ -24,14 +24,20 @@ Liberty  ``bce_top_typ.lib``         ``make build/views/bce_top_typ.lib``
 Liberty  ``bce_top_fast.lib``        ``make build/views/bce_top_fast.lib``
 Netlist  ``bce_top.v``               ``make finish``, copied by ``make views``
 SPEF     ``bce_top.spef``            ``make finish``, copied by ``make views``
+         (release 1.0)
+SPEF     ``bce_top_slow.spef``,      ``make eco11-extract``, copied by
+         ``bce_top_typ.spef``,       ``make eco11-views``
+         ``bce_top_fast.spef``
+         (release 1.1)
 SDC      ``bce_top_func.sdc``        ``make build/views/bce_top_func.sdc``
 SDC      ``bce_top_shift.sdc``       ``make build/views/bce_top_shift.sdc``
 =======  ==========================  ==========================================
 
 The GDS holds the standard cells and the SRAMs merged. The netlist is the
-final one with the scan chains and without fill cells. The SPEF is the
-router's single extraction of the final layout with nominal rules, and it
-serves all three corners.
+final one with the scan chains and without fill cells. Release 1.0's SPEF
+is the router's single extraction of the final layout with nominal rules,
+and it serves all three corners. Release 1.1 hands one SPEF for each corner,
+on the RC corners that sign-off times (section 11.1).
 
 The Liberty views and the abstract are written by ``flow/views.tcl``, one
 corner a session, and the slow session writes the abstract as well. Each
@@ -218,14 +224,15 @@ settings of the timer that SDC cannot carry, so the chip top must enable
 them in its timer.
 
 ``make check-handoff-sdc`` times both modes at the slow and fast corners in a
-timer session that reads only the handed netlist, the SPEF, the kit's
-Liberty and these files. The worst slacks must agree with the block's
-sign-off within 0.15 ns. The largest difference in run r10 was 0.113 ns, for
-shift-mode setup at the slow corner (0.137 ns in run r08, on the reset bound
-to ``s_axi_wready``).
-The difference comes from the parasitics, because the handed SPEF is the
-router's single extraction and sign-off extracts each corner with that
-corner's rules.
+timer session that reads only the handed netlist, the SPEF of the corner,
+the kit's Liberty and these files. The worst slacks must agree with the
+block's sign-off within 0.15 ns. For release 1.0 the largest difference in
+run r10 was 0.113 ns, for shift-mode setup at the slow corner (0.137 ns in
+run r08, on the reset bound to ``s_axi_wready``). That difference comes from
+the parasitics, because release 1.0's SPEF is the router's single
+extraction and sign-off extracts each corner with that corner's rules. For
+release 1.1, with a SPEF for each corner, the largest difference in run r13
+was 0.044 ns, for function-mode setup at the slow corner (section 11.1).
 
 8. Antenna figures
 ==================
@@ -295,17 +302,11 @@ Item                     State
 =======================  ====================================================================
 ``clock_insertion``      The 2.0 ns target is missed at the slow corner, with 2.078 ns on
                          ``clk_core`` and 2.031 ns on ``clk_axi`` (run r10), and 2.095 ns
-                         and 2.033 ns in release 1.1 (run r12). All are within the
+                         and 2.033 ns in release 1.1 (runs r12 and r13). All are within the
                          2.7 ns limit.
 ``clock_trunk``          The planned hand-built trunk with the unit gates at its taps is not
                          built. The router's tree builder places the trunk on Metal4 and
                          Metal5 instead.
-``handoff_sdc``          Release 1.1 only: timed from the hand-off views alone, function-mode
-                         setup at the slow corner reads +0.627 ns against the sign-off's
-                         +0.390 ns (run r12), beyond the check's 0.15 ns. The handed SPEF
-                         prices the long wires of the AXI read path lower than the
-                         sign-off's extraction, so the chip top's flat timing of the block
-                         with this SPEF is up to 0.24 ns optimistic there.
 =======================  ====================================================================
 
 11. Changes in release 1.1
@@ -318,7 +319,7 @@ release 1.0, so software written for release 1.0 runs unchanged, except
 where it reads the version or expects SLVERR at 0x048. Ports, pins, clocks,
 modes and every other register are unchanged. The differences that the chip
 top sees are listed in the following table, with release 1.0's figures from
-run r10 and release 1.1's from run r12.
+run r10 and release 1.1's from run r13 (equal to run r12's).
 
 ==========================================  =========================  =========================
 Item                                        Release 1.0                Release 1.1
@@ -326,7 +327,10 @@ Item                                        Release 1.0                Release 1
 LEF abstract                                ``views/bce_top.lef``      ``views/1.1/bce_top.lef``,
                                                                        equal to release 1.0's
 Liberty views                               ``views/*.lib``            ``views/1.1/*.lib``, new
-                                                                       arc values
+                                                                       arc values, each on the
+                                                                       SPEF of its corner
+SPEF                                        one nominal extraction     one SPEF a corner
+                                            for all corners            (section 11.1)
 Hand-off SDC                                written from the release   same constraints, written
                                             layout                     from the ECO layout
 ``clk_core`` insertion, slow / typ / fast   2.078 / 1.353 / 0.921 ns   2.095 / 1.371 / 0.938 ns
@@ -350,3 +354,49 @@ A scan test needs 6 more shift cycles a pattern. The new flops sit in the
 ``clk_core`` chains between the flops listed in the run record of run r11,
 so the tester's chain descriptions must be rewritten from the release 1.1
 netlist (``scripts/scan_chains.py``).
+
+11.1 Parasitics of release 1.1
+------------------------------
+
+Release 1.1 hands ``bce_top_slow.spef``, ``bce_top_typ.spef`` and
+``bce_top_fast.spef`` in place of the single ``bce_top.spef``, and its
+Liberty views and hand-off SDC are written from them. Sign-off times the
+slow corner at maximum RC and the fast corner at minimum RC, with every
+capacitance 12% above or below nominal and resistance as extracted (the
+sign-off command's timing help, "corners, parasitics"). The kit ships one
+calibrated set of extraction rules, at nominal. ``flow/extract.tcl``
+therefore extracts the final layout once with the kit's rules, and
+``flow/spef_corner.py`` writes the three files from that extraction with
+the capacitances multiplied by 1.12, 1 and 0.88. The factors stand in
+``scripts/eco11.mk``.
+
+The extraction of ``flow/extract.tcl`` also sets each cut layer back to the
+technology LEF's resistance (20 ohm a cut from Via1 to Via4, 4 and 2.2 ohm
+for the two top vias, 22 ohm a contact). The layout stages source the
+platform's wire settings, which leave the vias at a tenth of that in the
+database, so their own extractions, and release 1.0's handed SPEF, price
+vias low. On release 1.1's layout that alone made the fast-corner hold slack
+0.044 ns better than sign-off's, through the vias of the clock tree.
+
+In run r13 the hand-off views of release 1.1, timed alone, agreed with the
+sign-off within 0.044 ns in all eight mode and corner pairs (function-mode
+setup at the slow corner: +0.346 against +0.390 ns), and the views check
+gave a largest difference of 6.2 ps. Over the endpoints within 3 ns of slack, a
+scratch timer session on run r12's build (not kept in the project) read
+setup at the slow corner 0.057 ns worse than sign-off on average, between
+0.127 ns worse and 0.013 ns better, and hold at the fast corner within
+0.013 ns either way. The handed SPEF is the layout tool's own extraction,
+and sign-off extracts with its own engine, which accounts for the rest.
+
+The mean register arrivals in the comment of the hand-off SDC are now read
+on these parasitics: ``clk_core`` 2.118, 1.359 and 0.915 ns and ``clk_axi``
+2.105, 1.368 and 0.946 ns at the slow, typical and fast corners, against
+1.990, 1.289 and 0.872 ns and 2.007, 1.310 and 0.911 ns in release 1.0's
+file. The difference comes from the parasitics, not from the tree, which
+gained 17 ps at the slow corner on the nominal extraction (the table
+above). A chip top that balanced its tree to release 1.0's figures must
+balance it again to release 1.1's views. The project's own clock tree check
+(``make check-clock-tree``) still reads the layout stage's extraction at
+every corner, as for release 1.0, so that the figures of both releases
+compare; its figures are therefore below the views' at the slow corner.
+

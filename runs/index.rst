@@ -28,6 +28,7 @@ r10    c70382c  sign-off         +0.613      0          +0.084        0         
 r11    1f505f4  sign-off (ECO)   -0.227      -0.258     +0.091        0         0      2,401,192    timer split in the RTL
 r11    e106fad  sign-off (ECO)   +0.390      0          +0.045        0         0      2,401,192    coalescing runs as extra bench
 r12    7fc8c1d  sign-off (ECO)   +0.390      0          +0.045        0         0      2,401,192    release 1.1, PASS
+r13    e4cf69b  sign-off (ECO)   +0.390      0          +0.045        0         0      2,401,192    SPEF per corner, all pass
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
@@ -43,6 +44,9 @@ by ``signoff/bce_eco11.toml``. The first row of run r11 is its first
 whole-timing sign-off, whose new cells lacked parasitics (section 2 of its
 record), and the second its last sign-off before the testbench patch. Run
 r12 is ``make signoff`` from a clean checkout of commit 7fc8c1d, which
-rebuilt and signed off both releases. ``signoff.csv`` holds the figures
-that sign-off's record check compares with, those of ``bce`` written by run
-r10 and those of ``bce_eco11`` by run r12.
+rebuilt and signed off both releases; its last step, the hand-off SDC check
+of release 1.1, failed. Run r13 is ``make signoff`` from a clean checkout of
+commit e4cf69b, with release 1.1's views written from a SPEF for each corner,
+and every step passed. ``signoff.csv`` holds the figures that sign-off's
+record check compares with, those of ``bce`` written by run r10 and those of
+``bce_eco11`` by run r12, which run r13 wrote again unchanged.

@@ -22,41 +22,37 @@ Release 1.1 is the current release. It adds record interrupt coalescing
 and was made as a scripted ECO on release 1.0's final layout: the patch in
 `eco/eco11.patch`, the stages `flow/eco11_*` and the sign-off configuration
 `signoff/bce_eco11.toml`. `make signoff` was run once from a clean checkout
-of commit 7fc8c1d with an empty build folder (run r12). It rebuilt release
+of commit e4cf69b with an empty build folder (run r13,
+`runs/r13_release_1_1_views.rst`). It rebuilt release
 1.0 to GDS and release 1.1 on top of it, and both sign-offs give `SIGNOFF
-PASS`: `signoff/bce_eco11.toml` in both modes at every corner (32 checks,
-its `[frozen]` check and its change targets among them) and
+PASS`: `signoff/bce_eco11.toml` in both modes at every corner (32
+checks, its `[frozen]` check and its change targets among them) and
 `signoff/bce.toml` on release 1.0's rebuilt database with its committed
 views unchanged (31 checks). `signoff run signoff/bce_eco11.toml
 --release` on the same build also gives `SIGNOFF PASS` (33 checks). The
 own checks (scan shift, reset, clock tree, power, gated share, and the
-coalescing runs on both netlists) and the views checks of both levels
-pass, and so does release 1.0's hand-off SDC check. Release 1.1's hand-off
-SDC check fails in one of its eight mode and corner pairs, so the run
-stopped there: timed from the hand-off views alone, function-mode setup
-at the slow corner reads +0.627 ns against the sign-off's +0.390 ns, 0.237
-ns apart where 0.15 ns are allowed. Release 1.1's worst path is the AXI
-read path into the read data register, whose long wires the handed SPEF,
-the router's single extraction, prices lower than the sign-off's per-corner
-extraction. Release 1.1 is therefore not fully signed off: that item stays
-open. Later commits add the share of gated flops as a make target (run
-afterwards on the same build), the picture, the run's record, the figures
-it wrote to `runs/signoff.csv`, and documents.
+coalescing runs on both netlists), the views checks and the hand-off SDC
+checks of both levels pass. Release 1.1 hands one SPEF for each corner, on
+the RC corners that the sign-off times, extracted with the technology
+LEF's via resistances (`doc/integration.rst`, section 11.1); with the
+single nominal SPEF of release 1.0's kind its hand-off SDC check had missed
+by 0.237 ns in run r12. Later commits add the proof of the holdoff timer
+(`make eco11-prove-timer`), the run's record, the figures it wrote to
+`runs/signoff.csv`, and documents.
 
-Three items stay open in `signoff/pending`, all of them the project's own
-checks, which sign-off does not judge: the hand-off SDC check of release
-1.1 above, the clock insertion delay, which misses its 2.0 ns target at the
-slow corner (release 1.1: 2.095 ns on `clk_core`, 2.033 ns on `clk_axi`,
-within the 2.7 ns limit), and the planned trunk with the unit clock gates
-at its taps, which is not built.
+Two items stay open in `signoff/pending`, both of them targets of the
+project's own, which sign-off does not judge: the clock insertion delay,
+which misses its 2.0 ns target at the slow corner (release 1.1: 2.095 ns on
+`clk_core`, 2.033 ns on `clk_axi`, within the 2.7 ns limit), and the
+planned trunk with the unit clock gates at its taps, which is not built.
 
 The targets and the measured results are listed below, for release 1.1
-from run r12 (commit 7fc8c1d) and for release 1.0 from run r10 (commit
+from run r13 (commit e4cf69b) and for release 1.0 from run r10 (commit
 c70382c). Sign-off figures are from the full sign-off (both modes, slow and
 fast corners, extracted parasitics, 5% OCV), the others from the project's
 own checks.
 
-| Target | Limit | Release 1.1 (r12) | Release 1.0 (r10) | Source |
+| Target | Limit | Release 1.1 (r13) | Release 1.0 (r10) | Source |
 |---|---|---|---|---|
 | Throughput | 1 sample per cycle | 1.000 | 1.000 | sign-off bench |
 | Record written after burst end | 40 cycles | 30 cycles | 30 cycles | testbench, all runs |
@@ -84,13 +80,13 @@ own checks.
 | Router violations, DRC, LVS, antennas | none | 0, 0, clean, clean | 0, 0, clean, clean | sign-off |
 | Final netlist equal to the RTL | equivalent | equivalent to the patched RTL | equivalent | sign-off equiv and rtl |
 | Released views equal to the rebuilt ones | equal | `views/1.1` equal | `views/` equal | sign-off rebuilt |
-| Hand-off views against the routed block | 20 ps per port arc | largest 2.6 ps (slow corner, hold) | 2.5 ps | `make check-views` |
-| Hand-off SDC against sign-off, worst slacks | 0.15 ns | 0.237 ns, function mode slow setup (missed, open) | 0.113 ns | `make check-handoff-sdc` |
+| Hand-off views against the routed block | 20 ps per port arc | largest 6.2 ps (slow corner, setup) | 2.5 ps | `make check-views` |
+| Hand-off SDC against sign-off, worst slacks | 0.15 ns | 0.044 ns (function mode, slow setup) | 0.113 ns | `make check-handoff-sdc` |
 
 The ECO's own targets are goals of `signoff/bce_eco11.toml`, measured
 against release 1.0's final layout by the sign-off's `frozen` check.
 
-| Change target | Goal | Run r12 |
+| Change target | Goal | Run r13 |
 |---|---|---|
 | Cells added | at most 600 | 528 (53 flops, 3 clock gates, copied cones, local change, clock, slew and hold buffers) |
 | Cells removed | at most 20 | 7 (dead gates of the replaced cones) |
@@ -112,7 +108,9 @@ the LEF abstract, Liberty models for the slow, typical and fast corners
 (each written in a session with only its corner loaded), the netlist, SPEF,
 and plain SDC for function mode and shift mode (`bce_top_func.sdc`,
 `bce_top_shift.sdc`). `make eco11-views` writes the same views of release
-1.1 into `build/eco11/views/`. The LEF and the three Liberty models of
+1.1 into `build/eco11/views/`, with one SPEF for each corner
+(`bce_top_slow.spef`, `bce_top_typ.spef`, `bce_top_fast.spef`) in place of
+the single one, and writes its Liberty models and SDC from them. The LEF and the three Liberty models of
 release 1.0 are committed in `views/` and those of release 1.1 in
 `views/1.1/`, and every full sign-off checks that the build writes them
 again unchanged. Release 1.1's abstract equals release 1.0's byte for byte.
@@ -140,7 +138,7 @@ leave. It is listed below.
 | Die | 1,839.36 x 1,341.90 um, 2,468,237 um2, aspect 1.37:1 |
 | Core | 1,820.16 x 1,319.22 um (3,792 sites x 349 rows), 2,401,191 um2 |
 | Area left by the SRAMs and halos | 1,627,356 um2 |
-| Utilization of that area | 52.1% placed (run r03), 60.9% final (run r10), 61.3% in release 1.1 (run r12) |
+| Utilization of that area | 52.1% placed (run r03), 60.9% final (run r10), 61.3% in release 1.1 (runs r12, r13) |
 
 Release 1.1 leaves the frozen RTL and the release scripts as they are, so
 `make` still rebuilds release 1.0's database. `make eco11` copies the
@@ -189,15 +187,17 @@ equal to the RTL, and runs the sign-off's early constraint checks. For
 release 1.1 it applies the patch, runs the patched model's checks, compares
 the patched cases, runs all twenty runs in the simulator, runs the ECO
 level's function checks and its early constraint checks on the patched
-synthesis.
+synthesis, and proves the holdoff timer of the patched register unit
+(`make eco11-prove-timer`), with two planted faults that the proof must
+reject.
 
 `make signoff` empties the build folder, rebuilds release 1.0 to GDS on 8
 threads and release 1.1 on top of it, writes the hand-off views of both,
 runs both full sign-offs side by side, then the own checks (scan shift,
 reset, clock tree, power, gated share), the views check and the hand-off
 SDC check of each level, stops at the first failure, and prints where each
-result lies. It runs outside CI and took about 113 minutes in run
-r12, most of it in the sign-off's DRC. `make signoff
+result lies. It runs outside CI and took 126 minutes in run
+r13, most of it in the sign-off's DRC. `make signoff
 ECO11_SIGNOFF_FLAGS=--record` records release 1.1's figures. `make finish` builds the block to GDS
 (`build/eco/bce_top.gds`), `make views` writes the hand-off views into
 `build/views/`, and `make own-checks` runs the own checks on the final
@@ -210,7 +210,7 @@ sweep order. Other targets: `make synth`, `make place`, `make sim`,
 The build needs the installed sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`,
 OpenROAD with its timer `sta`, KLayout, Verilator, SymbiYosys with Yices
-(for the proof only), Python 3 and the IHP SG13G2 kit under
+(for the proofs), Python 3 and the IHP SG13G2 kit under
 `$PDK_ROOT`, with the OpenROAD flow's platform files under `$FLOW_HOME`.
 Only a `SIGNOFF PASS` of `signoff run signoff/bce_eco11.toml` (release
 1.1) and of `signoff run signoff/bce.toml` (release 1.0) signs the block
