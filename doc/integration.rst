@@ -363,7 +363,8 @@ Release 1.1 hands ``bce_top_slow.spef``, ``bce_top_typ.spef`` and
 Liberty views and hand-off SDC are written from them. Sign-off times the
 slow corner at maximum RC and the fast corner at minimum RC, with every
 capacitance 12% above or below nominal and resistance as extracted (the
-sign-off command's timing help, "corners, parasitics"). The kit ships one
+sign-off command's timing help, "corners, parasitics", gives about 11%; its
+corner SPEF files of run r12 scale capacitance by 1.12 and 0.88). The kit ships one
 calibrated set of extraction rules, at nominal. ``flow/extract.tcl``
 therefore extracts the final layout once with the kit's rules, and
 ``flow/spef_corner.py`` writes the three files from that extraction with
@@ -386,7 +387,8 @@ scratch timer session on run r12's build (not kept in the project) read
 setup at the slow corner 0.057 ns worse than sign-off on average, between
 0.127 ns worse and 0.013 ns better, and hold at the fast corner within
 0.013 ns either way. The handed SPEF is the layout tool's own extraction,
-and sign-off extracts with its own engine, which accounts for the rest.
+and sign-off extracts with its own engine; the remaining spread was not
+traced further.
 
 The mean register arrivals in the comment of the hand-off SDC are now read
 on these parasitics: ``clk_core`` 2.118, 1.359 and 0.915 ns and ``clk_axi``
