@@ -160,15 +160,19 @@ FORMAL      := $(BUILD)/formal
 ASSOC_SBY   ?= tb/formal/assoc_sweep.sby
 ASSOC_TASKS := framer sweep
 
+# $(call prove,NAME,DIR,SBY[,TASK]) runs a proof into DIR with its log in
+# DIR.log, lists the failed assertions and prints "NAME PASS in N s" or
+# "NAME FAIL (verdict)". Only a pass with its DONE line returns true.
+prove = sby -f -d $(2) $(3) $(4) > $(2).log 2>&1; code=$$?; \
+    grep "summary:   failed assertion" $(2).log; \
+    if [ $$code -eq 0 ] && grep -q "DONE (PASS, rc=0)" $(2).log; then \
+        echo "$(1) PASS in $$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $(2).log) s"; \
+    else echo "$(1) FAIL ($$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $(2).log || echo 'no verdict'))"; false; fi
+
 prove-assoc:
 	@mkdir -p $(FORMAL)
 	@status=0; for task in $(ASSOC_TASKS); do \
-	    log=$(FORMAL)/assoc_$$task.log; \
-	    sby -f -d $(FORMAL)/assoc_$$task $(ASSOC_SBY) $$task > $$log 2>&1; code=$$?; \
-	    grep "summary:   failed assertion" $$log; \
-	    if [ $$code -eq 0 ] && grep -q "DONE (PASS, rc=0)" $$log; then \
-	        echo "prove-assoc: $$task PASS in $$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))$$/\1/p' $$log) s"; \
-	    else echo "prove-assoc: $$task FAIL ($$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $$log || echo 'no verdict'))"; status=1; fi; \
+	    { $(call prove,prove-assoc: $$task,$(FORMAL)/assoc_$$task,$(ASSOC_SBY),$$task); } || status=1; \
 	done; exit $$status
 
 # A readout that starts two cycles after the close gives freq_done while the

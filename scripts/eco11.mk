@@ -259,11 +259,7 @@ eco11-prove-timer: $(ECO11_SRC)/applied
 	@mkdir -p $(ECO11_FORMAL)
 	sed -e 's|^ECO11_SRC/rtl/bce_regs.sv$$|$(abspath $(TIMER_REGS))|' -e 's|^ECO11_SRC/|$(abspath $(ECO11_SRC))/|' \
 	    -e 's|^eco/|$(CURDIR)/eco/|' eco/formal/coalesce_timer.sby > $(ECO11_FORMAL)/coalesce_timer.sby
-	@sby -f -d $(ECO11_FORMAL)/timer $(ECO11_FORMAL)/coalesce_timer.sby > $(ECO11_FORMAL)/timer.log 2>&1; code=$$?; \
-	    grep "summary:   failed assertion" $(ECO11_FORMAL)/timer.log; \
-	    if [ $$code -eq 0 ] && grep -q "DONE (PASS, rc=0)" $(ECO11_FORMAL)/timer.log; then \
-	        echo "eco11-prove-timer: PASS, $(TIMER_REGS)"; \
-	    else echo "eco11-prove-timer: FAIL ($$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $(ECO11_FORMAL)/timer.log || echo 'no verdict'))"; exit 1; fi
+	@$(call prove,eco11-prove-timer: $(TIMER_REGS),$(ECO11_FORMAL)/timer,$(ECO11_FORMAL)/coalesce_timer.sby)
 
 # A carry taken at 253 and a timer that runs without a counted record must
 # each fail their own property. The timer fault fails from reset (a trace of
