@@ -12,12 +12,17 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/views.mk
 include scripts/eco11.mk
+include scripts/bce4.mk
 
 export BCE_BUILD     := $(BUILD)
 export BCE_RTL_FILES := $(RTL_FILES)
 export QT_QPA_PLATFORM := offscreen
 
-FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/kit.tcl
+# A derivative level names its own settings file, which the stages read
+# after the release settings.
+LEVEL_SETTINGS ?=
+export BCE_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
+FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/kit.tcl flow/wires.tcl flow/spef_corner.py flow/spares.tcl $(LEVEL_SETTINGS)
 CONSTRAINTS  := constraints/bce_func.sdc constraints/bce_shift.sdc constraints/bce_flow.sdc
 
 .PHONY: all synth floorplan pins scan pdn place cts route eco finish gds views timing image check-floorplan test-check-floorplan \
@@ -62,7 +67,7 @@ $(1): $(BUILD)/$(1)/bce_top.odb
 endef
 
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/bce_top.v,$(CONSTRAINTS) flow/constraints.tcl))
-$(eval $(call layout_stage,pins,$(BUILD)/floorplan/bce_top.odb,))
+$(eval $(call layout_stage,pins,$(BUILD)/floorplan/bce_top.odb,views/bce_top.lef))
 $(eval $(call layout_stage,scan,$(BUILD)/pins/bce_top.odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan/bce_top.odb,))
 $(eval $(call layout_stage,place,$(BUILD)/pdn/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/stitch.tcl $(RTL_FILES)))
@@ -150,6 +155,35 @@ test-check-floorplan:
 	    { cat $(BUILD)/rotated_macro.log; echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan rejects the rotated SRAM, as it should"
 
+# ----------------------------------------------------------------------------
+# Release 1.0's layout, byte for byte
+# ----------------------------------------------------------------------------
+# The layout stages are shared with later levels, and release 1.0 must come
+# out of them as released. RELEASE_LAYOUT_SUMS holds the checksums of its
+# floorplan, placed and final DEF and final netlist, written by
+# make release-layout-sums on the build of run r13.
+RELEASE_LAYOUT_SUMS  := tests/cases/release_layout.sha256
+RELEASE_LAYOUT_FILES := floorplan/bce_top.def place/bce_top.def eco/bce_top.def finish/bce_top.v
+
+.PHONY: check-release-layout test-check-release-layout release-layout-sums
+check-release-layout: $(BUILD)/finish/bce_top.odb
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/$(RELEASE_LAYOUT_SUMS)
+
+release-layout-sums: $(BUILD)/finish/bce_top.odb
+	cd $(BUILD) && sha256sum $(RELEASE_LAYOUT_FILES) > $(CURDIR)/$(RELEASE_LAYOUT_SUMS)
+
+# A floorplan DEF with one SRAM moved by a site must fail the check.
+test-check-release-layout:
+	rm -rf $(BUILD)/layout_bad
+	@for file in $(RELEASE_LAYOUT_FILES); do mkdir -p $(BUILD)/layout_bad/$$(dirname $$file); cp $(BUILD)/$$file $(BUILD)/layout_bad/$$file; done
+	sed -i 's/^\(    - u_cyclic.gen_lag\\\[1\\\].*FIXED ( \)418560 /\1419040 /' $(BUILD)/layout_bad/floorplan/bce_top.def
+	@! cmp -s $(BUILD)/floorplan/bce_top.def $(BUILD)/layout_bad/floorplan/bce_top.def || { echo "the SRAM was not moved"; false; }
+	@if (cd $(BUILD)/layout_bad && sha256sum --strict -c $(CURDIR)/$(RELEASE_LAYOUT_SUMS)) > $(BUILD)/layout_bad.log 2>&1; then \
+	    echo "release layout check passed a moved SRAM"; exit 1; fi
+	@grep -q "^floorplan/bce_top.def: FAILED$$" $(BUILD)/layout_bad.log || \
+	    { cat $(BUILD)/layout_bad.log; echo "release layout check failed for another reason"; exit 1; }
+	@echo "release layout check rejects the moved SRAM, as it should"
+
 lec: $(BUILD)/place/bce_top.odb
 	$(call LEC,$(realpath $(BUILD))/lec,$(BUILD)/place/bce_top.v,$(RTL_FILES),$(BUILD)/synth/hints)
 
@@ -191,42 +225,64 @@ signoff-function:
 # ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
-ci: model-test check-cases sim signoff-function place check-floorplan test-check-floorplan lec signoff-early eco11-ci
+ci: model-test check-cases sim signoff-function place check-floorplan test-check-floorplan lec signoff-early eco11-ci bce4-ci
 
 # ----------------------------------------------------------------------------
 # Full rebuild and sign-off
 # ----------------------------------------------------------------------------
-# Outside CI. The build folder is emptied first, release 1.0 is rebuilt to
-# GDS on a fixed thread count, and release 1.1 as the ECO on its final
-# layout. The views come before the sign-off runs, which compare them with
-# the released ones in views/ and views/1.1/. Both sign-off runs go side by
-# side, and each step stops the target when it fails.
+# Outside CI. The build folder is emptied first. Release 1.0 is rebuilt to
+# GDS on a fixed thread count, with release 1.1 as the ECO on its final
+# layout, and bce4 beside them; the views of each level come before the
+# sign-off runs, which compare them with the released ones in views/,
+# views/1.1/ and views/bce4/. The three sign-off runs go side by side, then
+# each level's own checks. Each step stops the target when it fails.
 SIGNOFF_THREADS := 8
-SIGNOFF_JOBS    := 7
+SIGNOFF_JOBS    := 5
 SIGNOFF_FLAGS   ?=
 
-.PHONY: signoff-release signoff-eco11
+.PHONY: signoff-release signoff-eco11 signoff-build-release signoff-build-bce4 signoff-checks-release signoff-checks-bce4
 
 signoff:
 	rm -rf $(BUILD)/*
+	$(MAKE) --no-print-directory -j 2 signoff-build-release signoff-build-bce4
+	$(MAKE) --no-print-directory check-release-layout
+	$(MAKE) --no-print-directory -j 3 signoff-release signoff-eco11 bce4-signoff
+	$(MAKE) --no-print-directory -j 2 signoff-checks-release signoff-checks-bce4
+	@echo "release 1.0 GDS, DEF:  $(BUILD)/eco/bce_top.gds, $(BUILD)/eco/bce_top.def"
+	@echo "release 1.1 GDS, DEF:  $(BUILD)/eco11/eco/bce_top.gds, $(BUILD)/eco11/eco/bce_top.def"
+	@echo "bce4 GDS, DEF:         $(BUILD)/bce4/eco/bce_top.gds, $(BUILD)/bce4/eco/bce_top.def"
+	@echo "sign-off reports:      $(BUILD)/signoff, $(BUILD)/signoff_eco11, $(BUILD)/signoff_bce4"
+	@echo "own checks:            $(BUILD)/checks, $(BUILD)/eco11/checks, $(BUILD)/bce4/checks"
+	@echo "hand-off views:        $(BUILD)/views, $(BUILD)/eco11/views, $(BUILD)/bce4/views"
+
+signoff-build-release:
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) finish
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) views
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) eco11
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) eco11-views
-	$(MAKE) --no-print-directory -j 2 signoff-release signoff-eco11
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) own-checks
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) check-views check-handoff-sdc
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) eco11-own-checks
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) eco11-check-views
-	@echo "release 1.0 GDS, DEF:  $(BUILD)/eco/bce_top.gds, $(BUILD)/eco/bce_top.def"
-	@echo "release 1.1 GDS, DEF:  $(BUILD)/eco11/eco/bce_top.gds, $(BUILD)/eco11/eco/bce_top.def"
-	@echo "sign-off reports:      $(BUILD)/signoff, $(BUILD)/signoff_eco11"
-	@echo "own checks:            $(BUILD)/checks, $(BUILD)/eco11/checks"
-	@echo "hand-off views:        $(BUILD)/views, $(BUILD)/eco11/views"
 
-# Both runs write their figures into one record file, each under its own
+signoff-build-bce4:
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) bce4
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) bce4-views
+
+signoff-checks-release:
+	$(MAKE) --no-print-directory THREADS=4 own-checks
+	$(MAKE) --no-print-directory THREADS=4 check-views check-handoff-sdc
+	$(MAKE) --no-print-directory THREADS=4 eco11-own-checks
+	$(MAKE) --no-print-directory THREADS=4 eco11-check-views
+
+signoff-checks-bce4:
+	$(MAKE) --no-print-directory THREADS=4 bce4-own-checks
+	$(MAKE) --no-print-directory THREADS=4 bce4-power
+	$(MAKE) --no-print-directory THREADS=4 bce4-gate-runs
+	$(MAKE) --no-print-directory THREADS=4 bce4-check-views
+	$(MAKE) --no-print-directory THREADS=4 bce4-check-spare-shift bce4-check-pins bce4-check-floorplan bce4-route-regions
+	$(MAKE) --no-print-directory THREADS=4 bce4-slack-table
+
+# The runs write their figures into one record file, each under its own
 # name. They end at about the same time, so --record is given to one level
-# at a time: ECO11_SIGNOFF_FLAGS=--record records release 1.1 alone.
+# at a time: ECO11_SIGNOFF_FLAGS=--record records release 1.1 alone, and
+# BCE4_SIGNOFF_FLAGS=--record bce4 alone.
 ECO11_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff-release:

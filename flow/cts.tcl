@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/wires.tcl
 source flow/corners.tcl
 source flow/constraints.tcl
 source flow/clocks.tcl
@@ -11,7 +12,7 @@ set build $::env(BCE_BUILD)
 
 read_db $build/place/bce_top.odb
 read_constraints constraints/bce_flow.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_stage_wires {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 

@@ -9,6 +9,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/wires.tcl
 source flow/corners.tcl
 source flow/constraints.tcl
 source flow/clocks.tcl
@@ -18,7 +19,7 @@ read_db $build/route/bce_top.odb
 set ::clock_tree_built 1
 read_constraints constraints/bce_flow.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_stage_wires {slow fast}
 set_dont_use $repair_dont_use
 file mkdir $build/eco
 file delete $build/eco/bce_top.gds
@@ -60,7 +61,7 @@ proc net_signatures {} {
 # ----------------------------------------------------------------------------
 # Timing on the extracted wires
 # ----------------------------------------------------------------------------
-read_spef $build/route/bce_top.spef
+read_wires $build/route/bce_top.spef
 report_slack "before repair"
 puts "eco: [count_violators] slew and fanout violators before repair"
 
@@ -86,18 +87,21 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
 
-set block [ord::get_db_block]
-set rerouted 0
-dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc destroy_changed_wires {before} {
+    set block [ord::get_db_block]
+    set rerouted 0
+    dict for {name pins} [net_signatures] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
     }
-    incr rerouted
+    puts "eco: $rerouted nets to route again"
 }
-puts "eco: $rerouted nets to route again"
+destroy_changed_wires $before
 global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 
 # ----------------------------------------------------------------------------
@@ -127,9 +131,7 @@ write_verilog $build/eco/bce_top.v
 # ----------------------------------------------------------------------------
 # Reports on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/eco/bce_top.spef
-read_spef  $build/eco/bce_top.spef
+extract_wires $build/eco/bce_top.spef
 report_slack "extracted"
 puts "eco: [count_violators] slew and fanout violators after repair"
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
@@ -138,6 +140,48 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco/electrical.rpt
 check_antennas
 report_design_area
+
+# ----------------------------------------------------------------------------
+# Further rounds
+# ----------------------------------------------------------------------------
+# A buffer that repair adds can leave a net that the router then lays around
+# an SRAM, long enough to miss its slew limit on the new extraction. While
+# such nets remain, up to two more rounds repair and route them again, and
+# the results are written anew.
+set round 0
+while {[count_violators] && $round < 2} {
+    incr round
+    set before [net_signatures]
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    detailed_placement
+    check_placement -verbose
+    destroy_changed_wires $before
+    global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+    route_detail $build/eco/drc.rpt
+    if {[check_antennas]} {
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        check_placement -verbose
+        route_detail $build/eco/drc.rpt
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    write_db  $build/eco/bce_top.odb
+    write_def $build/eco/bce_top.def
+    write_verilog $build/eco/bce_top.v
+    extract_wires $build/eco/bce_top.spef
+    report_slack "round $round"
+    puts "eco: [count_violators] slew and fanout violators after round $round"
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+        > $build/eco/paths.rpt
+    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -scene fast >> $build/eco/paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco/electrical.rpt
+    check_antennas
+    report_design_area
+}
 
 write_clock_figures $build/eco/clocks.rpt
 puts [read [open $build/eco/clocks.rpt]]

@@ -11,41 +11,26 @@
 # by layer, and extracts with the kit's rules. The database is not saved.
 
 source flow/kit.tcl
+source flow/wires.tcl
 set build $::env(BCE_BUILD)
 set stage $::env(BCE_STAGE)
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 read_db $build/eco/bce_top.odb
 
 # ----------------------------------------------------------------------------
 # Cut resistances of the technology LEF
 # ----------------------------------------------------------------------------
-set technology [lindex [kit_lefs] 0]
-set source [open $technology]
-set text [read $source]
-close $source
-
 set restored 0
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "CUT"} continue
-    set name [$layer getName]
-    if {![regexp -indices -line "^LAYER\\s+$name\\s*\$" $text start]
-        || ![regexp -indices -line -start [lindex $start 1] "^END\\s+$name\\s*\$" $text end]} {
-        error "extract: no LAYER $name in $technology"
-    }
-    set body [string range $text [lindex $start 1] [lindex $end 0]]
-    if {![regexp {(?n)^\s*RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
-        error "extract: no RESISTANCE for the cut layer $name in $technology"
-    }
+foreach {name ohms} [lef_cut_resistances] {
+    set layer [[ord::get_db_tech] findLayer $name]
     puts [format "extract: %s %.2f ohm a cut (database %.2f)" $name $ohms [$layer getResistance]]
     $layer setResistance $ohms
     incr restored
 }
-if {$restored == 0} { error "extract: no cut layer in the database" }
 
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $stage/bce_top.spef
 puts "extract: nominal parasitics of $restored cut layers' resistance written to $stage/bce_top.spef"

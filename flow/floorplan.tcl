@@ -116,14 +116,33 @@ proc column_x {column} {
 }
 
 puts "Lag lines"
-set index 0
-for {set column [expr {$lag_columns - $lower_count}]} {$column < $lag_columns} {incr column} {
-    place_sram [lindex $lag_lines $index] [column_x $column] $lower_y MX
-    incr index
-}
-for {set column 0} {$column < $lag_columns} {incr column} {
-    place_sram [lindex $lag_lines $index] [column_x $column] $upper_y R0
-    incr index
+if {[info exists lag_slots]} {
+    # A level's settings may give each lag line its slot by lag index.
+    if {[dict size $lag_slots] != $lag_count} {
+        error "floorplan: lag_slots names [dict size $lag_slots] slots for $lag_count lag lines"
+    }
+    foreach inst $lag_lines {
+        if {![regexp {gen_lag\\?\[([0-9]+)\\?\]} [$inst getName] -> lag]} {
+            error "floorplan: no lag index in [$inst getName]"
+        }
+        if {![dict exists $lag_slots $lag]} { error "floorplan: no slot for lag line $lag" }
+        lassign [dict get $lag_slots $lag] column row
+        switch -- $row {
+            lower   { place_sram $inst [column_x $column] $lower_y MX }
+            upper   { place_sram $inst [column_x $column] $upper_y R0 }
+            default { error "floorplan: lag line $lag in row $row" }
+        }
+    }
+} else {
+    set index 0
+    for {set column [expr {$lag_columns - $lower_count}]} {$column < $lag_columns} {incr column} {
+        place_sram [lindex $lag_lines $index] [column_x $column] $lower_y MX
+        incr index
+    }
+    for {set column 0} {$column < $lag_columns} {incr column} {
+        place_sram [lindex $lag_lines $index] [column_x $column] $upper_y R0
+        incr index
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -73,7 +73,34 @@ foreach inst [$block getInsts] {
 set_io_pin_constraint -pin_names [ports_like {test_mode scan_en scan_in* scan_out*}] \
     -region bottom:[expr {$lag_west - 260.0}]-[expr {$lag_west - $macro_halo - 20.0}]
 
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2.0
+# A level with a reference abstract takes every signal pin where that
+# abstract has it, so its edges and order stay those of the release. The
+# north pins move up with the die's north edge.
+if {[info exists pin_reference]} {
+    set source [open $pin_reference]
+    set text [read $source]
+    close $source
+    set die_height [expr {double([$die yMax]) / $dbu}]
+    regexp {SIZE\s+[0-9.]+\s+BY\s+([0-9.]+)\s*;} $text -> reference_height
+    set placed 0
+    foreach {match name} [regexp -all -inline -line {^  PIN (\S+)$} $text] {
+        set start [string first "$match\n" $text]
+        set body [string range $text $start [string first "\n  END $name\n" $text $start]]
+        if {[regexp {USE (POWER|GROUND)} $body]} continue
+        if {![regexp {LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x0 y0 x1 y1]} {
+            error "pins: no shape for $name in $pin_reference"
+        }
+        if {[$block findBTerm $name] eq "NULL"} { error "pins: $name of $pin_reference is no port" }
+        set shift [expr {$y1 >= $reference_height ? $die_height - $reference_height : 0.0}]
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2 + $shift}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    puts "pins: $placed pins placed as in $pin_reference"
+} else {
+    place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2.0
+}
 
 # ----------------------------------------------------------------------------
 # Edge check

@@ -4,12 +4,13 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/wires.tcl
 source flow/constraints.tcl
 set build $::env(BCE_BUILD)
 
 read_db $build/pdn/bce_top.odb
 read_constraints constraints/bce_flow.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_stage_wires
 
 # Hold cells are kept for hold repair after the tree, and the plain latch gate
 # has no test enable.
@@ -24,6 +25,11 @@ set_dont_use {
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
 
+# Spare flops join the chains, so they come before the stitch.
+if {$spare_groups} {
+    source flow/spares.tcl
+    add_spare_flops
+}
 source flow/stitch.tcl
 
 # Every endpoint is timed once the scan inputs are wired.
@@ -95,6 +101,11 @@ global_connect
 
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
+if {$spare_groups} {
+    add_spare_gates
+    global_connect
+}
 
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

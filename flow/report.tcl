@@ -4,13 +4,14 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/wires.tcl
 source flow/constraints.tcl
 set build $::env(BCE_BUILD)
 set mode  $::env(BCE_MODE)
 
 read_db $build/place/bce_top.odb
 read_constraints constraints/bce_$mode.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_stage_wires
 estimate_parasitics -placement
 
 set report $build/place/timing_$mode.rpt

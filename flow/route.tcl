@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/wires.tcl
 source flow/corners.tcl
 source flow/constraints.tcl
 source flow/clocks.tcl
@@ -13,7 +14,7 @@ read_db $build/cts/bce_top.odb
 set ::clock_tree_built 1
 read_constraints constraints/bce_flow.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_stage_wires {slow fast}
 set_dont_use $repair_dont_use
 file mkdir $build/route
 file delete $build/route/bce_top.gds
@@ -36,6 +37,7 @@ foreach {layer adjustment} $route_adjustments {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_route -congestion_report_file $build/route/congestion.rpt
+if {$route_guides} { write_guides $build/route/global.guide }
 estimate_parasitics -global_routing
 report_slack "global route"
 
@@ -83,9 +85,7 @@ write_verilog $build/route/bce_top.v
 # ----------------------------------------------------------------------------
 # Reports on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/route/bce_top.spef
-read_spef  $build/route/bce_top.spef
+extract_wires $build/route/bce_top.spef
 report_slack "extracted"
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
     > $build/route/paths.rpt

@@ -64,6 +64,9 @@ set sram_strap_pitch 30.24
 # ----------------------------------------------------------------------------
 set place_density    0.60
 
+# Spare cells for metal-only fixes (flow/spares.tcl), none in the release
+set spare_groups     0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -109,9 +112,26 @@ set repair_dont_use {
 }
 
 # ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+# The platform's values (flow/wires.tcl)
+set wire_model          platform
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      10
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Guides of the first global route
+set route_guides        0
+
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+# A derivative level overrides some of these in a file of its own.
+if {[info exists ::env(BCE_LEVEL_SETTINGS)] && $::env(BCE_LEVEL_SETTINGS) ne ""} {
+    source $::env(BCE_LEVEL_SETTINGS)
+}

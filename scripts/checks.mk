@@ -10,11 +10,13 @@
 CHECKS := $(BUILD)/checks
 
 # Netlists and layouts under check: the final netlist, and the final layout
-# with the wires that the repair stage on the routed block extracted
+# with the wires that the repair stage on the routed block extracted. The
+# clock tree is timed on the parasitics of each corner instead (see below).
 SCAN_NETLIST   ?= $(BUILD)/finish/bce_top.v
 RESET_NETLISTS ?= $(BUILD)/synth/bce_top.v $(BUILD)/finish/bce_top.v
 CLOCK_DEF      ?= $(BUILD)/eco/bce_top.def
-CLOCK_SPEF     ?= $(BUILD)/eco/bce_top.spef
+CLOCK_SPEF     ?= $(BUILD)/extract/bce_top_%.spef
+CLOCK_OPEN_GATES ?=
 POWER_NETLIST  ?= $(BUILD)/finish/bce_top.v
 POWER_DEF      ?= $(BUILD)/eco/bce_top.def
 POWER_SPEF     ?= $(BUILD)/eco/bce_top.spef
@@ -34,6 +36,37 @@ TYPICAL_LIB    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
 TYPICAL_SRAMS  := $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist, \
                       $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(sram)_typ_1p20V_25C.lib) \
                                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib))
+
+# ----------------------------------------------------------------------------
+# Parasitics of each corner
+# ----------------------------------------------------------------------------
+# The layout stages extract with the platform's cut resistances, a tenth of
+# the technology LEF's, so the final layout is extracted again with the LEF's
+# and the kit's rules (flow/extract.tcl). Each corner scales the capacitance
+# of that nominal extraction as sign-off does, with resistance as extracted
+# (flow/spef_corner.py). A level that runs these rules with its own BUILD gets
+# its own extraction.
+EXTRACT         := $(BUILD)/extract
+EXTRACT_CORNERS := slow typ fast
+RC_FACTOR_slow  := 1.12
+RC_FACTOR_typ   := 1.00
+RC_FACTOR_fast  := 0.88
+EXTRACT_SPEF    := $(foreach corner,$(EXTRACT_CORNERS),$(EXTRACT)/bce_top_$(corner).spef)
+
+.PHONY: extract
+extract: $(EXTRACT_SPEF)
+
+$(EXTRACT)/inputs.sha256: $(BUILD)/eco/bce_top.odb FORCE
+	$(call stamp,$@,$(BUILD)/eco/bce_top.odb flow/extract.tcl flow/wires.tcl flow/kit.tcl,$(PNR_VERSION))
+
+# The session reads the database and writes only the SPEF.
+$(EXTRACT)/bce_top.spef: $(EXTRACT)/inputs.sha256
+	rm -f $(EXTRACT)/bce_top*.spef
+	BCE_BUILD=$(BUILD) BCE_STAGE=$(EXTRACT) $(call PNR,$(EXTRACT),flow/extract.tcl)
+	@grep "^extract:" $(EXTRACT)/log.txt
+
+$(EXTRACT)/bce_top_%.spef: $(EXTRACT)/bce_top.spef flow/spef_corner.py
+	python3 flow/spef_corner.py --corner $* --factor $(RC_FACTOR_$*) $< $@
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -102,11 +135,11 @@ test-check-reset:
 # ----------------------------------------------------------------------------
 # Clock insertion delay and skew per domain
 # ----------------------------------------------------------------------------
-check-clock-tree:
+check-clock-tree: $(foreach corner,$(CORNERS),$(subst %,$(corner),$(CLOCK_SPEF)))
 	@mkdir -p $(CHECKS)/clock
 	@test -f $(CLOCK_DEF) || { echo "clock tree: no layout $(CLOCK_DEF)"; false; }
 	@status=0; for corner in $(CORNERS); do \
-	    BCE_CLOCK_DEF=$(CLOCK_DEF) BCE_CORNER=$$corner BCE_SPEF=$(CLOCK_SPEF) \
+	    BCE_CLOCK_DEF=$(CLOCK_DEF) BCE_CORNER=$$corner BCE_SPEF=$(CLOCK_SPEF) BCE_CLOCK_OPEN_GATES="$(CLOCK_OPEN_GATES)" \
 	        openroad -exit -no_splash -threads $(THREADS) scripts/clock_tree.tcl > $(CHECKS)/clock/$$corner.log 2>&1 || status=1; \
 	    grep "^clock_tree: \|^FIGURE\|^Error" $(CHECKS)/clock/$$corner.log; \
 	done; exit $$status

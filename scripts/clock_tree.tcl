@@ -37,6 +37,19 @@ set_propagated_clock [all_clocks]
 # the delays of the tree itself at this corner.
 unset_timing_derate
 
+# A clock gate named in BCE_CLOCK_OPEN_GATES (the spare flops' gate of bce4)
+# has its functional enable tied low, and the timer then gives its flops no
+# clock. It is opened as scan_en opens it in shift, so that its branch is
+# measured with the rest of the tree.
+set open_gates [expr {[info exists ::env(BCE_CLOCK_OPEN_GATES)] ? $::env(BCE_CLOCK_OPEN_GATES) : ""}]
+foreach gate_name $open_gates {
+    set gate [[ord::get_db_block] findInst $gate_name]
+    if {$gate eq "NULL"} { error "clock_tree: no clock gate $gate_name" }
+    [$gate findITerm GATE] disconnect
+    set_case_analysis 1 [get_pins $gate_name/GATE]
+    puts "clock_tree: $gate_name opened as in shift"
+}
+
 if {$spef ne ""} {
     read_spef [string map [list % $corner] $spef]
     set parasitics "SPEF [string map [list % $corner] $spef]"
@@ -69,6 +82,7 @@ set arrival_of {}
 foreach clock $clocks {
     set sinks 0
     set macros 0
+    set total 0.0
     set latest  -1e30
     set earliest 1e30
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -81,6 +95,7 @@ foreach clock $clocks {
         if {[string match RM_* [get_property $cell ref_name]]} { incr macros }
         if {$arrival > $latest}   { set latest $arrival;   set latest_pin [get_full_name $pin] }
         if {$arrival < $earliest} { set earliest $arrival; set earliest_pin [get_full_name $pin] }
+        set total [expr {$total + $arrival}]
         incr sinks
     }
     if {!$sinks} { error "clock_tree: $clock reaches no register" }
@@ -89,6 +104,7 @@ foreach clock $clocks {
     puts [format "clock_tree: %-8s %5d sinks (%d SRAM clock pins), latest %s, earliest %s" \
         $clock $sinks $macros $latest_pin $earliest_pin]
     puts [format "FIGURE clock_insertion_%s_%s_ns %.3f" $clock $corner $latest]
+    puts [format "FIGURE clock_insertion_mean_%s_%s_ns %.3f" $clock $corner [expr {$total / $sinks}]]
     puts [format "FIGURE clock_skew_%s_%s_ns %.3f" $clock $corner $skew]
     if {$latest > $insertion_limit} {
         lappend misses [format "%s insertion %.3f ns over %.1f ns" $clock $latest $insertion_limit]

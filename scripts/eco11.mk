@@ -118,34 +118,30 @@ eco11-figures: $(ECO11)/finish/bce_top.odb
 # the same layout under $(ECO11), and those rules run there on the patched
 # bench and cases, with the ECO level's sign-off report.
 ECO11_FINAL := odb def spef v gds
+ECO11_LINKS := $(foreach kind,$(ECO11_FINAL),$(ECO11)/route/bce_top.$(kind))
 
-$(ECO11)/eco/bce_top.odb: $(ECO11)/finish/bce_top.odb
-	rm -rf $(ECO11)/eco
-	@mkdir -p $(ECO11)/eco
+# Hard links keep the route stage's time, which is older than the finishing
+# stage's database, so the links are remade only when the content of the
+# linked files changes. The stamp then takes the links' time, so that it is
+# not newer than them on the next call.
+$(ECO11)/eco/links.sha256: $(ECO11)/finish/bce_top.odb FORCE
+	$(call stamp,$@,$(ECO11_LINKS),)
+
+$(ECO11)/eco/bce_top.odb: $(ECO11)/eco/links.sha256
+	rm -f $(foreach kind,$(ECO11_FINAL),$(ECO11)/eco/bce_top.$(kind))
 	for kind in $(ECO11_FINAL); do ln -f $(ECO11)/route/bce_top.$$kind $(ECO11)/eco/bce_top.$$kind; done
+	touch -r $@ $<
 
 ECO11_SIGNOFF := $(BUILD)/signoff_eco11
 
-# Parasitics of each corner for the views of release 1.1. The kit's rules
-# give nominal wires; sign-off times the slow corner at maximum RC and the
-# fast corner at minimum RC, capacitance 12% above and below nominal with
-# resistance as extracted. The hand-off SPEF of each corner takes the same
-# factor, so that the chip top times the block on the wires of its sign-off
-# (flow/extract.tcl and flow/spef_corner.py say more).
-ECO11_RC_FACTOR_slow := 1.12
-ECO11_RC_FACTOR_typ  := 1.00
-ECO11_RC_FACTOR_fast := 0.88
-ECO11_RC_CORNERS     := slow typ fast
-ECO11_CORNER_SPEF    := $(foreach corner,$(ECO11_RC_CORNERS),$(ECO11)/extract/bce_top_$(corner).spef)
+# Parasitics of each corner for the views of release 1.1, extracted by the
+# release rules in the level. The hand-off SPEF of each corner takes the
+# factor of sign-off's corner, so that the chip top times the block on the
+# wires of its sign-off. The level's stamp decides whether to extract again.
+ECO11_CORNER_SPEF := $(foreach corner,$(EXTRACT_CORNERS),$(ECO11)/extract/bce_top_$(corner).spef)
 
-$(ECO11)/extract/bce_top.spef: $(ECO11)/eco/bce_top.odb flow/extract.tcl flow/kit.tcl
-	rm -rf $(ECO11)/extract
-	@mkdir -p $(ECO11)/extract
-	BCE_BUILD=$(ECO11) BCE_STAGE=$(ECO11)/extract $(call PNR,$(ECO11)/extract,flow/extract.tcl)
-	@grep "^extract:" $(ECO11)/extract/log.txt
-
-$(ECO11)/extract/bce_top_%.spef: $(ECO11)/extract/bce_top.spef flow/spef_corner.py
-	python3 flow/spef_corner.py --corner $* --factor $(ECO11_RC_FACTOR_$*) $< $@
+$(ECO11_CORNER_SPEF) &: $(ECO11)/eco/bce_top.odb FORCE
+	$(ECO11_LEVEL) extract
 
 .PHONY: eco11-extract
 eco11-extract: $(ECO11_CORNER_SPEF)

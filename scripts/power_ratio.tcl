@@ -8,6 +8,7 @@ set spef     [expr {[info exists ::env(BCE_SPEF)] ? $::env(BCE_SPEF) : ""}]
 set scope    power_tb/bench/dut
 
 set limits            {idle 18.0 partial 50.0}
+set optional_limits   {partial_coalesced 50.0}
 set annotated_least   95.0
 
 # ----------------------------------------------------------------------------
@@ -67,6 +68,23 @@ proc vcd_window {file} {
 }
 
 # ----------------------------------------------------------------------------
+# Activity without real values
+# ----------------------------------------------------------------------------
+# read_vcd stops at a real value whose identifier starts with #, and the
+# two-port SRAM model holds two real time stamps. Each file is read through
+# a pipe that leaves out the real variables, which annotate no pin.
+proc read_activity {file scope} {
+    set pipe [file rootname $file].fifo
+    file delete $pipe
+    exec mkfifo $pipe
+    set filter [exec sh -c {exec grep -v -e '^[rR]' -e '^[$]var real' "$1" > "$2"} filter $file $pipe &]
+    set failed [catch {read_vcd -scope $scope $pipe} message]
+    if {$failed} { catch {exec kill $filter} }
+    file delete $pipe
+    if {$failed} { error "power: $file: $message" }
+}
+
+# ----------------------------------------------------------------------------
 # Standard-cell power of each run
 # ----------------------------------------------------------------------------
 # design_power gives internal, switching, leakage and total for the whole
@@ -74,9 +92,12 @@ proc vcd_window {file} {
 # groups. Standard-cell power is the total less the macros and pads.
 set power {}
 foreach {run file} $activity {
+    if {![dict exists $limits $run] && ![dict exists $optional_limits $run] && $run ne "workload"} {
+        error "power: unknown run $run"
+    }
     if {![file exists $file]} { error "power: no activity file $file for the $run run" }
     lassign [vcd_window $file] from to
-    read_vcd -scope $scope $file
+    read_activity $file $scope
 
     with_output_to_variable annotation { report_activity_annotation }
     set annotated 0
@@ -104,7 +125,12 @@ foreach {run file} $activity {
 # ----------------------------------------------------------------------------
 # Ratios
 # ----------------------------------------------------------------------------
+# The partial run with interrupt coalescing is judged only where a level
+# gives it.
 if {![dict exists $power workload]} { error "power: no workload run to compare with" }
+foreach {run limit} $optional_limits {
+    if {[dict exists $power $run]} { dict set limits $run $limit }
+}
 set misses {}
 dict for {run limit} $limits {
     if {![dict exists $power $run]} { error "power: no $run run" }

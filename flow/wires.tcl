@@ -1,0 +1,93 @@
+# ============================================================================
+# wires.tcl  Wire and via parasitics of the layout stages
+# ============================================================================
+
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Cut resistances of the technology LEF
+# ----------------------------------------------------------------------------
+# Returns {layer ohms ...} for every cut layer of the database, read from the
+# technology LEF by layer.
+proc lef_cut_resistances {} {
+    set technology [lindex [kit_lefs] 0]
+    set source [open $technology]
+    set text [read $source]
+    close $source
+
+    set found {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "CUT"} continue
+        set name [$layer getName]
+        if {![regexp -indices -line "^LAYER\\s+$name\\s*\$" $text start]
+            || ![regexp -indices -line -start [lindex $start 1] "^END\\s+$name\\s*\$" $text end]} {
+            error "wires: no LAYER $name in $technology"
+        }
+        set body [string range $text [lindex $start 1] [lindex $end 0]]
+        if {![regexp {(?n)^\s*RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
+            error "wires: no RESISTANCE for the cut layer $name in $technology"
+        }
+        lappend found $name $ohms
+    }
+    if {![llength $found]} { error "wires: no cut layer in the database" }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Estimates
+# ----------------------------------------------------------------------------
+# The release takes the platform's values, whose cut layers stand at a tenth
+# of the LEF's resistance. A level with wire_model "signoff" takes the LEF's
+# cut resistances, and the platform's layer values, fitted to the kit's
+# extraction rules at nominal, with capacitance scaled as sign-off scales it
+# at each corner. A stage without corners takes the slow factor.
+proc set_stage_wires {{scenes {}}} {
+    if {$::wire_model eq "platform"} {
+        uplevel #0 [list source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+        return
+    }
+    if {$::wire_model ne "signoff"} { error "wires: unknown wire model $::wire_model" }
+
+    foreach {layer ohms} [lef_cut_resistances] {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+    foreach scene [expr {[llength $scenes] ? $scenes : {{}}}] {
+        set factor [dict get $::rc_factors [expr {$scene eq "" ? "slow" : $scene}]]
+        set corner [expr {$scene eq "" ? {} : [list -corner $scene]}]
+        dict for {layer values} $::layer_rc {
+            lassign $values resistance capacitance
+            set_layer_rc {*}$corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+        foreach {kind values} $::wire_rc {
+            lassign $values resistance capacitance
+            set_wire_rc {*}$corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# Extracts the routed block into SPEF and has the timer read it. With the
+# wire model "signoff", each corner gets its own file with capacitance
+# scaled by the corner's factor, as sign-off's extraction has it.
+proc read_wires {spef} {
+    if {$::wire_model eq "platform"} {
+        read_spef $spef
+        return
+    }
+    foreach scene {slow fast} {
+        set corner_spef [file rootname $spef]_$scene.spef
+        if {![file exists $corner_spef] || [file mtime $corner_spef] < [file mtime $spef]} {
+            exec python3 flow/spef_corner.py --corner $scene --factor [dict get $::rc_factors $scene] $spef $corner_spef
+        }
+        read_spef -corner $scene $corner_spef
+    }
+}
+
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    file delete [file rootname $spef]_slow.spef [file rootname $spef]_fast.spef
+    read_wires $spef
+}

@@ -1,0 +1,192 @@
+# ============================================================================
+# bce4.mk  Four-lag derivative bce4, built through the release flow
+# ============================================================================
+
+.PHONY: bce4 bce4-src bce4-synth bce4-place bce4-route bce4-views bce4-lec bce4-check-floorplan \
+        bce4-model-test bce4-sim bce4-signoff-function bce4-signoff-early bce4-ci
+
+BCE4        := $(BUILD)/bce4
+BCE4_SRC    := $(BCE4)/src
+BCE4_LAGS   := 4
+BCE4_RTL    := $(patsubst $(RTL_DIR)/%,$(BCE4_SRC)/rtl/%,$(RTL_FILES))
+BCE4_SIGNOFF := $(BUILD)/signoff_bce4
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# Release 1.0's sources with the release 1.1 patch, and NUM_LAGS set in the
+# package of the copy. The copy's model reads the lag count from that package
+# and writes the four-lag cases over the patched ones.
+$(BCE4_SRC)/inputs.sha256: FORCE
+	$(call stamp,$@,$(shell find $(ECO11_TREE) -type f | sort) $(ECO11_PATCH) scripts/eco11_design.py,NUM_LAGS $(BCE4_LAGS))
+
+$(BCE4_SRC)/applied: $(BCE4_SRC)/inputs.sha256
+	rm -rf $(addprefix $(BCE4_SRC)/,$(ECO11_TREE)) $@
+	cp -r $(ECO11_TREE) $(BCE4_SRC)/
+	cd $(BCE4_SRC) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(ECO11_PATCH) > patch.log
+	sed -i 's/^\(  parameter int NUM_LAGS *= \)3;$$/\1$(BCE4_LAGS);/' $(BCE4_SRC)/rtl/bce_pkg.sv
+	@grep -q "^  parameter int NUM_LAGS *= $(BCE4_LAGS);$$" $(BCE4_SRC)/rtl/bce_pkg.sv || \
+	    { echo "bce4: NUM_LAGS was not set in the package copy"; false; }
+	python3 $(BCE4_SRC)/model/gen_cases.py --out $(BCE4_SRC)/tests/cases > $(BCE4_SRC)/cases.log
+	python3 scripts/eco11_design.py $(BCE4_SRC)
+	touch $@
+
+$(BCE4_RTL): $(BCE4_SRC)/applied
+
+bce4-src: $(BCE4_SRC)/applied
+
+# The source lists of the bench and of its netlist runs, with paths into the copy
+$(BCE4_SRC)/%.f: $(BCE4_SRC)/applied
+	sed -e 's|^rtl/|$(BCE4_SRC)/rtl/|' -e 's|^tb/|$(BCE4_SRC)/tb/|' $(BCE4_SRC)/tb/$*.f > $@
+
+# ----------------------------------------------------------------------------
+# The level
+# ----------------------------------------------------------------------------
+# The release rules run under BCE4 on the copy's RTL. BCE_LEVEL_SETTINGS
+# names the settings that the derivative's layout stages take in place of
+# the release's, and joins the inputs of every stage.
+# The views and the checks take the parasitics of each corner, which the
+# release rules extract from the final layout (scripts/checks.mk).
+BCE4_CORNER_SPEF = $(foreach corner,$(EXTRACT_CORNERS),$(BCE4)/extract/bce_top_$(corner).spef)
+BCE4_LEVEL = $(MAKE) --no-print-directory BUILD=$(BCE4) RTL_DIR=$(BCE4_SRC)/rtl \
+    LEVEL_SETTINGS=flow/bce4.tcl GATE_SIM_LIST=$(BCE4_SRC)/gate_sim.f \
+    POWER_BENCH=$(BCE4_SRC)/tb/bce_tb.sv POWER_PLUSARGS=+cases=$(BCE4_SRC)/tests/cases \
+    SIGNOFF_REPORT=$(BCE4_SIGNOFF)/report.json SIGNOFF_NAME=bce4 \
+    VIEW_SPEF=$(BCE4)/extract/bce_top_%.spef VIEW_SPEF_FILES="$(BCE4_CORNER_SPEF)" \
+    HANDOFF_SPEF=$(BCE4)/views/bce_top_%.spef VIEWS_SPEF=$(BCE4)/views/bce_top_%.spef \
+    POWER_SPEF=$(BCE4)/extract/bce_top_typ.spef CLOCK_OPEN_GATES=spare_clock_gate
+
+bce4-synth: $(BCE4_SRC)/applied
+	$(BCE4_LEVEL) synth
+
+bce4-place: $(BCE4_SRC)/applied
+	$(BCE4_LEVEL) place
+
+bce4-route: $(BCE4_SRC)/applied
+	$(BCE4_LEVEL) route
+
+bce4: $(BCE4_SRC)/applied
+	$(BCE4_LEVEL) finish
+
+bce4-lec: $(BCE4_SRC)/applied
+	$(BCE4_LEVEL) lec
+
+bce4-check-floorplan: $(BCE4_SRC)/applied
+	$(BCE4_LEVEL) check-floorplan
+include scripts/bce4_bench.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off views and checks
+# ----------------------------------------------------------------------------
+.PHONY: bce4-extract bce4-own-checks bce4-check-views bce4-spares bce4-slack-table bce4-signoff
+
+bce4-extract: $(BCE4_SRC)/applied
+	$(BCE4_LEVEL) extract
+
+# The views, with the list of spare cells for a later metal-only fix
+bce4-views: bce4-extract
+	$(BCE4_LEVEL) views
+	$(MAKE) --no-print-directory bce4-spares
+
+bce4-spares: $(BCE4_SRC)/applied
+	$(BCE4_LEVEL) finish
+	@mkdir -p $(BCE4)/views
+	python3 scripts/spares.py $(BCE4)/eco/bce_top.def --expect $$(sed -n 's/^set spare_groups *\([0-9]*\)$$/\1/p' flow/bce4.tcl) \
+	    > $(BCE4)/views/bce_top_spares.txt || { tail -3 $(BCE4)/views/bce_top_spares.txt; false; }
+	@grep "^FIGURE spares_total\|^spares:" $(BCE4)/views/bce_top_spares.txt
+
+bce4-own-checks: bce4-extract
+	$(BCE4_LEVEL) own-checks
+
+bce4-check-views: $(BCE4_SRC)/applied
+	$(BCE4_LEVEL) check-views check-handoff-sdc
+
+# ----------------------------------------------------------------------------
+# Flow against sign-off
+# ----------------------------------------------------------------------------
+# The final netlist is timed endpoint by endpoint in the layout tool on the
+# flow's own parasitics of the corner, and in the timer on sign-off's, at
+# slow-corner setup and fast-corner hold (scripts/slack_table.tcl, .py).
+BCE4_SLACK := $(BCE4)/checks/slack
+
+bce4-slack-table: $(BCE4_SRC)/applied
+	@mkdir -p $(BCE4_SLACK)
+	@for pair in slow:setup fast:hold; do \
+	    corner=$${pair%%:*}; check=$${pair##*:}; \
+	    signoff_spef=$$(ls $(BCE4_SIGNOFF)/parasitics/$${corner}_*.spef) || exit 1; \
+	    mkdir -p $(BCE4_SLACK)/flow_$$check; \
+	    BCE_NETLIST=$(BCE4)/eco/bce_top.v BCE_SPEF=$(BCE4)/eco/bce_top_$$corner.spef BCE_CORNER=$$corner BCE_CHECK=$$check \
+	        BCE_OUT=$(BCE4_SLACK)/flow_$$check.txt $(call PNR,$(BCE4_SLACK)/flow_$$check,scripts/slack_table.tcl) || exit 1; \
+	    BCE_NETLIST=$(BCE4_SIGNOFF)/layout/final.v BCE_SPEF=$$signoff_spef BCE_CORNER=$$corner BCE_CHECK=$$check \
+	        BCE_OUT=$(BCE4_SLACK)/signoff_$$check.txt sta -no_splash -exit -threads $(THREADS) scripts/slack_table.tcl \
+	        > $(BCE4_SLACK)/signoff_$$check.log 2>&1 || { tail -5 $(BCE4_SLACK)/signoff_$$check.log; exit 1; }; \
+	    python3 scripts/slack_table.py $$check $(BCE4_SLACK)/flow_$$check.txt $(BCE4_SLACK)/signoff_$$check.txt \
+	        | tee $(BCE4_SLACK)/$$check.txt || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+BCE4_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+bce4-signoff:
+	signoff run signoff/bce4.toml --out $(BCE4_SIGNOFF) -j $(SIGNOFF_JOBS) $(BCE4_SIGNOFF_FLAGS) > $(BUILD)/signoff_bce4.log 2>&1; \
+	    status=$$?; tail -3 $(BUILD)/signoff_bce4.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Shift timing through the spare flops
+# ----------------------------------------------------------------------------
+# Sign-off's timer leaves the spare flops unclocked in shift mode, since the
+# spare clock gate's functional enable is tied low (scripts/spare_shift.tcl).
+# This check times shift mode with the gate open, as scan_en opens it, at
+# the slow and the fast corner on the handed parasitics.
+BCE4_SPARE_CHECKS := $(BCE4)/checks/spare_shift
+
+.PHONY: bce4-check-spare-shift test-bce4-check-spare-shift
+bce4-check-spare-shift:
+	@mkdir -p $(BCE4_SPARE_CHECKS)
+	@status=0; for corner in slow fast; do \
+	    BCE_NETLIST=$(BCE4)/finish/bce_top.v BCE_SPEF=$(BCE4)/extract/bce_top_$$corner.spef BCE_CORNER=$$corner \
+	        sta -no_splash -exit -threads $(THREADS) scripts/spare_shift.tcl > $(BCE4_SPARE_CHECKS)/$$corner.log 2>&1 || status=1; \
+	    grep "^spare_shift: \|^FIGURE\|^Error" $(BCE4_SPARE_CHECKS)/$$corner.log; \
+	    grep -q "^spare_shift: PASS $$corner$$" $(BCE4_SPARE_CHECKS)/$$corner.log || status=1; \
+	done; exit $$status
+
+# With the gate left as the timer reads it, the spare flops have no clock.
+test-bce4-check-spare-shift:
+	@mkdir -p $(BCE4_SPARE_CHECKS)
+	@if BCE_GATE_OPEN=0 BCE_NETLIST=$(BCE4)/finish/bce_top.v BCE_SPEF=$(BCE4)/extract/bce_top_slow.spef BCE_CORNER=slow \
+	    sta -no_splash -exit -threads $(THREADS) scripts/spare_shift.tcl > $(BCE4_SPARE_CHECKS)/closed.log 2>&1; then \
+	    echo "spare shift check passed a closed spare clock gate"; exit 1; fi
+	@grep -q "^spare_shift: FAIL slow: 80 spare flops have no clock$$" $(BCE4_SPARE_CHECKS)/closed.log || \
+	    { tail -5 $(BCE4_SPARE_CHECKS)/closed.log; echo "spare shift check failed for another reason"; exit 1; }
+	@echo "spare shift check rejects the closed spare clock gate, as it should"
+
+# ----------------------------------------------------------------------------
+# Pin edges and order against release 1.0
+# ----------------------------------------------------------------------------
+.PHONY: bce4-check-pins test-bce4-check-pins
+bce4-check-pins:
+	@mkdir -p $(BCE4)/checks
+	python3 scripts/pin_order.py $(BCE4)/views/bce_top.lef views/bce_top.lef > $(BCE4)/checks/pins.txt; \
+	    status=$$?; grep "^FIGURE\|^pin_order" $(BCE4)/checks/pins.txt; exit $$status
+
+# An abstract with adc_valid on the east edge must fail.
+test-bce4-check-pins:
+	@mkdir -p $(BCE4)/checks
+	sed -f tests/cases/views_pin_east.sed $(BCE4)/views/bce_top.lef > $(BCE4)/checks/pin_east.lef
+	@if python3 scripts/pin_order.py $(BCE4)/checks/pin_east.lef views/bce_top.lef > $(BCE4)/checks/pin_east.txt; then \
+	    echo "pin order check passed adc_valid on the east edge"; exit 1; fi
+	@grep -q "^pin_order: FAIL east edge differs from the reference: adc_valid not on it there$$" $(BCE4)/checks/pin_east.txt || \
+	    { tail -3 $(BCE4)/checks/pin_east.txt; echo "pin order check failed for another reason"; exit 1; }
+	@echo "pin order check rejects adc_valid on the east edge, as it should"
+
+# ----------------------------------------------------------------------------
+# Picture of bce4
+# ----------------------------------------------------------------------------
+$(BCE4)/eco/bce_top.png: $(BCE4)/eco/bce_top.odb flow/image.tcl
+	BCE_DEF=$(BCE4)/eco/bce_top.def BCE_IMAGE=$@ openroad -exit flow/image.tcl > $(BCE4)/eco/image.log 2>&1
+
+doc/bce4_routed.png: $(BCE4)/eco/bce_top.png
+	convert $< -resize 480x -colors 32 $@
+include scripts/bce4_route.mk

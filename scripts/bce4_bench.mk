@@ -1,0 +1,164 @@
+# ============================================================================
+# bce4_bench.mk  Testbench, early sign-off and power runs of bce4
+# ============================================================================
+
+.PHONY: bce4-signoff-bench bce4-sim-coalescing bce4-gate-runs bce4-gate-logs test-bce4-gate-runs bce4-power test-bce4-power test-bce4-power-write
+
+# Release 1.0's twelve runs and release 1.1's coalescing runs, on the
+# four-lag cases of the copy
+BCE4_RUNS    = $(TEST_RUNS) $(ECO11_NEW_RUNS)
+BCE4_CASES  := $(BCE4_SRC)/tests/cases
+BCE4_CHECKS := $(BCE4)/checks
+
+# ----------------------------------------------------------------------------
+# Model and simulator runs on the copy's RTL
+# ----------------------------------------------------------------------------
+bce4-model-test: $(BCE4_SRC)/applied
+	python3 $(BCE4_SRC)/model/test_model.py
+
+# Every run is tried, and the target fails after the last if any failed.
+bce4-sim: $(BCE4_SRC)/bce_tb.f
+	@mkdir -p $(BCE4)/sim
+	@status=0; for run in $(BCE4_RUNS); do \
+	    log=$(BCE4)/sim/$$run.log; \
+	    $(call SIM,$(BCE4_SRC)/bce_tb.f,bce_tb,1) +test=$$run +cases=$(BCE4_CASES) > $$log 2>&1; \
+	    if tail -1 $$log | grep -q "^BENCH PASS"; then echo "$$run: PASS"; grep "^FIGURE" $$log; \
+	    else echo "$$run: FAIL"; status=1; fi; \
+	done; exit $$status
+
+bce4-sim-coalescing:
+	$(MAKE) --no-print-directory bce4-sim BCE4_RUNS="$(ECO11_NEW_RUNS)"
+
+# ----------------------------------------------------------------------------
+# Sign-off without the layout
+# ----------------------------------------------------------------------------
+bce4-signoff-function: $(BCE4_SRC)/applied
+	signoff run signoff/bce4.toml --only lock,design,bench,coverage,mutants --out $(BCE4)/signoff-function -j $(THREADS)
+
+# The early check runs on the synthesized netlist, like release 1.1's. On
+# the placed DEF it fails on the scan inputs behind the spare flops, an item
+# that the early run cannot take from the open items (signoff/pending).
+bce4-signoff-early: bce4-synth
+	signoff run signoff/bce4.toml --early $(BCE4)/synth/bce_top.v --out $(BCE4)/signoff-early
+
+# The landing checks: coverage and mutants of the four-lag RTL come from
+# bce4's full sign-off, so CI runs the sign-off's bench alone, and the flow
+# through placement with its netlist proved equal to the RTL.
+bce4-signoff-bench: $(BCE4_SRC)/applied
+	signoff run signoff/bce4.toml --only lock,design,bench --out $(BCE4)/signoff-bench -j $(THREADS)
+
+bce4-ci: bce4-model-test bce4-sim bce4-signoff-bench bce4-check-floorplan bce4-lec bce4-signoff-early
+
+# ----------------------------------------------------------------------------
+# Netlist runs
+# ----------------------------------------------------------------------------
+# All twenty runs on the netlist of each stage in BCE4_GATE_STAGES. The final
+# netlist is written by the layout run; make bce4-gate-runs
+# BCE4_GATE_STAGES="synth place" tries the rules before it exists. A stage
+# without a netlist stops the target, and a new netlist reruns its logs.
+BCE4_GATE_STAGES ?= synth finish
+BCE4_GATES       := $(BCE4_CHECKS)/gates
+BCE4_GATE_LOGS    = $(foreach stage,$(BCE4_GATE_STAGES),$(foreach run,$(BCE4_RUNS),$(BCE4_GATES)/$(stage)_$(run).log))
+
+# The release runs are listed after this file is read, so the logs are made
+# in a sub-make that is given the whole list.
+bce4-gate-runs:
+	@$(MAKE) --no-print-directory bce4-gate-logs BCE4_RUNS="$(BCE4_RUNS)"
+	@status=0; for log in $(BCE4_GATE_LOGS); do \
+	    tail -1 $$log | grep -q "^BENCH PASS" || { echo "$$log: FAIL"; status=1; }; \
+	done; exit $$status
+	@grep -h "^FIGURE samples_per_cycle" /dev/null $(filter %_workload.log,$(BCE4_GATE_LOGS))
+	@echo "gate runs: PASS, $(words $(BCE4_RUNS)) runs on the netlists of $(BCE4_GATE_STAGES)"
+
+bce4-gate-logs: $(BCE4_GATE_LOGS)
+
+# $(call bce4_gate_stage,STAGE)
+define bce4_gate_stage
+$(BCE4_GATES)/$(1)_%.log: $(BCE4)/$(1)/bce_top.v $(BCE4_SRC)/gate_sim.f $(CHECKS)/cells.v
+	@mkdir -p $(BCE4_GATES)
+	$$(call SIM,$(BCE4_SRC)/gate_sim.f,bce_tb,1) $(BCE4_SRC)/tb/bce_tb.sv $(BCE4)/$(1)/bce_top.v $(CHECKS)/cells.v \
+	    +test=$$* +cases=$(BCE4_CASES) > $$@ 2>&1 || true
+	@echo "$(1) $$*: $$$$(tail -1 $$@)"
+endef
+$(foreach stage,$(sort $(BCE4_GATE_STAGES)),$(eval $(call bce4_gate_stage,$(stage))))
+
+# Release 1.1's final netlist has three lags, and the four-lag lags run must
+# find its records wrong.
+test-bce4-gate-runs: $(BCE4_SRC)/gate_sim.f $(CHECKS)/cells.v
+	@mkdir -p $(BCE4_GATES)
+	$(call SIM,$(BCE4_SRC)/gate_sim.f,bce_tb,1) $(BCE4_SRC)/tb/bce_tb.sv $(ECO11)/finish/bce_top.v $(CHECKS)/cells.v \
+	    +test=lags +cases=$(BCE4_CASES) > $(BCE4_GATES)/three_lags_lags.log 2>&1 || true
+	@! tail -1 $(BCE4_GATES)/three_lags_lags.log | grep -q "^BENCH PASS" || \
+	    { echo "gate runs passed release 1.1's three-lag netlist"; exit 1; }
+	@grep -q "record [0-9]* (rec line [0-9]*) word [0-9]*: expected" $(BCE4_GATES)/three_lags_lags.log || \
+	    { tail -5 $(BCE4_GATES)/three_lags_lags.log; echo "gate runs failed for another reason"; exit 1; }
+	@echo "gate runs reject release 1.1's three-lag netlist, as they should"
+
+# ----------------------------------------------------------------------------
+# Power with coalescing
+# ----------------------------------------------------------------------------
+# Release 1.0's runs go through the own check's rules in the sub-make, and
+# the partial run once more with IRQ_COALESCE at LEVEL 8 and HOLDOFF 3, so
+# that the holdoff timer's clock shows. The second pass keeps its own copy
+# of the netlist and layout, and both copies must be equal. The final layout
+# is the default, with the typical parasitics that make bce4-extract writes.
+# For an estimate before it exists, give the placed netlist and DEF with
+# BCE4_POWER_SPEF empty, and the parasitics are estimated from the placement.
+BCE4_POWER_NETLIST ?= $(BCE4)/finish/bce_top.v
+BCE4_POWER_DEF     ?= $(BCE4)/eco/bce_top.def
+BCE4_POWER_SPEF    ?= $(BCE4)/extract/bce_top_typ.spef
+BCE4_COALESCED     := $(BCE4_CHECKS)/coalesced
+BCE4_COALESCE_ARGS := +coalesce_level=8 +coalesce_holdoff=3
+
+# The layout stages are not remade from here.
+BCE4_POWER_LEVEL = $(BCE4_LEVEL) -o $(BCE4)/finish/bce_top.odb -o $(BCE4)/eco/bce_top.odb \
+    POWER_NETLIST=$(BCE4_POWER_NETLIST) POWER_DEF=$(BCE4_POWER_DEF)
+
+# The copies are dated when they are made, so a copy of another netlist or
+# layout than the one given is removed with its runs first.
+$(BCE4_CHECKS)/power/activity.txt: $(BCE4_SRC)/applied FORCE
+	@test -z "$(BCE4_POWER_SPEF)" -o -f "$(BCE4_POWER_SPEF)" || { echo "power: no parasitics $(BCE4_POWER_SPEF)"; false; }
+	@for folder in $(BCE4_CHECKS)/power $(BCE4_COALESCED)/power; do \
+	    cmp -s $(BCE4_POWER_NETLIST) $$folder/bce_top.v && cmp -s $(BCE4_POWER_DEF) $$folder/bce_top.def || rm -rf $$folder; \
+	done
+	$(BCE4_POWER_LEVEL) $(foreach run,workload idle partial,$(BCE4_CHECKS)/power/$(run).vcd)
+	$(BCE4_POWER_LEVEL) CHECKS=$(BCE4_COALESCED) POWER_PLUSARGS="+cases=$(BCE4_CASES) $(BCE4_COALESCE_ARGS)" \
+	    $(BCE4_COALESCED)/power/partial.vcd
+	@cmp -s $(BCE4_CHECKS)/power/bce_top.v $(BCE4_COALESCED)/power/bce_top.v && \
+	    cmp -s $(BCE4_CHECKS)/power/bce_top.def $(BCE4_COALESCED)/power/bce_top.def || \
+	    { echo "power: the coalescing run was simulated on another netlist or layout"; false; }
+	@grep -h "^power_tb: \|^FIGURE power_window" $(foreach run,workload idle partial,$(BCE4_CHECKS)/power/$(run).log) \
+	    $(BCE4_COALESCED)/power/partial.log
+	@echo "workload $(BCE4_CHECKS)/power/workload.vcd idle $(BCE4_CHECKS)/power/idle.vcd" \
+	    "partial $(BCE4_CHECKS)/power/partial.vcd partial_coalesced $(BCE4_COALESCED)/power/partial.vcd" > $@
+
+# $(call bce4_power_ratio,ACTIVITY,LOG)
+bce4_power_ratio = BCE_POWER_DEF=$(BCE4_CHECKS)/power/bce_top.def BCE_SPEF=$(BCE4_POWER_SPEF) BCE_POWER_ACTIVITY="$(1)" \
+    openroad -exit -no_splash -threads $(THREADS) scripts/power_ratio.tcl > $(2) 2>&1; \
+    status=$$?; grep "^power: \|^FIGURE\|^Error" $(2); exit $$status
+
+bce4-power: $(BCE4_CHECKS)/power/activity.txt
+	@$(call bce4_power_ratio,$$(cat $<),$(BCE4_CHECKS)/power/ratio.log)
+
+# The workload's own activity, offered as the coalescing run, must miss the
+# partial limit.
+test-bce4-power: $(BCE4_CHECKS)/power/activity.txt
+	@activity="$$(sed 's| partial_coalesced .*| partial_coalesced $(BCE4_CHECKS)/power/workload.vcd|' $<)"; \
+	if ( $(call bce4_power_ratio,$$activity,$(BCE4_CHECKS)/power/ratio_bad.log) ) > /dev/null; then \
+	    echo "power check passed the workload as the coalescing run"; exit 1; fi
+	@grep -q "FAIL: partial_coalesced at 100.0% of the workload" $(BCE4_CHECKS)/power/ratio_bad.log || \
+	    { tail -5 $(BCE4_CHECKS)/power/ratio_bad.log; echo "power check failed for another reason"; exit 1; }
+	@echo "power check rejects the workload as the coalescing run, as it should"
+
+# Release 1.0's synthesized netlist has no IRQ_COALESCE, and the coalescing
+# run must stop at its write.
+test-bce4-power-write: $(CHECKS)/cells.v
+	@mkdir -p $(BCE4_CHECKS)/power_bad
+	$(call SIM,tb/gate_sim.f,power_tb,1) tb/bce_tb.sv tb/power_tb.sv $(BUILD)/synth/bce_top.v $(CHECKS)/cells.v \
+	    +test=idle $(BCE4_COALESCE_ARGS) +dump=$(BCE4_CHECKS)/power_bad/idle.vcd > $(BCE4_CHECKS)/power_bad/idle.log 2>&1 || true
+	@! grep -q "^BENCH PASS" $(BCE4_CHECKS)/power_bad/idle.log || \
+	    { echo "the coalescing run passed a netlist without IRQ_COALESCE"; exit 1; }
+	@grep -q "access of case line 0 (address 048): bresp 2, expected 0" $(BCE4_CHECKS)/power_bad/idle.log || \
+	    { tail -5 $(BCE4_CHECKS)/power_bad/idle.log; echo "the coalescing run failed for another reason"; exit 1; }
+	@rm -f $(BCE4_CHECKS)/power_bad/idle.vcd
+	@echo "the coalescing run rejects release 1.0's netlist, as it should"
