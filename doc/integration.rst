@@ -105,19 +105,23 @@ at the southwest corner.
 The Liberty views include the block's own clock insertion delay, which the
 chip top's tree must allow for. The insertion to the latest register of each
 domain is listed by corner in the following table. The figures were measured
-by ``make check-clock-tree`` on the final layout's extraction, without
-derates (run r10, the release build).
+by ``make check-clock-tree`` on the final layout of release 1.0, extracted
+again with the technology LEF's via resistances and scaled to each corner as
+sign-off scales it, without derates (run r14, on the layout of run r13).
 
 ======  ============================  ============================
 Corner  ``clk_core`` insertion (ns)   ``clk_axi`` insertion (ns)
 ======  ============================  ============================
-slow    2.078                         2.031
-typ     1.353                         1.326
-fast    0.921                         0.922
+slow    2.254                         2.127
+typ     1.464                         1.382
+fast    0.992                         0.971
 ======  ============================  ============================
 
-At the slow corner the skew is 0.269 ns in the ``clk_core`` domain and
-0.106 ns in the ``clk_axi`` domain (run r10, the release build).
+At the slow corner the skew is 0.310 ns in the ``clk_core`` domain and
+0.072 ns in the ``clk_axi`` domain, and the mean arrivals at the crossing
+registers differ by 0.107 ns (run r14). Until run r13 the check read the
+layout stage's single extraction, whose cut layers carry a tenth of the
+LEF's resistance, and gave 2.078 and 2.031 ns at the slow corner.
 
 4. Clock and reset sequencing
 =============================
@@ -300,10 +304,10 @@ table. None breaks a limit of the sign-off.
 =======================  ====================================================================
 Item                     State
 =======================  ====================================================================
-``clock_insertion``      The 2.0 ns target is missed at the slow corner, with 2.078 ns on
-                         ``clk_core`` and 2.031 ns on ``clk_axi`` (run r10), and 2.095 ns
-                         and 2.033 ns in release 1.1 (runs r12 and r13). All are within the
-                         2.7 ns limit.
+``clock_insertion``      The 2.0 ns target is missed at the slow corner, with 2.254 ns on
+                         ``clk_core`` and 2.127 ns on ``clk_axi`` in release 1.0, and
+                         2.263 ns and 2.130 ns in release 1.1, on per-corner parasitics
+                         (run r14). All are within the 2.7 ns limit.
 ``clock_trunk``          The planned hand-built trunk with the unit gates at its taps is not
                          built. The router's tree builder places the trunk on Metal4 and
                          Metal5 instead.
@@ -394,11 +398,12 @@ The mean register arrivals in the comment of the hand-off SDC are now read
 on these parasitics: ``clk_core`` 2.118, 1.359 and 0.915 ns and ``clk_axi``
 2.105, 1.368 and 0.946 ns at the slow, typical and fast corners, against
 1.990, 1.289 and 0.872 ns and 2.007, 1.310 and 0.911 ns in release 1.0's
-file. The difference comes from the parasitics, not from the tree, which
-gained 17 ps at the slow corner on the nominal extraction (the table
-above). A chip top that balanced its tree to release 1.0's figures must
-balance it again to release 1.1's views. The project's own clock tree check
-(``make check-clock-tree``) still reads the layout stage's extraction at
-every corner, as for release 1.0, so that the figures of both releases
-compare; its figures are therefore below the views' at the slow corner.
+file. The difference comes from the parasitics, not from the tree. A chip top
+that balanced its tree to release 1.0's figures must balance it again to
+release 1.1's views. From run r14 the project's own clock tree check reads
+the same per-corner parasitics as the views, for both releases: release
+1.1's latest ``clk_core`` register is reached at 2.263, 1.473 and 1.005 ns
+and its latest ``clk_axi`` register at 2.130, 1.384 and 0.972 ns at the
+slow, typical and fast corners, with a skew of 0.319 ns on ``clk_core`` at
+the slow corner.
 

@@ -350,3 +350,43 @@ AXI reset while P is not 0            1.1: P and T run on and the fields keep th
                                       values; the first access after the reset reads
                                       them, and ``irq`` follows ``IRQ_STATUS`` again
 ====================================  =====================================================
+
+8. Four-lag derivative bce4
+===========================
+
+The four-lag derivative ``bce4`` is release 1.1 with ``NUM_LAGS`` = 4. It
+keeps the ports, register map and record layout of release 1.1, so the rows
+and rules marked 1.1 in this document hold for it too. It differs from
+release 1.1 only in the points listed in the following table.
+
+======================  ===========================  ===========================
+Item                    Release 1.1                  ``bce4``
+======================  ===========================  ===========================
+``ID``                  0x0BCE0203                   0x0BCE0204
+``LAG[k]`` mapped       k = 0 to 2, 0x080 to 0x088   k = 0 to 3, 0x080 to 0x08C
+``LAG`` words unmapped  0x08C to 0x0FC               0x090 to 0x0FC
+Record fields 54, 55    0                            lag 3
+======================  ===========================  ===========================
+
+``ID`` keeps the version of release 1.1, so software tells ``bce4`` apart by
+bits 7..0 alone.
+
+The lag range holds 32 words, 0x080 to 0x0FC, and word k is mapped only for
+k below ``NUM_LAGS``. A read or write of an unmapped word is answered SLVERR
+and has no effect (section 4.1). ``LAG[3]`` of ``bce4`` behaves as the other
+lag registers, with a reset value of 4.
+
+Lag k is carried in word 12 + k / 2. The fields of words 12 to 15 are listed
+in the following table for both lag counts. Four lags fill the same two words
+as three, so a record is still 16 words and words 14 and 15 stay 0.
+
+====  ========  ===========================  ===========================
+Word  Field     ``NUM_LAGS`` = 3             ``NUM_LAGS`` = 4 (``bce4``)
+====  ========  ===========================  ===========================
+12    48, 49    lag 0, real and imaginary    lag 0, real and imaginary
+12    50, 51    lag 1, real and imaginary    lag 1, real and imaginary
+13    52, 53    lag 2, real and imaginary    lag 2, real and imaginary
+13    54, 55    reserved, 0                  lag 3, real and imaginary
+14    56 .. 59  reserved, 0                  reserved, 0
+15    60 .. 63  reserved, 0                  reserved, 0
+====  ========  ===========================  ===========================

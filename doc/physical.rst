@@ -204,3 +204,186 @@ The largest drops lie on rails under Metal5 straps, as the sizing expects.
 Three pieces of one VSS rail under a strap in the lag channel, 5 um in all,
 exceed the Metal1 limit by 2%. The power run on the workload decides whether
 they remain.
+
+3. Four-lag derivative bce4
+===========================
+
+3.1 Outline
+-----------
+
+``bce4`` keeps the release width and takes the rows that 52% of the free
+area needs with the fourth lag line and the spare cells in. The outline was
+derived from the first placement of ``bce4`` on a trial core of 391 rows
+(run r14), as given in the following table.
+
+==============================================  ===============
+Quantity                                        Value
+==============================================  ===============
+Standard cells at first placement, spares in    944,974 um2
+Free area at 52%                                1,817,258 um2
+SRAMs with halos, inside the core               947,728 um2
+Core area needed                                2,764,986 um2
+Core, 3,792 sites x 402 rows                    1,820.16 x 1,519.56 um
+Die, with 9.60 and 11.34 um margins             1,839.36 x 1,542.24 um
+Die area                                        2,836,735 um2
+Aspect ratio of the die                         1.19:1 (limit 1.4:1)
+==============================================  ===============
+
+``scripts/check_floorplan.py`` measured 52.1% (946,582 um2 of cells in
+1,818,107 um2) on the placed design of the derived outline. Against release
+1.x the core is 200.34 um taller, and the north strip moves up by that much.
+The die area is held as a goal of ``signoff/bce4.toml`` until it joins the
+locked limits.
+
+3.2 SRAM placement
+------------------
+
+The lag block is the full 2 x 2 block. The slot of each lag line is given as
+a list in ``flow/bce4.tcl`` (``lag_slots``), which the shared floorplan script
+follows, as shown in the following table.
+
+==============  ====================================  ======  ================
+SRAM            Instance                              Orient  Origin (um)
+==============  ====================================  ======  ================
+Lag line 0      ``u_cyclic.gen_lag[0].u_lag.u_line``  MX      1143.84, 11.34
+Lag line 1      ``u_cyclic.gen_lag[1].u_lag.u_line``  R0      418.56, 551.88
+Lag line 2      ``u_cyclic.gen_lag[2].u_lag.u_line``  R0      1143.84, 551.88
+Lag line 3      ``u_cyclic.gen_lag[3].u_lag.u_line``  MX      418.56, 11.34
+Record store    ``u_record.u_store``                  R0      1044.96, 1296.54
+Template table  ``u_scorer.u_table``                  R0      9.60, 1368.36
+==============  ====================================  ======  ================
+
+Lag lines 0 to 2 keep their release slots, so their datapaths, capture
+registers and clock branches sit where release 1.x has them. Lag line 3
+takes the lower west slot. Its pins face the channel's west mouth, where the
+rotated sample comes in from the west column, and its results reach the
+north strip past the west end of the upper row, not through the column gap,
+which already carries lag line 0's. The channel's south opening of release
+1.x closes, and its west mouth keeps the 60 um soft blockage. Without the
+list, the script's name order would fill the lower row first and move lag
+line 1 to the lower east slot. With the list unset, the script places as
+before, and release 1.0's floorplan, placed and final DEF and final netlist
+come out byte for byte equal (``make check-release-layout``).
+
+The pins stand exactly where release 1.0's abstract has them, the north
+pins moved up with the north edge (``pin_reference`` in ``flow/bce4.tcl``), so
+every pin keeps its edge and its order (``make bce4-check-pins``).
+
+3.3 Spare cells
+---------------
+
+Spare cells allow a later logic fix to be made in the metal layers only.
+They are about 1% of the placed cells: the first placement held 53,100
+cells, and 40 groups of 13 cells give 520 spares, with a spare clock gate and
+the groups' tie cells on top. Each group holds the cells of the following
+table.
+
+=====================  =====  ==============================================
+Cell                   Count  Use
+=====================  =====  ==============================================
+``sg13g2_sdfrbp_1``    2      scan flop, D tied low, on a ``clk_core`` chain
+``sg13g2_inv_2``       2      inverter
+``sg13g2_buf_2``       1      buffer
+``sg13g2_nand2_2``     2      NAND
+``sg13g2_nor2_2``      2      NOR
+``sg13g2_a21oi_1``     1      AND-OR-invert
+``sg13g2_o21ai_1``     1      OR-AND-invert
+``sg13g2_xor2_1``      1      XOR
+``sg13g2_mux2_1``      1      multiplexer
+``sg13g2_tielo``       1      tie of the gates' inputs
+=====================  =====  ==============================================
+
+The groups are spread over the free area by ``flow/spares.tcl``: candidate
+points on a 20 um grid outside every halo, the first group nearest the core
+centre and each next one at the point farthest from all groups so far. A
+group stands on legal sites in two rows of at most 44 um and is fixed there.
+
+The 80 spare flops take ``clk_core`` through ``spare_clock_gate``
+(``sg13g2_slgcp_1``), whose functional enable is tied low and whose test
+enable is ``scan_en``. They hold their reset value in function mode, shift
+with the ``clk_core`` chains they are stitched into, and take the core reset
+like every other flop. They are added after the first placement and before
+the chains are stitched. The spare gates are added after the tie collapse,
+which would otherwise replace an inverter or buffer on a tie and delete it,
+and are kept from repair. ``make bce4-spares`` lists every spare with its
+cell, position and orientation from the final layout
+(``bce_top_spares.txt`` among the views).
+
+3.4 Power grid
+--------------
+
+The grid of section 2 is built by the same script over the taller outline:
+the Metal1 rails, the core Metal5 straps at 37.80 um, the SRAM straps over
+each of the six macros and the TopMetal1 straps and pins at 37.80 um. The
+sign-off of run r14 measured a static drop of 0.94 mV (0.08%) against the
+3% limit.
+
+3.5 Parasitics of the layout stages
+-----------------------------------
+
+Release 1.x's stages take the platform's wire values, which leave every cut
+layer at a tenth of the technology LEF's resistance. ``bce4``'s stages set
+``wire_model`` to ``signoff`` (``flow/wires.tcl``): every cut layer takes the
+LEF's resistance (20 ohm a Via1 to Via4 cut), the layers take the platform's
+values, which are fitted to the kit's extraction rules at nominal, and each
+corner scales capacitance as sign-off scales its extraction, by 1.12 at the
+slow corner and 0.88 at the fast one. The routed block is extracted with the
+kit's rules, and each corner is timed on its own scaled SPEF.
+
+``make bce4-slack-table`` times the final netlist endpoint by endpoint in
+function mode, in the layout tool on the flow's SPEF and in the timer on
+sign-off's own, and compares the worst slacks and the spread over the
+endpoints within 1 ns of sign-off's worst. The project's own targets are
+0.1 ns for setup and 0.02 ns for hold. The figures of the first layout of
+run r14 are given in the following table.
+
+=================================  =====================  =====================
+Quantity                           Slow setup             Fast hold
+=================================  =====================  =====================
+Worst slack, flow                  +0.530 ns              +0.099 ns
+Worst slack, sign-off              +0.534 ns              +0.099 ns
+Endpoints within 1 ns              507                    24,307
+Flow less sign-off, mean           -0.022 ns              0.000 ns
+Flow less sign-off, range          -0.105 to +0.014 ns    -0.072 to +0.010 ns
+Endpoints outside the target       2                      128
+=================================  =====================  =====================
+
+The worst slacks agree within 4 ps. The setup spread comes from the two
+extractions: the timer on the flow's SPEF gives -0.099 to +0.014 ns against
+sign-off, and the layout tool's timer against the timer on the same SPEF
+-0.036 to +0.001 ns. The hold spread comes from the layout tool's timer: on
+the same SPEF the two timers differ by up to 0.071 ns at the record stream and
+scan outputs, where the layout tool reads output hold the more pessimistic.
+The extractions alone differ by -0.011 to +0.010 ns at hold.
+
+3.6 Routing at global route
+---------------------------
+
+The fourth lag datapath adds the rotated sample's fourth branch and two more
+lag results to the channel. Both were measured at the first global route of
+``bce4`` (``make bce4-route-regions``, run r14), from the router's congestion
+report and its route guides, over the regions of the lag block, and compared
+with release 1.0's report in the following table. An edge is counted where
+its usage exceeds the capacity left after the route adjustments of the
+settings, and every such edge still had free tracks.
+
+=================  ==============================  ==============================
+Region             ``bce4``: edges, tracks over,   Release 1.0: edges, tracks
+                   worst usage                     over, worst usage
+=================  ==============================  ==============================
+Upper column gap   180, 1,293, 1.70                180, 1,622, 1.73
+Lower column gap   0                               none (south opening: 0)
+Channel            10, 49, 1.50                    14, 64, 1.60
+West mouth         0                               5, 6, 1.10
+East margin        31, 341, 1.46                   32, 281, 1.36
+Rest of the die    12, 14, 1.12                    114, 138, 1.50
+=================  ==============================  ==============================
+
+The upper column gap stays the worst edge, as in run r05: 64 nets cross it on
+Metal2 and 71 on Metal4, against 82 tracks on each. The lower gap carries no
+net, since the results of lag lines 0 and 3 reach the north strip round the
+ends of the upper row. The 24 rotated sample nets reach all four lag
+datapaths within the channel, 621 um long on average and 706 um at most; none
+passes through the mouth or a gap. The rotation CORDIC is placed in the
+channel's west half, near the lag datapaths, rather than in the west column.
+Detailed routing ended with no router violation.

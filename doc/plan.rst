@@ -549,3 +549,41 @@ Area left by SRAMs and halos      1,627,356 um2
 Utilization of that area          52.1% placed, 61.8% routed
 Aspect ratio of the die           1.37:1
 ================================  ========================================
+
+11. Four-lag derivative
+=======================
+
+The four-lag derivative ``bce4`` is a second level with the function of
+release 1.1 and ``NUM_LAGS`` = 4. It is built from the RTL of section 10
+with the release 1.1 change applied and ``NUM_LAGS`` set to 4 in a copy of
+``bce_pkg``, so the sources of both releases stay as they are. The reference
+model and the testbench cases of that copy are written for four lags. The
+top module, clocks, modes and port names are those of ``bce``. The ``ID``
+value, the lag registers and the record fields of ``bce4`` are given in the
+Eleuthera-BCE interface specification, section 8.
+
+The fourth lag adds a lag line and a ``bce_lag`` datapath to ``bce_cyclic``,
+with the lag value of ``LAG[3]``. Its results take the upper half of record
+word 13, which is written as 0 at three lags, so the writer writes the same
+words as before. The SRAMs of both lag counts are listed in the following
+table.
+
+==============  ======================  ==================  ========
+SRAM            Wrapper                 Releases 1.0, 1.1   ``bce4``
+==============  ======================  ==================  ========
+lag line        ``bce_sram_2p512x32``   3                   4
+record store    ``bce_sram_1p512x64``   1                   1
+template table  ``bce_sram_1p256x32``   1                   1
+total                                   5                   6
+==============  ======================  ==================  ========
+
+The layout of ``bce4`` adds spare cells for a metal-only fix, in groups of
+gates and scan flops spread over the core. The spare flops take
+``clk_core`` through a spare clock gate whose functional enable is tied off
+and whose test enable is ``scan_en``, and they lie on the ``clk_core``
+chains. They therefore get no clock edge in function mode and shift with
+their chain in shift mode. The inputs of the spare gates are held by tie
+cells. The outline, the slots of the four lag lines and the spare groups are
+given in the physical plan. The outline of section 10 belongs to the
+releases, and the sign-off of ``bce4`` takes their limits without the
+die-area goal.

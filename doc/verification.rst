@@ -284,21 +284,31 @@ Skew                               0.6 ns     0.4 ns
 Difference at crossing registers   none       0.3 ns
 =================================  =========  ==========
 
-The last run (run r10, the release build) read the final layout of the
-repair stage on the routed block (``build/eco``) with that stage's
-extraction. Its results are listed in the following table, in ns. Every
-limit is met, and the skew and crossing targets are met at every corner. The
-insertion delay at the slow corner misses the 2.0 ns target in both
-domains.
+The check reads the final layout of the repair stage on the routed block
+(``build/eco``) on parasitics of each corner: the layout is extracted again
+with the technology LEF's via resistances and the kit's rules
+(``flow/extract.tcl``), and each corner scales capacitance as sign-off does
+(``flow/spef_corner.py``), as for the hand-off views. The results of release
+1.0 are listed in the following table, in ns (run r14, on the layout of run
+r13). Every limit is met, and the skew and crossing targets are met at every
+corner. The insertion delay at the slow corner misses the 2.0 ns target in
+both domains.
 
 =======  =====================  =====================  ==========
 Corner   clk_core insertion,    clk_axi insertion,     Crossing
          skew                   skew
 =======  =====================  =====================  ==========
-slow     2.078, 0.269           2.031, 0.106           0.144
-typ      1.353, 0.183           1.326, 0.050           0.105
-fast     0.921, 0.133           0.922, 0.031           0.085
+slow     2.254, 0.310           2.127, 0.072           0.107
+typ      1.464, 0.241           1.382, 0.052           0.073
+fast     0.992, 0.179           0.971, 0.048           0.068
 =======  =====================  =====================  ==========
+
+Until run r13 the check read the repair stage's own extraction at every
+corner, whose cut layers carry a tenth of the LEF's resistance. It gave
+2.078 and 2.031 ns of insertion and 0.269 ns of ``clk_core`` skew at the
+slow corner, so the figures above are the higher by the vias of the tree.
+Release 1.1 reads 2.263 and 2.130 ns and 0.319 ns on the same basis, and
+``bce4`` is checked the same way on its own extraction.
 
 The earliest ``clk_core`` sinks are SRAM clock pins, which the repair stage
 sets ahead of their capture registers at the slow corner, and the latest are

@@ -29,6 +29,7 @@ r11    1f505f4  sign-off (ECO)   -0.227      -0.258     +0.091        0         
 r11    e106fad  sign-off (ECO)   +0.390      0          +0.045        0         0      2,401,192    coalescing runs as extra bench
 r12    7fc8c1d  sign-off (ECO)   +0.390      0          +0.045        0         0      2,401,192    release 1.1, PASS
 r13    e4cf69b  sign-off (ECO)   +0.390      0          +0.045        0         0      2,401,192    SPEF per corner, all pass
+r14    (tree)   sign-off (bce4)  +0.534      0          +0.099        0         0      2,765,842    bce4 outline, spares, tool rows
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
@@ -47,6 +48,9 @@ r12 is ``make signoff`` from a clean checkout of commit 7fc8c1d, which
 rebuilt and signed off both releases; its last step, the hand-off SDC check
 of release 1.1, failed. Run r13 is ``make signoff`` from a clean checkout of
 commit e4cf69b, with release 1.1's views written from a SPEF for each corner,
-and every step passed. ``signoff.csv`` holds the figures that sign-off's
+and every step passed. Run r14 is the first layout and sign-off of the
+four-lag derivative ``bce4``, in the working tree ahead of the commit that
+added the level; its core area is ``bce4``'s and its slacks its sign-off's
+on the first layout. ``signoff.csv`` holds the figures that sign-off's
 record check compares with, those of ``bce`` written by run r10 and those of
 ``bce_eco11`` by run r12, which run r13 wrote again unchanged.

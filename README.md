@@ -7,7 +7,8 @@ autocorrelation at three lags, associates each burst with one of 12
 transmitter tracks, scores the tracks against 16 technology templates, and
 streams one 16-word record per burst. Software controls it over AXI4-Lite.
 It is built as one flat block, `bce` (top `bce_top`), on IHP SG13G2 at
-120 MHz with five SRAMs.
+120 MHz with five SRAMs. A second product, the four-lag derivative `bce4`,
+is built from the same sources with a fourth lag and six SRAMs.
 
 ![Routed layout](doc/bce_eco11_routed.png)
 
@@ -40,15 +41,40 @@ by 0.237 ns in run r12. Later commits add the proof of the holdoff timer
 (`make eco11-prove-timer`), the run's record, the figures it wrote to
 `runs/signoff.csv`, and documents.
 
-Two items stay open in `signoff/pending`, both of them targets of the
-project's own, which sign-off does not judge: the clock insertion delay,
-which misses its 2.0 ns target at the slow corner (release 1.1: 2.095 ns on
-`clk_core`, 2.033 ns on `clk_axi`, within the 2.7 ns limit), and the
-planned trunk with the unit clock gates at its taps, which is not built.
+Two items of the releases stay open in `signoff/pending`, both of them
+targets of the project's own, which sign-off does not judge: the clock
+insertion delay, which misses its 2.0 ns target at the slow corner
+(release 1.1: 2.263 ns on `clk_core`, 2.130 ns on `clk_axi`, within the
+2.7 ns limit, on the per-corner parasitics that the views use since run
+r14), and the planned trunk with the unit clock gates at its taps, which is
+not built.
+
+`bce4`, the four-lag derivative, is release 1.1's function with `NUM_LAGS`
+= 4 (`ID` 0x0BCE0204), laid out by the release stages with its own settings
+(`flow/bce4.tcl`): a core of 402 rows derived from its first placement at
+52%, the full 2 x 2 lag block, pins exactly where release 1.0 has them, 40
+groups of spare cells for a metal-only fix, and parasitics in the layout
+stages that match sign-off's (`doc/physical.rst`, section 3). It is not
+signed off. Its first layout (run r14, `runs/r14_bce4_first_layout.rst`,
+working tree of commit e6392ae before its last two flow changes) gave `SIGNOFF FAIL`
+on two checks: `record`, since no run has recorded it yet, and
+`constrained`, on the 46 scan inputs and outputs behind the spare flops,
+whose clock gate has its functional enable tied low; the timer reads that
+gate as closed in shift mode too. That item stands in `signoff/pending`
+under two `tool:` rows, with `make bce4-check-spare-shift` in its place.
+The layout was then changed twice (pins in release order, a further repair
+round on the routed block), and its full sign-off, together with release
+1.0's and 1.1's from the same checkout, is the next `make signoff` run.
+Since the four-lag limits were locked, releases 1.0 and 1.1 are rebuilt
+and signed off from main, not from their release commits, because the lock
+check wants every locked file present; the stage scripts that `bce4`
+shares with release 1.0 were changed only so that release 1.0's floorplan,
+placed and final DEF and final netlist come out byte for byte as in run r13
+(`make check-release-layout`).
 
 The targets and the measured results are listed below, for release 1.1
 from run r13 (commit e4cf69b) and for release 1.0 from run r10 (commit
-c70382c). Sign-off figures are from the full sign-off (both modes, slow and
+c70382c), and the clock tree rows from run r14 on those layouts. Sign-off figures are from the full sign-off (both modes, slow and
 fast corners, extracted parasitics, 5% OCV), the others from the project's
 own checks.
 
@@ -63,9 +89,9 @@ own checks.
 | Setup, function mode, slow / typ / fast | 0 ns | +0.390 / +2.037 / +2.693 ns | +0.613 / +2.040 / +2.695 ns | sign-off slack |
 | Hold, function mode, slow / typ / fast | 0 ns | +0.284 / +0.174 / +0.045 ns | +0.285 / +0.174 / +0.084 ns | sign-off slack |
 | Setup and hold, shift mode | 0 ns | +7.424 ns, +0.045 ns | +7.420 ns, +0.084 ns | sign-off slack |
-| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.095 ns `clk_core`, 2.033 ns `clk_axi` (target missed) | 2.078 ns, 2.031 ns (target missed) | `make check-clock-tree` |
-| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.285 ns, 0.106 ns | 0.269 ns, 0.106 ns | `make check-clock-tree` |
-| Clock difference at crossing registers, slow corner | 0.3 ns target | 0.162 ns | 0.144 ns | `make check-clock-tree` |
+| Clock insertion per domain, slow corner, per-corner parasitics (run r14) | 2.0 ns target, 2.7 ns limit | 2.263 ns `clk_core`, 2.130 ns `clk_axi` (target missed) | 2.254 ns, 2.127 ns (target missed) | `make check-clock-tree` |
+| Clock skew per domain, slow corner (run r14) | 0.4 ns target, 0.6 ns limit | 0.319 ns, 0.072 ns | 0.310 ns, 0.072 ns | `make check-clock-tree` |
+| Clock difference at crossing registers, slow corner (run r14) | 0.3 ns target | 0.131 ns | 0.107 ns | `make check-clock-tree` |
 | Clock skew at port registers | 0.5 ns | 0.166 ns | 0.163 ns | sign-off clocks |
 | Static IR drop per rail | 3% | 0.054% | 0.054% | sign-off ir |
 | Workload power | | 54.28 mW | 54.27 mW | sign-off power |
@@ -168,9 +194,9 @@ the GDS is streamed. `runs/r11_coalescing_eco.rst` records the closure.
 | `constraints/` | SDC by mode: function, shift, and the flow's own |
 | `flow/` | layout scripts, one per stage, and their settings, the ECO stages `eco11_*` among them |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of both releases, the locked limits and the open items |
+| `signoff/` | sign-off configurations of both releases and of `bce4`, the locked limits and the open items |
 | `runs/` | run table, a record of each run that decided something, and the sign-off figures |
-| `views/` | released LEF abstract and Liberty models, generated by `flow/views.tcl`, release 1.1's in `views/1.1` |
+| `views/` | released LEF abstract and Liberty models, generated by `flow/views.tcl`, release 1.1's in `views/1.1`, `bce4`'s in `views/bce4` |
 | `tools/` | tool command lines, the synthesis script and tool notes |
 
 ## Building and testing
@@ -189,21 +215,34 @@ the patched cases, runs all twenty runs in the simulator, runs the ECO
 level's function checks and its early constraint checks on the patched
 synthesis, and proves the holdoff timer of the patched register unit
 (`make eco11-prove-timer`), with two planted faults that the proof must
-reject.
+reject. For `bce4` it builds the four-lag copy, runs its model's checks and
+all twenty runs in the simulator, the sign-off's bench on its RTL, its
+flow through placement with the floorplan check and the placed netlist
+proved equal to its RTL, and its early constraint checks on its
+synthesized netlist (on the placed DEF they fail on the spare flops'
+scan inputs, an open item that the early run does not take).
 
 `make signoff` empties the build folder, rebuilds release 1.0 to GDS on 8
-threads and release 1.1 on top of it, writes the hand-off views of both,
-runs both full sign-offs side by side, then the own checks (scan shift,
-reset, clock tree, power, gated share), the views check and the hand-off
-SDC check of each level, stops at the first failure, and prints where each
-result lies. It runs outside CI and took 126 minutes in run
-r13, most of it in the sign-off's DRC. `make signoff
+threads with release 1.1 on top of it and `bce4` beside them, writes the
+hand-off views of all three, checks release 1.0's layout against its
+checksums, runs the three full sign-offs side by side, then the own checks
+(scan shift, reset, clock tree, power, gated share), the views check and
+the hand-off SDC check of each level and `bce4`'s own further checks, stops
+at the first failure, and prints where each result lies. It runs outside
+CI; with two levels it took 126 minutes in run r13, most of it in the
+sign-off's DRC, and with three it has not yet been run. `make signoff
 ECO11_SIGNOFF_FLAGS=--record` records release 1.1's figures. `make finish` builds the block to GDS
 (`build/eco/bce_top.gds`), `make views` writes the hand-off views into
 `build/views/`, and `make own-checks` runs the own checks on the final
 layout. `make eco11`, `make eco11-views`, `make eco11-own-checks` and
 `make eco11-check-views` do the same for release 1.1, and `make eco11-lec`
-proves its final netlist equal to the patched RTL. `make prove-assoc` runs the formal proof of the association unit's
+proves its final netlist equal to the patched RTL. `make bce4`,
+`make bce4-views`, `make bce4-own-checks`, `make bce4-power`,
+`make bce4-gate-runs`, `make bce4-check-views`, `make bce4-spares`,
+`make bce4-check-spare-shift`, `make bce4-check-pins`,
+`make bce4-route-regions`, `make bce4-slack-table` and `make bce4-signoff`
+do the same for `bce4` under `build/bce4/`, and `make check-release-layout`
+compares release 1.0's layout with the checksums of run r13. `make prove-assoc` runs the formal proof of the association unit's
 sweep order. Other targets: `make synth`, `make place`, `make sim`,
 `make cases`, `make lec`, `make check-floorplan`.
 
@@ -214,4 +253,4 @@ OpenROAD with its timer `sta`, KLayout, Verilator, SymbiYosys with Yices
 `$PDK_ROOT`, with the OpenROAD flow's platform files under `$FLOW_HOME`.
 Only a `SIGNOFF PASS` of `signoff run signoff/bce_eco11.toml` (release
 1.1) and of `signoff run signoff/bce.toml` (release 1.0) signs the block
-off.
+off, and of `signoff run signoff/bce4.toml` the derivative.
