@@ -407,3 +407,66 @@ and its latest ``clk_axi`` register at 2.130, 1.384 and 0.972 ns at the
 slow, typical and fast corners, with a skew of 0.319 ns on ``clk_core`` at
 the slow corner.
 
+
+12. Four-lag derivative bce4
+============================
+
+``bce4`` is a second product for a chip variant that needs a fourth lag. It
+has release 1.1's function with ``NUM_LAGS`` = 4 (interface specification,
+section 8) and the same module name, ports, clocks, modes and constraints.
+The two products are never placed on one chip. ``make bce4 bce4-views``
+writes its views, with release 1.1's names, into ``build/bce4/views/``, one
+SPEF for each corner as for release 1.1, and its abstract and Liberty views
+are committed in ``views/bce4/``. The differences for the chip top are
+listed in the following table.
+
+==========================  =============================  ===================================
+Item                        Release 1.1                    ``bce4``
+==========================  =============================  ===================================
+Die                         1,839.36 x 1,341.90 um         1,839.36 x 1,542.24 um
+SRAMs                       5 (3 lag lines)                6 (4 lag lines)
+``ID``                      0x0BCE0203                     0x0BCE0204
+Pins                        placed in the release regions  at release 1.0's positions, the
+                                                           north pins 200.34 um higher
+Spare cells                 none                           602 (80 scan flops, 440 gates,
+                                                           clock gate and ties)
+Scan chains 0 to 6          1,092 to 1,093 flops           1,137 to 1,140 flops, spares in
+Scan chain 7 (``clk_axi``)  155 flops                      155 flops
+==========================  =============================  ===================================
+
+The pins keep their edges, layers, order and positions along the edge
+(``make bce4-check-pins`` compares the abstract with ``views/bce_top.lef``).
+On the west and south edges every pin stands exactly as in section 2, and
+on the north edge at the same x, at the new north edge.
+
+The SRAMs stand at the origins of the physical plan, section 3.2: lag lines
+1 and 2 and lag line 0 as in release 1.x, lag line 3 in the lower west slot,
+and the record store and template table 158.76 um higher than in release
+1.x. The power grid has the structure of section 2 of the physical plan.
+
+The spare cells serve a later fix in the metal layers only, by the block's
+owner. ``bce_top_spares.txt`` among the views lists each with its cell and
+position. The spare flops are on the ``clk_core`` chains behind a clock
+gate whose functional enable is tied low, so they never switch in function
+mode and shift with their chains.
+
+The clock insertion delay to the latest register of each domain, measured
+by ``make bce4-own-checks`` on the per-corner parasitics of the final layout
+(run r14, including the spare flops with their gate opened as in shift), is
+listed in the following table.
+
+======  ============================  ============================
+Corner  ``clk_core`` insertion (ns)   ``clk_axi`` insertion (ns)
+======  ============================  ============================
+slow    2.445                         2.314
+typ     1.568                         1.484
+fast    1.063                         1.009
+======  ============================  ============================
+
+At the slow corner the skew is 0.277 ns on ``clk_core`` and 0.083 ns on
+``clk_axi``, and the crossing registers differ by 0.112 ns. The taller core
+adds about 0.19 ns of insertion against release 1.1. On the same final
+layout the standard cells take 33.98 mW on the workload at the typical
+corner, 13.5% of that at idle and 42.8% at 30% occupancy
+(``make bce4-own-checks``, run r14). The sign-off figures of this layout
+(timing, static drop, power) come from run r15.
