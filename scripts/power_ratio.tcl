@@ -11,6 +11,12 @@ set limits            {idle 18.0 partial 50.0}
 set optional_limits   {partial_coalesced 50.0}
 set annotated_least   95.0
 
+foreach {run file} $activity {
+    if {![dict exists $limits $run] && ![dict exists $optional_limits $run] && $run ne "workload"} {
+        error "power: unknown run $run"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Views at the typical corner
 # ----------------------------------------------------------------------------
@@ -92,9 +98,6 @@ proc read_activity {file scope} {
 # groups. Standard-cell power is the total less the macros and pads.
 set power {}
 foreach {run file} $activity {
-    if {![dict exists $limits $run] && ![dict exists $optional_limits $run] && $run ne "workload"} {
-        error "power: unknown run $run"
-    }
     if {![file exists $file]} { error "power: no activity file $file for the $run run" }
     lassign [vcd_window $file] from to
     read_activity $file $scope
