@@ -72,6 +72,32 @@ shares with release 1.0 were changed only so that release 1.0's floorplan,
 placed and final DEF and final netlist come out byte for byte as in run r13
 (`make check-release-layout`).
 
+The targets of `bce4` and its results so far are listed below. Sign-off
+figures are those of its first layout (run r14); the own checks ran on its
+final layout (commit e6392ae, run r14).
+
+| Target | Limit | `bce4` | Source |
+|---|---|---|---|
+| Throughput | 1 sample per cycle | 1.000 on the RTL and on the synthesized, placed and final netlists | sign-off bench, `make bce4-gate-runs` |
+| Release 1.0's 12 runs and release 1.1's 8 coalescing runs | all pass | 20 of 20 on the RTL and on each netlist | `make bce4-sim`, `make bce4-gate-runs` |
+| Coverage, lines and branches | 90% | 99.4%, 98.9% (design bench alone) | sign-off coverage |
+| Mutants caught, all and control logic | 85%, 70% | 90%, 85% | sign-off mutants |
+| Setup and hold, function mode, slow / fast | 0 ns | +0.534 ns, +0.099 ns (first layout) | sign-off slack |
+| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.445 ns, 2.314 ns (target missed) | `make bce4-own-checks` |
+| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.277 ns, 0.083 ns | `make bce4-own-checks` |
+| Clock difference at crossing registers | 0.3 ns target | 0.112 ns | `make bce4-own-checks` |
+| Static IR drop per rail | 3% | 0.08% (first layout) | sign-off ir |
+| Idle and 30% occupancy power, of full load | 18%, 50% | 13.5%, 42.8% (44.1% with coalescing on) | `make bce4-own-checks`, `make bce4-power` |
+| Flops behind clock gates | 85% | 100.0% | `make bce4-own-checks` |
+| Scan chains, shift through each | 8 | 8 pass, spare flops on chains 0 to 6 | `make bce4-own-checks` |
+| Control outputs after reset from X | none unknown | none | `make bce4-own-checks` |
+| Utilization at placement | 52% | 52.1% | `make bce4-check-floorplan` |
+| Outline | die at most 2,836,735 um2 (goal) | 2,836,735 um2, 1.19:1 | sign-off goals |
+| Spare cells | about 1% | 602 (520 in 40 groups) | `make bce4-spares` |
+| Flow against sign-off, worst slack | 0.1 ns setup, 0.02 ns hold (own) | 0.004 ns, 0.000 ns (first layout) | `make bce4-slack-table` |
+| Equivalence, LVS, DRC, antennas | clean | clean with the spares in (first layout) | sign-off |
+| Unconstrained endpoints | none | 44 to 46 behind spare flops, `tool:` rows | sign-off constrained |
+
 The targets and the measured results are listed below, for release 1.1
 from run r13 (commit e4cf69b) and for release 1.0 from run r10 (commit
 c70382c), and the clock tree rows from run r14 on those layouts. Sign-off figures are from the full sign-off (both modes, slow and
