@@ -30,6 +30,7 @@ r11    e106fad  sign-off (ECO)   +0.390      0          +0.045        0         
 r12    7fc8c1d  sign-off (ECO)   +0.390      0          +0.045        0         0      2,401,192    release 1.1, PASS
 r13    e4cf69b  sign-off (ECO)   +0.390      0          +0.045        0         0      2,401,192    SPEF per corner, all pass
 r14    (tree)   sign-off (bce4)  +0.534      0          +0.099        0         0      2,765,842    bce4 outline, spares, tool rows
+r15    a72e282  sign-off, three  +0.357      0          +0.098        0         0      2,765,842    bce4 OPEN, releases PASS
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
@@ -51,6 +52,9 @@ commit e4cf69b, with release 1.1's views written from a SPEF for each corner,
 and every step passed. Run r14 is the first layout and sign-off of the
 four-lag derivative ``bce4``, in the working tree ahead of the commit that
 added the level; its core area is ``bce4``'s and its slacks its sign-off's
-on the first layout. ``signoff.csv`` holds the figures that sign-off's
+on the first layout. Run r15 is the first ``make signoff`` over all three
+levels, from a clean checkout of commit a72e282, with ``bce4``'s figures; its
+own checks had not ended when it was recorded. ``bce4``'s rows of
+``signoff.csv`` were written by run r15. ``signoff.csv`` holds the figures that sign-off's
 record check compares with, those of ``bce`` written by run r10 and those of
 ``bce_eco11`` by run r12, which run r13 wrote again unchanged.

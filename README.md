@@ -63,8 +63,15 @@ whose clock gate has its functional enable tied low; the timer reads that
 gate as closed in shift mode too. That item stands in `signoff/pending`
 under two `tool:` rows, with `make bce4-check-spare-shift` in its place.
 The layout was then changed twice (pins in release order, a further repair
-round on the routed block), and its full sign-off, together with release
-1.0's and 1.1's from the same checkout, is the next `make signoff` run.
+round on the routed block). `make signoff` over all three levels was then
+started from a clean checkout of commit a72e282 (run r15,
+`runs/r15_three_levels.rst`): release 1.0's layout matched run r13's
+byte for byte, `signoff/bce.toml` and `signoff/bce_eco11.toml` gave
+`SIGNOFF PASS` with their recorded figures, and `signoff/bce4.toml` gave
+`SIGNOFF OPEN`, with `constrained` its only open check (setup +0.357 ns,
+hold +0.098 ns, figures recorded in `runs/signoff.csv`). The run's own
+checks had not ended when it was recorded, so `make signoff` has still to
+be shown to its end with three levels.
 Since the four-lag limits were locked, releases 1.0 and 1.1 are rebuilt
 and signed off from main, not from their release commits, because the lock
 check wants every locked file present; the stage scripts that `bce4`
@@ -73,20 +80,21 @@ placed and final DEF and final netlist come out byte for byte as in run r13
 (`make check-release-layout`).
 
 The targets of `bce4` and its results so far are listed below. Sign-off
-figures are those of its first layout (run r14); the own checks ran on its
-final layout (commit e6392ae, run r14).
+figures are those of its final layout in run r15 (commit a72e282, whose
+layout equals that of e6392ae); the own checks ran on the same layout in
+run r14.
 
 | Target | Limit | `bce4` | Source |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.000 on the RTL and on the synthesized, placed and final netlists | sign-off bench, `make bce4-gate-runs` |
 | Release 1.0's 12 runs and release 1.1's 8 coalescing runs | all pass | 20 of 20 on the RTL and on each netlist | `make bce4-sim`, `make bce4-gate-runs` |
-| Coverage, lines and branches | 90% | 99.4%, 98.9% (design bench alone) | sign-off coverage |
-| Mutants caught, all and control logic | 85%, 70% | 90%, 85% | sign-off mutants |
-| Setup and hold, function mode, slow / fast | 0 ns | +0.534 ns, +0.099 ns (first layout) | sign-off slack |
+| Coverage, lines and branches | 90% | 99.4%, 98.9% (design bench alone, run r14) | sign-off coverage |
+| Mutants caught, all and control logic | 85%, 70% | 90%, 85% (run r14) | sign-off mutants |
+| Setup and hold, function mode, slow / fast | 0 ns | +0.357 ns, +0.098 ns | sign-off slack |
 | Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.445 ns, 2.314 ns (target missed) | `make bce4-own-checks` |
 | Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.277 ns, 0.083 ns | `make bce4-own-checks` |
 | Clock difference at crossing registers | 0.3 ns target | 0.112 ns | `make bce4-own-checks` |
-| Static IR drop per rail | 3% | 0.08% (first layout) | sign-off ir |
+| Static IR drop per rail | 3% | 0.074% | sign-off ir |
 | Idle and 30% occupancy power, of full load | 18%, 50% | 13.5%, 42.8% (44.1% with coalescing on) | `make bce4-own-checks`, `make bce4-power` |
 | Flops behind clock gates | 85% | 100.0% | `make bce4-own-checks` |
 | Scan chains, shift through each | 8 | 8 pass, spare flops on chains 0 to 6 | `make bce4-own-checks` |
@@ -94,9 +102,9 @@ final layout (commit e6392ae, run r14).
 | Utilization at placement | 52% | 52.1% | `make bce4-check-floorplan` |
 | Outline | die at most 2,836,735 um2 (goal) | 2,836,735 um2, 1.19:1 | sign-off goals |
 | Spare cells | about 1% | 602 (520 in 40 groups) | `make bce4-spares` |
-| Flow against sign-off, worst slack | 0.1 ns setup, 0.02 ns hold (own) | 0.004 ns, 0.000 ns (first layout) | `make bce4-slack-table` |
-| Equivalence, LVS, DRC, antennas | clean | clean with the spares in (first layout) | sign-off |
-| Unconstrained endpoints | none | 44 to 46 behind spare flops, `tool:` rows | sign-off constrained |
+| Flow against sign-off, worst slack | 0.1 ns setup, 0.02 ns hold (own) | 0.082 ns, 0.001 ns; endpoints within 1 ns -0.108 to +0.019 ns and -0.071 to +0.011 ns (targets missed) | `make bce4-slack-table` |
+| Equivalence, LVS, DRC, antennas | clean | clean with the spares in | sign-off |
+| Unconstrained endpoints | none | 44 behind spare flops, open under `tool:` rows | sign-off constrained |
 
 The targets and the measured results are listed below, for release 1.1
 from run r13 (commit e4cf69b) and for release 1.0 from run r10 (commit
@@ -256,7 +264,8 @@ checksums, runs the three full sign-offs side by side, then the own checks
 the hand-off SDC check of each level and `bce4`'s own further checks, stops
 at the first failure, and prints where each result lies. It runs outside
 CI; with two levels it took 126 minutes in run r13, most of it in the
-sign-off's DRC, and with three it has not yet been run. `make signoff
+sign-off's DRC, and with three its sign-offs ended after 75 minutes in run
+r15, whose later steps were not awaited. `make signoff
 ECO11_SIGNOFF_FLAGS=--record` records release 1.1's figures. `make finish` builds the block to GDS
 (`build/eco/bce_top.gds`), `make views` writes the hand-off views into
 `build/views/`, and `make own-checks` runs the own checks on the final
