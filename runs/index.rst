@@ -54,7 +54,7 @@ four-lag derivative ``bce4``, in the working tree ahead of the commit that
 added the level; its core area is ``bce4``'s and its slacks its sign-off's
 on the first layout. Run r15 is the first ``make signoff`` over all three
 levels, from a clean checkout of commit a72e282, with ``bce4``'s figures; its
-own checks had not ended when it was recorded. ``bce4``'s rows of
+own checks stopped on a missing prerequisite of ``bce4-own-checks``. ``bce4``'s rows of
 ``signoff.csv`` were written by run r15. ``signoff.csv`` holds the figures that sign-off's
 record check compares with, those of ``bce`` written by run r10 and those of
 ``bce_eco11`` by run r12, which run r13 wrote again unchanged.

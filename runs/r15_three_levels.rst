@@ -64,10 +64,20 @@ against +0.357 ns, 0.082 ns apart, with the endpoints within 1 ns between
 -0.108 and +0.019 ns, and a worst hold of +0.099 against +0.098 ns, the
 endpoints between -0.071 and +0.011 ns.
 
-2. Not finished
-===============
+2. A failed step
+================
 
-The own checks, the views checks and the hand-off SDC checks of the three
-levels were still running when this record was written, so this run does
-not yet show ``make signoff`` to its end; it must be run again and
-recorded in full.
+``bce4``'s own checks stopped at their first step::
+
+    poppy: error: cannot read the option file build/bce4/src/gate_sim.f
+    make[3]: *** [scripts/checks.mk:89: check-scan-shift] Error 1
+    make[1]: *** [Makefile:275: signoff-checks-bce4] Error 2
+
+The scan shift simulation reads the copy's netlist file list, which
+``bce4-own-checks`` did not name as a prerequisite; in the working tree of
+run r14 it existed from earlier netlist runs. The target now names it. The
+release levels' own checks, views checks and hand-off SDC checks went on,
+and those that had ended passed. After the fix, ``bce4``'s own checks were
+started again by hand in the same clone; they had not ended when this
+record was written. ``make signoff`` over three levels must therefore be
+run again from a clean checkout and recorded to its end.

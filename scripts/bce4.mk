@@ -95,7 +95,7 @@ bce4-spares: $(BCE4_SRC)/applied
 	    > $(BCE4)/views/bce_top_spares.txt || { tail -3 $(BCE4)/views/bce_top_spares.txt; false; }
 	@grep "^FIGURE spares_total\|^spares:" $(BCE4)/views/bce_top_spares.txt
 
-bce4-own-checks: bce4-extract
+bce4-own-checks: bce4-extract $(BCE4_SRC)/gate_sim.f
 	$(BCE4_LEVEL) own-checks
 
 bce4-check-views: $(BCE4_SRC)/applied

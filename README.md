@@ -69,9 +69,10 @@ started from a clean checkout of commit a72e282 (run r15,
 byte for byte, `signoff/bce.toml` and `signoff/bce_eco11.toml` gave
 `SIGNOFF PASS` with their recorded figures, and `signoff/bce4.toml` gave
 `SIGNOFF OPEN`, with `constrained` its only open check (setup +0.357 ns,
-hold +0.098 ns, figures recorded in `runs/signoff.csv`). The run's own
-checks had not ended when it was recorded, so `make signoff` has still to
-be shown to its end with three levels.
+hold +0.098 ns, figures recorded in `runs/signoff.csv`). Its `bce4` own checks
+then stopped on a missing prerequisite (the netlist file list of the copy),
+now named, so `make signoff` has still to be shown to its end with three
+levels.
 Since the four-lag limits were locked, releases 1.0 and 1.1 are rebuilt
 and signed off from main, not from their release commits, because the lock
 check wants every locked file present; the stage scripts that `bce4`
@@ -265,7 +266,7 @@ the hand-off SDC check of each level and `bce4`'s own further checks, stops
 at the first failure, and prints where each result lies. It runs outside
 CI; with two levels it took 126 minutes in run r13, most of it in the
 sign-off's DRC, and with three its sign-offs ended after 75 minutes in run
-r15, whose later steps were not awaited. `make signoff
+r15, whose `bce4` own checks then stopped on a missing prerequisite. `make signoff
 ECO11_SIGNOFF_FLAGS=--record` records release 1.1's figures. `make finish` builds the block to GDS
 (`build/eco/bce_top.gds`), `make views` writes the hand-off views into
 `build/views/`, and `make own-checks` runs the own checks on the final
