@@ -78,6 +78,8 @@ The scan shift simulation reads the copy's netlist file list, which
 run r14 it existed from earlier netlist runs. The target now names it. The
 release levels' own checks, views checks and hand-off SDC checks went on,
 and those that had ended passed. After the fix, ``bce4``'s own checks were
-started again by hand in the same clone; they had not ended when this
-record was written. ``make signoff`` over three levels must therefore be
+started again by hand in the same clone: the scan shift through all eight
+chains, the reset check on both netlists and the clock tree check at every
+corner passed (``clk_core`` insertion 2.445 ns at the slow corner, as in run
+r14), and the power runs had not ended when this record was written. ``make signoff`` over three levels must therefore be
 run again from a clean checkout and recorded to its end.
