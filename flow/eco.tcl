@@ -105,7 +105,7 @@ destroy_changed_wires $before
 global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Detailed route, antennas and fill
+# Detailed route, antennas, fill, the written database and its reports
 # ----------------------------------------------------------------------------
 proc route_detail {report} {
     detailed_route -output_drc $report \
@@ -113,33 +113,38 @@ proc route_detail {report} {
         -top_routing_layer [lindex [split $::signal_layers -] 1] \
         -verbose 1
 }
-route_detail $build/eco/drc.rpt
-if {[check_antennas]} {
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    check_placement -verbose
+
+# The first round and each further round end alike: the changed nets are
+# routed in detail, antennas repaired, the rows filled, the database written,
+# and the wires extracted and reported under the round's label.
+proc finish_round {slack_label violators_label} {
+    set build $::build
     route_detail $build/eco/drc.rpt
+    if {[check_antennas]} {
+        repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+        check_placement -verbose
+        route_detail $build/eco/drc.rpt
+    }
+
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
+
+    write_db  $build/eco/bce_top.odb
+    write_def $build/eco/bce_top.def
+    write_verilog $build/eco/bce_top.v
+
+    extract_wires $build/eco/bce_top.spef
+    report_slack $slack_label
+    puts "eco: [count_violators] slew and fanout violators $violators_label"
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+        > $build/eco/paths.rpt
+    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -scene fast >> $build/eco/paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco/electrical.rpt
+    check_antennas
+    report_design_area
 }
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db  $build/eco/bce_top.odb
-write_def $build/eco/bce_top.def
-write_verilog $build/eco/bce_top.v
-
-# ----------------------------------------------------------------------------
-# Reports on extracted wires
-# ----------------------------------------------------------------------------
-extract_wires $build/eco/bce_top.spef
-report_slack "extracted"
-puts "eco: [count_violators] slew and fanout violators after repair"
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-    > $build/eco/paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -scene fast >> $build/eco/paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco/electrical.rpt
-check_antennas
-report_design_area
+finish_round "extracted" "after repair"
 
 # ----------------------------------------------------------------------------
 # Further rounds
@@ -159,28 +164,7 @@ while {[count_violators] && $round < 2} {
     check_placement -verbose
     destroy_changed_wires $before
     global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
-    route_detail $build/eco/drc.rpt
-    if {[check_antennas]} {
-        repair_antennas $antenna_diode -ratio_margin $antenna_margin
-        check_placement -verbose
-        route_detail $build/eco/drc.rpt
-    }
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-
-    write_db  $build/eco/bce_top.odb
-    write_def $build/eco/bce_top.def
-    write_verilog $build/eco/bce_top.v
-    extract_wires $build/eco/bce_top.spef
-    report_slack "round $round"
-    puts "eco: [count_violators] slew and fanout violators after round $round"
-    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-        > $build/eco/paths.rpt
-    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -scene fast >> $build/eco/paths.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco/electrical.rpt
-    check_antennas
-    report_design_area
+    finish_round "round $round" "after round $round"
 }
 
 write_clock_figures $build/eco/clocks.rpt
