@@ -6,26 +6,16 @@
 # there. It then leaves the spare flops unclocked and the scan inputs behind
 # them untimed. This session opens the gate as shift mode does: the tie is
 # taken off the enable, which is then held at 1 (BCE_GATE_OPEN=0 leaves it).
+#
+# Its constant propagation shows why: with the tie in place it reads GATE at
+# 0, SCE at 1 and GCLK at 0, so the gate's output is taken as constant from
+# the functional enable alone, and the test enable is not looked at.
 
-set netlist $::env(BCE_NETLIST)
-set spef    $::env(BCE_SPEF)
-set corner  $::env(BCE_CORNER)
-set open    [expr {[info exists ::env(BCE_GATE_OPEN)] ? $::env(BCE_GATE_OPEN) : 1}]
+set open [expr {[info exists ::env(BCE_GATE_OPEN)] ? $::env(BCE_GATE_OPEN) : 1}]
 
-foreach file [list $netlist $spef] {
-    if {![file readable $file]} { error "spare_shift: cannot read $file" }
-}
-
-source flow/kit.tcl
-foreach liberty [corner_liberty $corner] {
-    read_liberty $liberty
-}
-read_verilog $netlist
-link_design bce_top
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc constraints/bce_shift.sdc
-set_propagated_clock [all_clocks]
+set session_name spare_shift
+set session_sdc  constraints/bce_shift.sdc
+source scripts/final_session.tcl
 
 if {$open} {
     set enable [get_pins spare_clock_gate/GATE]
