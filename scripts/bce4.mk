@@ -101,6 +101,11 @@ bce4-own-checks: bce4-extract $(BCE4_SRC)/gate_sim.f
 bce4-check-views: $(BCE4_SRC)/applied
 	$(BCE4_LEVEL) check-views check-handoff-sdc
 
+# The views check's own failing cases, on bce4's views
+.PHONY: test-bce4-check-views
+test-bce4-check-views: $(BCE4_SRC)/applied
+	$(BCE4_LEVEL) test-check-views
+
 # ----------------------------------------------------------------------------
 # Flow against sign-off
 # ----------------------------------------------------------------------------

@@ -320,20 +320,22 @@ proc figure {dictionary args} {
     expr {[dict exists $dictionary {*}$args] ? [dict get $dictionary {*}$args] : 0}
 }
 
-# What each port net reaches inside the block: the gate area of the cell
-# inputs and the diffusion area of the cell outputs on it
+# What each port net reaches inside the block: the gate and diffusion areas
+# of every cell pin on it. Both are summed for each pin, whatever its
+# direction, since an antenna diode's input pin has diffusion area only.
 set cell_figures [lef_antenna [lrange [kit_lefs] 1 end]]
 set reached {}
 set source [open $out/flat_slow.txt]
 foreach line [split [read $source] \n] {
     if {[lindex $line 0] ne "load"} continue
-    lassign $line - bit cell pin direction
+    lassign $line - bit cell pin
     if {![dict exists $cell_figures $cell $pin]} {
         fail "antenna: no LEF pin $cell $pin on port net $bit"
         continue
     }
-    set keyword [expr {$direction eq "input" ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}]
-    dict set reached $bit $keyword [expr {[figure $reached $bit $keyword] + [figure $cell_figures $cell $pin $keyword]}]
+    foreach keyword {ANTENNAGATEAREA ANTENNADIFFAREA} {
+        dict set reached $bit $keyword [expr {[figure $reached $bit $keyword] + [figure $cell_figures $cell $pin $keyword]}]
+    }
 }
 close $source
 

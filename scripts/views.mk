@@ -66,3 +66,12 @@ test-check-views: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECKS)/flat_$(corne
 	@grep -q "FAIL  edge: adc_valid lies on the east edge, not the west edge" $(VIEWS_CHECKS)/bad_lef.log || \
 	    { cat $(VIEWS_CHECKS)/bad_lef.log; echo "views check failed the abstract for another reason"; exit 1; }
 	@echo "views check rejects adc_valid on the east edge, as it should"
+	sed -f tests/cases/views_gate_area.sed $(VIEWS_LEF) > $(VIEWS_CHECKS)/bad_lef/bce_top_gate_area.lef
+	@! cmp -s $(VIEWS_LEF) $(VIEWS_CHECKS)/bad_lef/bce_top_gate_area.lef || { echo "views_gate_area.sed changed nothing"; false; }
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views \
+	    VIEWS_LEF=$(VIEWS_CHECKS)/bad_lef/bce_top_gate_area.lef VIEWS_LOG=$(VIEWS_CHECKS)/bad_gate_area_check.log \
+	    > $(VIEWS_CHECKS)/bad_gate_area.log 2>&1; then \
+	    echo "views check passed a gate area that no cell has"; exit 1; fi
+	@grep -q "FAIL  antenna: adc_valid ANTENNAGATEAREA 9.9990 um2" $(VIEWS_CHECKS)/bad_gate_area.log || \
+	    { cat $(VIEWS_CHECKS)/bad_gate_area.log; echo "views check failed the gate area for another reason"; exit 1; }
+	@echo "views check rejects the wrong gate area of adc_valid, as it should"
