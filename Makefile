@@ -13,6 +13,7 @@ include scripts/handoff.mk
 include scripts/views.mk
 include scripts/eco11.mk
 include scripts/bce4.mk
+include scripts/bce4_survivors.mk
 
 export BCE_BUILD     := $(BUILD)
 export BCE_RTL_FILES := $(RTL_FILES)

@@ -421,6 +421,17 @@ sign-off bench, which leaves the white-box checks out, so the six remain
 survivors there. With the longer ``reset_core`` run the draw and every
 verdict of the last mutant run are unchanged.
 
+The mutant check of ``bce4`` leaves five survivors of the same kinds, which
+its draw numbers 17, 18, 22, 106 and 107 (release 1.0's 17, 18, 22, 105 and
+106). ``make bce4-survivors`` applies each one's edit from
+``tests/survivors/bce4/`` to a copy of the level's RTL, runs it from a start
+of zeros, and requires each run to fail in the check of the table above and
+to pass on the unchanged copy. Where the table gives all twelve runs or every
+run with a burst, three of them are run. The edit of 106 inverts the next
+value of the mark, the held value included, so that the mark toggles while
+idle. From the simulator's four-state start, 17 fails every run at cycle 0
+on its unknown flag, and in the association idle check alone.
+
 7. Sweep order in the association unit
 ======================================
 
