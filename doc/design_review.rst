@@ -125,9 +125,9 @@ No.  Failing case                                 Severity  Fix                 
 The plan of the four-lag derivative ``bce4`` was read where it goes beyond
 release 1.1: the spare cells of its layout, its locked sign-off limits and
 the floorplan script that it shares with release 1.0. The findings continue
-the numbering and are listed in the following table. Run r15 is the
-``make signoff`` run that rebuilds and signs off all three levels from one
-clean checkout.
+the numbering and are listed in the following table. Runs r15 to r17 are
+the ``make signoff`` runs that rebuild and sign off all three levels from
+one clean checkout, run r17 the first of them to reach its end.
 
 ===  ===========================================  ========  ==================================================  ======================================
 No.  Failing case                                 Severity  Fix                                                 Covered by
@@ -143,7 +143,7 @@ No.  Failing case                                 Severity  Fix                 
      the floorplan check ("scan flops lie on no                                                                 with the spares in, and the spare
      chain")                                                                                                    positions listed from the final
                                                                                                                 database (``make bce4-spares``)
-22   The derivative's locked limits are a new     minor     from the commit that adds them, releases 1.0 and    run r15
+22   The derivative's locked limits are a new     minor     from the commit that adds them, releases 1.0 and    run r17
      locked file, and the lock check of every               1.1 are rebuilt and signed off from ``main``
      older commit fails on it
 23   With four lags the shared floorplan script   minor     ``bce4`` gives its slots explicitly                 ``make check-release-layout``, which
@@ -151,5 +151,5 @@ No.  Failing case                                 Severity  Fix                 
      lag line 1 moves from the upper west slot              the data flow; release 1.0's floorplan, placement   placed and final DEF with committed
      of the plan to the lower east one                      and final layout come out byte for byte unchanged   checksums, and release 1.0's
                                                                                                                 rebuilt-view and record checks in
-                                                                                                                run r15
+                                                                                                                run r17
 ===  ===========================================  ========  ==================================================  ======================================

@@ -452,7 +452,8 @@ mode and shift with their chains.
 
 The clock insertion delay to the latest register of each domain, measured
 by ``make bce4-own-checks`` on the per-corner parasitics of the final layout
-(run r14, including the spare flops with their gate opened as in shift), is
+(runs r14 and r17, including the spare flops with their gate opened as in
+shift), is
 listed in the following table.
 
 ======  ============================  ============================
@@ -468,7 +469,8 @@ At the slow corner the skew is 0.277 ns on ``clk_core`` and 0.083 ns on
 adds about 0.19 ns of insertion against release 1.1. On the same final
 layout the standard cells take 33.98 mW on the workload at the typical
 corner, 13.5% of that at idle and 42.8% at 30% occupancy
-(``make bce4-own-checks``, run r14). With interrupt coalescing on at 30%
+(``make bce4-own-checks``, runs r14 and r17). With interrupt coalescing on at 30%
 occupancy (``LEVEL`` 8, ``HOLDOFF`` 3) they take 44.1%, 0.44 mW more, of
-which 0.23 mW in the clock (``make bce4-power``, run r14). The sign-off figures of this layout
-(timing, static drop, power) come from run r15.
+which 0.23 mW in the clock (``make bce4-power``, runs r14 and r17). The
+sign-off figures of this layout (timing, static drop, power) come from runs
+r15 and r17, which gave the same figures.

@@ -335,26 +335,44 @@ function mode, in the layout tool on the flow's SPEF and in the timer on
 sign-off's own, and compares the worst slacks and the spread over the
 endpoints within 1 ns of sign-off's worst. The project's own targets are
 0.1 ns for setup and 0.02 ns for hold. The figures of the first layout of
-run r14 are given in the following table.
+run r14 and of the final layout, on sign-off's extraction of runs r16 and
+r17, are given in the following table.
 
-=================================  =====================  =====================
-Quantity                           Slow setup             Fast hold
-=================================  =====================  =====================
-Worst slack, flow                  +0.530 ns              +0.099 ns
-Worst slack, sign-off              +0.534 ns              +0.099 ns
-Endpoints within 1 ns              507                    24,307
-Flow less sign-off, mean           -0.022 ns              0.000 ns
-Flow less sign-off, range          -0.105 to +0.014 ns    -0.072 to +0.010 ns
-Endpoints outside the target       2                      128
-=================================  =====================  =====================
+=================================  ===================  ===================  ===================  ===================
+Quantity                           Setup, first layout  Setup, final layout  Hold, first layout   Hold, final layout
+=================================  ===================  ===================  ===================  ===================
+Worst slack, flow                  +0.530 ns            +0.276 ns            +0.099 ns            +0.099 ns
+Worst slack, sign-off              +0.534 ns            +0.357 ns            +0.099 ns            +0.098 ns
+Endpoints within 1 ns              507                  368                  24,307               24,319
+Flow less sign-off, mean           -0.022 ns            -0.015 ns            0.000 ns             0.000 ns
+Flow less sign-off, range          -0.105 to +0.014 ns  -0.108 to +0.019 ns  -0.072 to +0.010 ns  -0.071 to +0.011 ns
+Endpoints outside the target       2                    3                    128                  135
+=================================  ===================  ===================  ===================  ===================
 
-The worst slacks agree within 4 ps. The setup spread comes from the two
-extractions: the timer on the flow's SPEF gives -0.099 to +0.014 ns against
-sign-off, and the layout tool's timer against the timer on the same SPEF
--0.036 to +0.001 ns. The hold spread comes from the layout tool's timer: on
-the same SPEF the two timers differ by up to 0.071 ns at the record stream and
-scan outputs, where the layout tool reads output hold the more pessimistic.
-The extractions alone differ by -0.011 to +0.010 ns at hold.
+On the final layout the flow reads the worst setup path 0.082 ns worse
+than sign-off: the same path, from ``copy_re[1]`` to ``term_re[14]`` of lag
+datapath 2, some 40 cells long. The two causes were separated by timing the
+flow's SPEF in sign-off's timer as well (run r16's build):
+
+- Setup comes from the two extractions. On the same SPEF the layout tool's
+  timer and sign-off's agree within -0.008 to +0.001 ns. Both extractions
+  use the same rules file and cut resistances, but the layout tool's
+  extraction gives 2.6% more capacitance over the whole block (526.0 pF
+  against 512.7 pF at nominal). Along the worst path each net reads 2 to 4%
+  more, and the stages add up to the 0.08 to 0.1 ns seen on the long
+  arithmetic paths of the lag and frequency datapaths. The flow is
+  therefore pessimistic; no correction factor was put into the stage
+  settings, so the layout was not changed for it.
+- Hold comes from the layout tool's timer: on the same SPEF the timers
+  differ by up to 0.069 ns, at output ports (``rec_data``, ``s_axi_rdata``,
+  ``scan_out`` and the AXI responses, 115 of the 135 endpoints outside the
+  target) and at 20 flops, 16 of them in the two CORDICs, where the layout
+  tool reads hold the more pessimistic. The extractions alone differ by -0.009 to
+  +0.011 ns at hold, within the target.
+
+On the first layout the worst slacks agreed within 4 ps, and the spread
+had the same two causes. Why its worst setup path agreed so closely, while
+the final layout's reads 0.082 ns apart, was not traced.
 
 3.6 Routing at global route
 ---------------------------

@@ -55,24 +55,32 @@ not built.
 52%, the full 2 x 2 lag block, pins exactly where release 1.0 has them, 40
 groups of spare cells for a metal-only fix, and parasitics in the layout
 stages that match sign-off's (`doc/physical.rst`, section 3). It is not
-signed off. Its first layout (run r14, `runs/r14_bce4_first_layout.rst`,
-working tree of commit e6392ae before its last two flow changes) gave `SIGNOFF FAIL`
-on two checks: `record`, since no run has recorded it yet, and
-`constrained`, on the 46 scan inputs and outputs behind the spare flops,
-whose clock gate has its functional enable tied low; the timer reads that
-gate as closed in shift mode too. That item stands in `signoff/pending`
-under two `tool:` rows, with `make bce4-check-spare-shift` in its place.
-The layout was then changed twice (pins in release order, a further repair
-round on the routed block). `make signoff` over all three levels was then
-started from a clean checkout of commit a72e282 (run r15,
-`runs/r15_three_levels.rst`): release 1.0's layout matched run r13's
-byte for byte, `signoff/bce.toml` and `signoff/bce_eco11.toml` gave
-`SIGNOFF PASS` with their recorded figures, and `signoff/bce4.toml` gave
-`SIGNOFF OPEN`, with `constrained` its only open check (setup +0.357 ns,
-hold +0.098 ns, figures recorded in `runs/signoff.csv`). Its `bce4` own checks
-then stopped on a missing prerequisite (the netlist file list of the copy),
-now named, so `make signoff` has still to be shown to its end with three
-levels.
+signed off: `signoff/bce4.toml` gives `SIGNOFF OPEN`, with every check
+passing but `constrained`, which fails on the 44 scan inputs and outputs
+behind the spare flops. Their clock gate has its functional enable tied
+low, as the design's plan asks, and the timer takes that gate as closed in
+shift mode too, although `scan_en` holds its test enable at 1. The item
+stands in `signoff/pending` under two `tool:` rows, tried again with
+sign-off 1.6d in run r16 with the same result, and `make
+bce4-check-spare-shift` stands in for it: with the gate opened as in shift,
+every endpoint is timed. For the same reason `signoff run
+signoff/bce4.toml --release`, which allows nothing open, was not run.
+
+`make signoff` over all three levels ran to its end from a clean checkout
+of commit b496c10 with an empty build folder (run r17,
+`runs/r17_three_levels.rst`), in 72 minutes: release 1.0's layout
+matched run r13's checksums, `signoff/bce.toml` and
+`signoff/bce_eco11.toml` gave `SIGNOFF PASS` with their recorded figures
+and committed views, `signoff/bce4.toml` gave `SIGNOFF OPEN` as above with
+its recorded figures and committed views, and every own check, views check
+and hand-off SDC check of the three levels passed. The run before it (run
+r16, `runs/r16_three_levels_views.rst`, commit b637bb0) had stopped in
+`bce4`'s views check, whose antenna sum missed the diffusion area of a
+diode on an input port's net; the check was mended. Later commits add
+`make bce4-survivors`, which shows the testbench's white-box checks
+catching the five mutants that survive bce4's sign-off bench, and
+documents.
+
 Since the four-lag limits were locked, releases 1.0 and 1.1 are rebuilt
 and signed off from main, not from their release commits, because the lock
 check wants every locked file present; the stage scripts that `bce4`
@@ -80,17 +88,15 @@ shares with release 1.0 were changed only so that release 1.0's floorplan,
 placed and final DEF and final netlist come out byte for byte as in run r13
 (`make check-release-layout`).
 
-The targets of `bce4` and its results so far are listed below. Sign-off
-figures are those of its final layout in run r15 (commit a72e282, whose
-layout equals that of e6392ae); the own checks ran on the same layout in
-run r14.
+The targets of `bce4` and its results are listed below, from run r17
+(commit b496c10).
 
 | Target | Limit | `bce4` | Source |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.000 on the RTL and on the synthesized, placed and final netlists | sign-off bench, `make bce4-gate-runs` |
 | Release 1.0's 12 runs and release 1.1's 8 coalescing runs | all pass | 20 of 20 on the RTL and on each netlist | `make bce4-sim`, `make bce4-gate-runs` |
-| Coverage, lines and branches | 90% | 99.4%, 98.9% (design bench alone, run r14) | sign-off coverage |
-| Mutants caught, all and control logic | 85%, 70% | 90%, 85% (run r14) | sign-off mutants |
+| Coverage, lines and branches | 90% | 99.4%, 98.9% (design bench alone) | sign-off coverage |
+| Mutants caught, all and control logic | 85%, 70% | 90%, 85% (design bench alone; the five survivors caught by the white-box checks, `make bce4-survivors`) | sign-off mutants |
 | Setup and hold, function mode, slow / fast | 0 ns | +0.357 ns, +0.098 ns | sign-off slack |
 | Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.445 ns, 2.314 ns (target missed) | `make bce4-own-checks` |
 | Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.277 ns, 0.083 ns | `make bce4-own-checks` |
@@ -103,7 +109,7 @@ run r14.
 | Utilization at placement | 52% | 52.1% | `make bce4-check-floorplan` |
 | Outline | die at most 2,836,735 um2 (goal) | 2,836,735 um2, 1.19:1 | sign-off goals |
 | Spare cells | about 1% | 602 (520 in 40 groups) | `make bce4-spares` |
-| Flow against sign-off, worst slack | 0.1 ns setup, 0.02 ns hold (own) | 0.082 ns, 0.001 ns; endpoints within 1 ns -0.108 to +0.019 ns and -0.071 to +0.011 ns (targets missed) | `make bce4-slack-table` |
+| Flow against sign-off, worst slack | 0.1 ns setup, 0.02 ns hold (own) | 0.082 ns, 0.001 ns; endpoints within 1 ns -0.108 to +0.019 ns and -0.071 to +0.011 ns (targets missed: setup from the layout tool's extraction, 2.6% more capacitance, hold from its timer at output ports, `doc/physical.rst` section 3.5) | `make bce4-slack-table` |
 | Equivalence, LVS, DRC, antennas | clean | clean with the spares in | sign-off |
 | Unconstrained endpoints | none | 44 behind spare flops, open under `tool:` rows | sign-off constrained |
 
@@ -265,8 +271,7 @@ checksums, runs the three full sign-offs side by side, then the own checks
 the hand-off SDC check of each level and `bce4`'s own further checks, stops
 at the first failure, and prints where each result lies. It runs outside
 CI; with two levels it took 126 minutes in run r13, most of it in the
-sign-off's DRC, and with three its sign-offs ended after 75 minutes in run
-r15, whose `bce4` own checks then stopped on a missing prerequisite. `make signoff
+sign-off's DRC, and with three it took 72 minutes in run r17. `make signoff
 ECO11_SIGNOFF_FLAGS=--record` records release 1.1's figures. `make finish` builds the block to GDS
 (`build/eco/bce_top.gds`), `make views` writes the hand-off views into
 `build/views/`, and `make own-checks` runs the own checks on the final
@@ -276,7 +281,7 @@ proves its final netlist equal to the patched RTL. `make bce4`,
 `make bce4-views`, `make bce4-own-checks`, `make bce4-power`,
 `make bce4-gate-runs`, `make bce4-check-views`, `make bce4-spares`,
 `make bce4-check-spare-shift`, `make bce4-check-pins`,
-`make bce4-route-regions`, `make bce4-slack-table` and `make bce4-signoff`
+`make bce4-route-regions`, `make bce4-slack-table`, `make bce4-survivors` and `make bce4-signoff`
 do the same for `bce4` under `build/bce4/`, and `make check-release-layout`
 compares release 1.0's layout with the checksums of run r13. `make prove-assoc` runs the formal proof of the association unit's
 sweep order. Other targets: `make synth`, `make place`, `make sim`,
