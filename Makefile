@@ -73,8 +73,8 @@ $(eval $(call layout_stage,scan,$(BUILD)/pins/bce_top.odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan/bce_top.odb,))
 $(eval $(call layout_stage,place,$(BUILD)/pdn/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/stitch.tcl $(RTL_FILES)))
 $(eval $(call layout_stage,cts,$(BUILD)/place/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl tools/tools.mk))
-$(eval $(call layout_stage,route,$(BUILD)/cts/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl tools/tools.mk))
-$(eval $(call layout_stage,eco,$(BUILD)/route/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl))
+$(eval $(call layout_stage,route,$(BUILD)/cts/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl flow/routed.tcl tools/tools.mk))
+$(eval $(call layout_stage,eco,$(BUILD)/route/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl flow/routed.tcl))
 $(eval $(call layout_stage,finish,$(BUILD)/eco/bce_top.odb,flow/merge_gds.py))
 
 # The finishing stage streams the GDS beside the DEF of the repair stage on

@@ -13,6 +13,7 @@ source flow/wires.tcl
 source flow/corners.tcl
 source flow/constraints.tcl
 source flow/clocks.tcl
+source flow/routed.tcl
 set build $::env(BCE_BUILD)
 
 read_db $build/route/bce_top.odb
@@ -107,13 +108,6 @@ global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 # ----------------------------------------------------------------------------
 # Detailed route, antennas, fill, the written database and its reports
 # ----------------------------------------------------------------------------
-proc route_detail {report} {
-    detailed_route -output_drc $report \
-        -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
-        -top_routing_layer [lindex [split $::signal_layers -] 1] \
-        -verbose 1
-}
-
 # The first round and each further round end alike: the changed nets are
 # routed in detail, antennas repaired, the rows filled, the database written,
 # and the wires extracted and reported under the round's label.
@@ -126,23 +120,11 @@ proc finish_round {slack_label violators_label} {
         route_detail $build/eco/drc.rpt
     }
 
-    filler_placement $::fill_cells
-    global_connect
-    check_placement -verbose
-
-    write_db  $build/eco/bce_top.odb
-    write_def $build/eco/bce_top.def
-    write_verilog $build/eco/bce_top.v
-
+    write_routed $build/eco
     extract_wires $build/eco/bce_top.spef
     report_slack $slack_label
     puts "eco: [count_violators] slew and fanout violators $violators_label"
-    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-        > $build/eco/paths.rpt
-    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -scene fast >> $build/eco/paths.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco/electrical.rpt
-    check_antennas
-    report_design_area
+    report_routed $build/eco
 }
 finish_round "extracted" "after repair"
 

@@ -8,6 +8,7 @@ source flow/wires.tcl
 source flow/corners.tcl
 source flow/constraints.tcl
 source flow/clocks.tcl
+source flow/routed.tcl
 set build $::env(BCE_BUILD)
 
 read_db $build/cts/bce_top.odb
@@ -66,33 +67,15 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $build/route/drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -verbose 1
+route_detail $build/route/drc.rpt
 
 # ----------------------------------------------------------------------------
-# Fill
+# Fill and reports on extracted wires
 # ----------------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db  $build/route/bce_top.odb
-write_def $build/route/bce_top.def
-write_verilog $build/route/bce_top.v
-
-# ----------------------------------------------------------------------------
-# Reports on extracted wires
-# ----------------------------------------------------------------------------
+write_routed $build/route
 extract_wires $build/route/bce_top.spef
 report_slack "extracted"
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
-    > $build/route/paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -scene fast >> $build/route/paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route/electrical.rpt
-check_antennas
-report_design_area
+report_routed $build/route
 
 write_clock_figures $build/route/clocks.rpt
 puts [read [open $build/route/clocks.rpt]]
