@@ -78,8 +78,10 @@ r16, `runs/r16_three_levels_views.rst`, commit b637bb0) had stopped in
 `bce4`'s views check, whose antenna sum missed the diffusion area of a
 diode on an input port's net; the check was mended. Later commits add
 `make bce4-survivors`, which shows the testbench's white-box checks
-catching the five mutants that survive bce4's sign-off bench, and
-documents.
+catching the five mutants that survive bce4's sign-off bench, move the
+detailed route, writes and reports that the route and repair stages share
+into `flow/routed.tcl` (release 1.0's, release 1.1's and `bce4`'s layouts
+come out byte for byte as in run r17), and documents.
 
 Since the four-lag limits were locked, releases 1.0 and 1.1 are rebuilt
 and signed off from main, not from their release commits, because the lock
