@@ -64,7 +64,11 @@ stands in `signoff/pending` under two `tool:` rows, tried again with
 sign-off 1.6d in run r16 with the same result, and `make
 bce4-check-spare-shift` stands in for it: with the gate opened as in shift,
 every endpoint is timed. For the same reason `signoff run
-signoff/bce4.toml --release`, which allows nothing open, was not run.
+signoff/bce4.toml --release`, which allows nothing open, was not run. Two of
+`bce4`'s own targets are also open in `signoff/pending`: its clock
+insertion (2.445 ns against the 2.0 ns target, row `clock_insertion`) and
+the spread of the flow's slack against sign-off's (row
+`flow_correlation`).
 
 `make signoff` over all three levels ran to its end from a clean checkout
 of commit b496c10 with an empty build folder (run r17,
