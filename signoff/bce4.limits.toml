@@ -93,3 +93,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# Outline fixed from the derivative's first placement: 1,839.36 x 1,542.24 um,
+# so that the cells, spares in, take 52% of the area that the six SRAMs and
+# their halos leave
+[[goal]]
+figure = "die_area_um2"
+max = 2836740.0

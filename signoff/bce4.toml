@@ -112,13 +112,3 @@ module = "bce_record"
 text   = ["assign mean_field = mean_over ? 16'hFFFF : mean_low + 16'(mean_half);",
           "assign peak_field = peak_round[16] ? 16'hFFFF : peak_round[15:0];"]
 reason = "p(n) is at most 2^19, so the mean power field is at most 49,152 and the peak field at most 32,768, below the 65,535 limit"
-
-# ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-# Derived from bce4's first placement (physical plan): 1,839.36 x 1,542.24 um,
-# so that the cells take 52% of the area that the six SRAMs and their halos
-# leave. Held here until it joins the locked limits.
-[[goal]]
-figure = "die_area_um2"
-max = 2836735.0
