@@ -47,9 +47,11 @@ set wire_rc {
 # Spare cells
 # ----------------------------------------------------------------------------
 # About 1% of the placed cells, in groups spread over the core (flow/spares.tcl,
-# the physical plan derives the count). Each group holds two scan flops on
-# the spare clock gate and eleven gates, all inputs on a tie low.
+# the physical plan derives the count). Each group holds two scan flops on a
+# running clk_core and eleven gates, all inputs on a tie low. The physical
+# plan gives the choice of the spare flops' clock.
 set spare_groups          40
+set spare_clock           unit
 set spare_site_pitch      20.0
 set spare_group_width     44.0
 set spare_flops_per_group 2

@@ -126,39 +126,52 @@ proc pin_net {name} {
 # ----------------------------------------------------------------------------
 # Flops, before the chains are stitched
 # ----------------------------------------------------------------------------
-# The spare flops hang on one clock gate off clk_core, with its functional
-# enable tied low and scan_en on its test enable: they hold their reset value
-# in function mode and shift with their chain. D is tied low.
+# The spare flops run on clk_core in every mode, so that they are clocked,
+# timed and stitched like any flop. With spare_clock "group_gate" each group
+# has a clock gate of its own, its functional enable on a tie high and
+# scan_en on its test enable, which a metal-only fix can tie to an enable.
+# With "unit" the flops hang on the gated clock of the nearest unit flop.
+# D is tied low.
 proc add_spare_flops {} {
     set block [ord::get_db_block]
     set ::spare_points [spare_sites $::spare_groups $::spare_site_pitch]
 
-    set clock      [[$block findBTerm clk_core] getNet]
-    set scan_en    [[$block findBTerm scan_en] getNet]
-    set reset      [pin_net $::spare_reset_pin]
-    spare_start [lindex $::spare_points 0]
-    set ::spare_cursor [list [lindex $::spare_cursor 0] [expr {[lindex $::spare_cursor 1] + 2 * round($::row_height * [$block getDbUnitsPerMicron])}]]
-    set gate       [spare_inst $::clock_gate_cell spare_clock_gate]
-    set gate_tie   [spare_inst sg13g2_tielo spare_clock_gate_tie]
-    set gated      [odb::dbNet_create $block spare_clock]
-    set gate_off   [odb::dbNet_create $block spare_clock_gate_off]
-    [$gate findITerm CLK] connect $clock
-    [$gate findITerm SCE] connect $scan_en
-    [$gate findITerm GATE] connect $gate_off
-    [$gate_tie findITerm L_LO] connect $gate_off
-    [$gate findITerm GCLK] connect $gated
-    lappend ::spare_cells spare_clock_gate spare_clock_gate_tie
+    set clock   [[$block findBTerm clk_core] getNet]
+    set scan_en [[$block findBTerm scan_en] getNet]
+    set reset   [pin_net $::spare_reset_pin]
+    if {$::spare_clock eq "unit"} {
+        set unit_flops [unit_clock_flops clk_core]
+    } elseif {$::spare_clock ne "group_gate"} {
+        error "spares: unknown spare_clock $::spare_clock"
+    }
 
     set flops 0
     set group 0
     foreach point $::spare_points {
         spare_start $point
-        set tie [spare_inst sg13g2_tielo [format "spare_%02d_tie_flop" $group]]
-        set low [odb::dbNet_create $block [format "spare_%02d_flop_low" $group]]
+        set tag [format "spare_%02d" $group]
+        set tie [spare_inst sg13g2_tielo ${tag}_tie_flop]
+        set low [odb::dbNet_create $block ${tag}_flop_low]
         [$tie findITerm L_LO] connect $low
         lappend ::spare_cells [$tie getName]
+
+        if {$::spare_clock eq "group_gate"} {
+            set gate_tie [spare_inst sg13g2_tiehi ${tag}_tie_gate]
+            set gate     [spare_inst $::clock_gate_cell ${tag}_clock_gate]
+            set gate_on  [odb::dbNet_create $block ${tag}_gate_on]
+            set gated    [odb::dbNet_create $block ${tag}_clock]
+            [$gate_tie findITerm L_HI] connect $gate_on
+            [$gate findITerm GATE] connect $gate_on
+            [$gate findITerm SCE] connect $scan_en
+            [$gate findITerm CLK] connect $clock
+            [$gate findITerm GCLK] connect $gated
+            lappend ::spare_cells [$gate_tie getName] [$gate getName]
+        } else {
+            set gated [nearest_clock $unit_flops $point]
+        }
+
         for {set i 0} {$i < $::spare_flops_per_group} {incr i} {
-            set flop [spare_inst $::scan_flop [format "spare_%02d_flop_%d" $group $i]]
+            set flop [spare_inst $::scan_flop [format "%s_flop_%d" $tag $i]]
             [$flop findITerm CLK] connect $gated
             [$flop findITerm D] connect $low
             [$flop findITerm RESET_B] connect $reset
@@ -169,7 +182,65 @@ proc add_spare_flops {} {
         dict set ::spare_cursors $group $::spare_cursor
         incr group
     }
-    puts "spares: $flops flops in $group groups behind spare_clock_gate"
+    puts "spares: $flops flops in $group groups, clocked by $::spare_clock"
+}
+
+# Flops whose clock comes from a clock gate fed from the named port, as
+# {x y net} with the flop's position
+proc unit_clock_flops {port} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set net [$clock_pin getNet]
+        if {$net eq "NULL" || [clock_source $net] ne "gate:$port"} continue
+        lappend flops [concat [$inst getLocation] [list $net]]
+    }
+    if {![llength $flops]} { error "spares: no flop on a gated clock of $port" }
+    return $flops
+}
+
+# Traces a clock net back through buffers and gates to its port: gate:PORT
+# when a clock gate lies on the way, PORT when none does.
+proc clock_source {net} {
+    set gated 0
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {$gated ? "gate:[$bterm getName]" : [$bterm getName]}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::clock_gate_cell} {
+            set gated 1
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_\d+$} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+proc nearest_clock {flops point} {
+    lassign $point x y
+    set best ""
+    foreach flop $flops {
+        lassign $flop flop_x flop_y net
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $net
+        }
+    }
+    return $nearest
 }
 
 # ----------------------------------------------------------------------------

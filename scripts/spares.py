@@ -5,9 +5,10 @@
 """Usage: spares.py DEF [--expect GROUPS]
 
 Lists every spare cell of the layout (instances named spare_*) with its
-cell, position and orientation, then the count by cell. With --expect, the
-layout must hold that many groups, each with the same cells, and every spare
-must be placed."""
+cell, position and orientation, and for a flop the net on its clock pin,
+then the count by cell. With --expect, the layout must hold that many
+groups, each with the same cells, every spare must be placed and every
+spare flop must have a clock net behind a clock gate."""
 
 import argparse
 import collections
@@ -15,7 +16,52 @@ import re
 import sys
 
 COMPONENT = re.compile(r"^\s*- (spare_\S+) (\S+)(.*);\s*$")
+NET = re.compile(r"^\s*- (\S+)")
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+BUFFER = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv)_\d+")
 PLACED = re.compile(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
+
+
+def read_nets(path):
+    """Cell of every instance, and the net on every pin, from the DEF."""
+    cells = {}
+    pins = {}
+    section = None
+    net = None
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith(("COMPONENTS ", "NETS ")):
+                section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section == "COMPONENTS":
+                found = re.match(r"^\s*- (\S+) (\S+)", line)
+                if found:
+                    cells[found.group(1)] = found.group(2)
+            elif section == "NETS":
+                start = NET.match(line)
+                if start:
+                    net = start.group(1)
+                for inst, pin in CONNECTION.findall(line):
+                    pins[(inst, pin)] = net
+    return cells, pins
+
+
+def clock_gate(net, cells, pins):
+    """The clock gate behind a clock net, through buffers and inverters."""
+    drivers = {value: key for key, value in pins.items() if key[1] in ("X", "Y", "GCLK")}
+    for _ in range(16):
+        if net not in drivers:
+            return None
+        inst, pin = drivers[net]
+        if pin == "GCLK":
+            return inst
+        if not BUFFER.fullmatch(cells.get(inst, "")):
+            return None
+        net = pins.get((inst, "A"))
+    return None
 
 
 def main():
@@ -43,10 +89,38 @@ def main():
             spares.append((name, cell, int(where.group(2)), int(where.group(3)), where.group(4)))
     if units is None:
         sys.exit("spares: no UNITS line")
+    cells, pins = read_nets(args.def_file)
+    clocks = {}
+    for name, cell, *_ in spares:
+        if (name, "CLK") in pins:
+            net = pins[(name, "CLK")]
+            gate = clock_gate(net, cells, pins) if "_flop_" in name else None
+            if gate:
+                clocks[name] = f"{net} ({gate.replace(chr(92), '')})"
+            elif "_flop_" in name:
+                clocks[name] = f"{net} (no clock gate)"
 
-    print(f"{'Spare':32} {'Cell':18} {'x um':>9} {'y um':>9}  Orient")
+    print(f"{'Spare':32} {'Cell':18} {'x um':>9} {'y um':>9}  {'Orient':6}  Clock net (clock gate)")
     for name, cell, x, y, orient in spares:
-        print(f"{name:32} {cell:18} {x / units:9.2f} {y / units:9.2f}  {orient}")
+        print(f"{name:32} {cell:18} {x / units:9.2f} {y / units:9.2f}  {orient:6}  {clocks.get(name, '')}")
+
+    # Groups by their lower left cell, with the clock gate of their flops
+    corners = {}
+    gates = collections.defaultdict(set)
+    for name, cell, x, y, orient in spares:
+        found = re.match(r"^spare_(\d+)_", name)
+        if not found:
+            continue
+        group = found.group(1)
+        corner = corners.get(group, (x, y))
+        corners[group] = (min(corner[0], x), min(corner[1], y))
+        if "_flop_" in name and name in clocks:
+            gates[group].add(clocks[name].split(" (")[1].rstrip(")"))
+    print()
+    print(f"{'Group':6} {'x um':>9} {'y um':>9}  Clock gate of the flops")
+    for group in sorted(corners):
+        x, y = corners[group]
+        print(f"{group:6} {x / units:9.2f} {y / units:9.2f}  {', '.join(sorted(gates[group]))}")
 
     counts = collections.Counter(cell for _, cell, *_ in spares)
     print()
@@ -66,8 +140,11 @@ def main():
         kinds = {tuple(sorted(cells)) for cells in groups.values()}
         if len(kinds) > 1:
             failed.append("the groups hold different cells")
-        if "spare_clock_gate" not in [name for name, *_ in spares]:
-            failed.append("no spare_clock_gate")
+        for name, *_ in spares:
+            if "_flop_" in name and name not in clocks:
+                failed.append(f"{name} has no clock net")
+            elif "_flop_" in name and clocks[name].endswith("(no clock gate)"):
+                failed.append(f"{name} is behind no clock gate")
     for text in failed:
         print(f"spares: FAIL {text}")
     if failed:
