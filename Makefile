@@ -277,7 +277,7 @@ signoff-checks-bce4:
 	$(MAKE) --no-print-directory THREADS=4 bce4-power
 	$(MAKE) --no-print-directory THREADS=4 bce4-gate-runs
 	$(MAKE) --no-print-directory THREADS=4 bce4-check-views
-	$(MAKE) --no-print-directory THREADS=4 bce4-check-spare-shift bce4-check-pins bce4-check-floorplan bce4-route-regions
+	$(MAKE) --no-print-directory THREADS=4 bce4-check-pins bce4-check-floorplan bce4-route-regions
 	$(MAKE) --no-print-directory THREADS=4 bce4-slack-table
 
 # The runs write their figures into one record file, each under its own

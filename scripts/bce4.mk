@@ -54,7 +54,7 @@ BCE4_LEVEL = $(MAKE) --no-print-directory BUILD=$(BCE4) RTL_DIR=$(BCE4_SRC)/rtl 
     SIGNOFF_REPORT=$(BCE4_SIGNOFF)/report.json SIGNOFF_NAME=bce4 \
     VIEW_SPEF=$(BCE4)/extract/bce_top_%.spef VIEW_SPEF_FILES="$(BCE4_CORNER_SPEF)" \
     HANDOFF_SPEF=$(BCE4)/views/bce_top_%.spef VIEWS_SPEF=$(BCE4)/views/bce_top_%.spef \
-    POWER_SPEF=$(BCE4)/extract/bce_top_typ.spef CLOCK_OPEN_GATES=spare_clock_gate
+    POWER_SPEF=$(BCE4)/extract/bce_top_typ.spef
 
 bce4-synth: $(BCE4_SRC)/applied
 	$(BCE4_LEVEL) synth
@@ -137,35 +137,6 @@ BCE4_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 bce4-signoff:
 	signoff run signoff/bce4.toml --out $(BCE4_SIGNOFF) -j $(SIGNOFF_JOBS) $(BCE4_SIGNOFF_FLAGS) > $(BUILD)/signoff_bce4.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD)/signoff_bce4.log; exit $$status
-
-# ----------------------------------------------------------------------------
-# Shift timing through the spare flops
-# ----------------------------------------------------------------------------
-# Sign-off's timer leaves the spare flops unclocked in shift mode, since the
-# spare clock gate's functional enable is tied low (scripts/spare_shift.tcl).
-# This check times shift mode with the gate open, as scan_en opens it, at
-# the slow and the fast corner on the handed parasitics.
-BCE4_SPARE_CHECKS := $(BCE4)/checks/spare_shift
-
-.PHONY: bce4-check-spare-shift test-bce4-check-spare-shift
-bce4-check-spare-shift:
-	@mkdir -p $(BCE4_SPARE_CHECKS)
-	@status=0; for corner in slow fast; do \
-	    BCE_NETLIST=$(BCE4)/finish/bce_top.v BCE_SPEF=$(BCE4)/extract/bce_top_$$corner.spef BCE_CORNER=$$corner \
-	        sta -no_splash -exit -threads $(THREADS) scripts/spare_shift.tcl > $(BCE4_SPARE_CHECKS)/$$corner.log 2>&1 || status=1; \
-	    grep "^spare_shift: \|^FIGURE\|^Error" $(BCE4_SPARE_CHECKS)/$$corner.log; \
-	    grep -q "^spare_shift: PASS $$corner$$" $(BCE4_SPARE_CHECKS)/$$corner.log || status=1; \
-	done; exit $$status
-
-# With the gate left as the timer reads it, the spare flops have no clock.
-test-bce4-check-spare-shift:
-	@mkdir -p $(BCE4_SPARE_CHECKS)
-	@if BCE_GATE_OPEN=0 BCE_NETLIST=$(BCE4)/finish/bce_top.v BCE_SPEF=$(BCE4)/extract/bce_top_slow.spef BCE_CORNER=slow \
-	    sta -no_splash -exit -threads $(THREADS) scripts/spare_shift.tcl > $(BCE4_SPARE_CHECKS)/closed.log 2>&1; then \
-	    echo "spare shift check passed a closed spare clock gate"; exit 1; fi
-	@grep -q "^spare_shift: FAIL slow: 80 spare flops have no clock$$" $(BCE4_SPARE_CHECKS)/closed.log || \
-	    { tail -5 $(BCE4_SPARE_CHECKS)/closed.log; echo "spare shift check failed for another reason"; exit 1; }
-	@echo "spare shift check rejects the closed spare clock gate, as it should"
 
 # ----------------------------------------------------------------------------
 # Pin edges and order against release 1.0

@@ -35,11 +35,9 @@ bce4-sim-coalescing:
 bce4-signoff-function: $(BCE4_SRC)/applied
 	signoff run signoff/bce4.toml --only lock,design,bench,coverage,mutants --out $(BCE4)/signoff-function -j $(THREADS)
 
-# The early check runs on the synthesized netlist, like release 1.1's. On
-# the placed DEF it fails on the scan inputs behind the spare flops, an item
-# that the early run cannot take from the open items (signoff/pending).
-bce4-signoff-early: bce4-synth
-	signoff run signoff/bce4.toml --early $(BCE4)/synth/bce_top.v --out $(BCE4)/signoff-early
+# The early check runs on the placed layout, as release 1.0's does.
+bce4-signoff-early: bce4-place
+	signoff run signoff/bce4.toml --early $(BCE4)/place/bce_top.def --out $(BCE4)/signoff-early
 
 # The landing checks: coverage and mutants of the four-lag RTL come from
 # bce4's full sign-off, so CI runs the sign-off's bench alone, and the flow

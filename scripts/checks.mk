@@ -16,7 +16,6 @@ SCAN_NETLIST   ?= $(BUILD)/finish/bce_top.v
 RESET_NETLISTS ?= $(BUILD)/synth/bce_top.v $(BUILD)/finish/bce_top.v
 CLOCK_DEF      ?= $(BUILD)/eco/bce_top.def
 CLOCK_SPEF     ?= $(BUILD)/extract/bce_top_%.spef
-CLOCK_OPEN_GATES ?=
 POWER_NETLIST  ?= $(BUILD)/finish/bce_top.v
 POWER_DEF      ?= $(BUILD)/eco/bce_top.def
 POWER_SPEF     ?= $(BUILD)/eco/bce_top.spef
@@ -139,7 +138,7 @@ check-clock-tree: $(foreach corner,$(CORNERS),$(subst %,$(corner),$(CLOCK_SPEF))
 	@mkdir -p $(CHECKS)/clock
 	@test -f $(CLOCK_DEF) || { echo "clock tree: no layout $(CLOCK_DEF)"; false; }
 	@status=0; for corner in $(CORNERS); do \
-	    BCE_CLOCK_DEF=$(CLOCK_DEF) BCE_CORNER=$$corner BCE_SPEF=$(CLOCK_SPEF) BCE_CLOCK_OPEN_GATES="$(CLOCK_OPEN_GATES)" \
+	    BCE_CLOCK_DEF=$(CLOCK_DEF) BCE_CORNER=$$corner BCE_SPEF=$(CLOCK_SPEF) \
 	        openroad -exit -no_splash -threads $(THREADS) scripts/clock_tree.tcl > $(CHECKS)/clock/$$corner.log 2>&1 || status=1; \
 	    grep "^clock_tree: \|^FIGURE\|^Error" $(CHECKS)/clock/$$corner.log; \
 	done; exit $$status
@@ -238,8 +237,8 @@ check-gated-share:
 	python3 scripts/gated_share.py $(GATED_NETLIST) > $(CHECKS)/gated/share.log; \
 	    status=$$?; grep "^FIGURE\|^gated_share" $(CHECKS)/gated/share.log; exit $$status
 
-# With the clock gates renamed to a cell that gates nothing, the share must
-# fall below the target.
+# With the clock gates renamed to a cell that gates nothing, or with every
+# gate's enable tied high, the share must fall below the target.
 test-check-gated-share:
 	@mkdir -p $(CHECKS)/gated_bad
 	sed 's/^\( *\)sg13g2_slgcp_1 /\1sg13g2_gate_removed /' $(GATED_NETLIST) > $(CHECKS)/gated_bad/bce_top.v
@@ -248,6 +247,12 @@ test-check-gated-share:
 	@grep -q "^gated_share: FAIL" $(CHECKS)/gated_bad.log || \
 	    { cat $(CHECKS)/gated_bad.log; echo "gated share failed for another reason"; exit 1; }
 	@echo "gated share rejects the netlist without clock gates, as it should"
+	sed -f tests/cases/gated_tied_open.sed $(GATED_NETLIST) > $(CHECKS)/gated_bad/tied_open.v
+	@if python3 scripts/gated_share.py $(CHECKS)/gated_bad/tied_open.v > $(CHECKS)/gated_tied_open.log 2>&1; then \
+	    echo "gated share passed a netlist with every clock gate tied open"; exit 1; fi
+	@grep -q "^gated_share: FAIL, 0.0% of flops behind clock gates" $(CHECKS)/gated_tied_open.log || \
+	    { cat $(CHECKS)/gated_tied_open.log; echo "gated share failed for another reason"; exit 1; }
+	@echo "gated share rejects the clock gates tied open, as it should"
 
 # ----------------------------------------------------------------------------
 # All own checks and their bad inputs

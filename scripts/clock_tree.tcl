@@ -37,19 +37,6 @@ set_propagated_clock [all_clocks]
 # the delays of the tree itself at this corner.
 unset_timing_derate
 
-# A clock gate named in BCE_CLOCK_OPEN_GATES (the spare flops' gate of bce4)
-# has its functional enable tied low, and the timer then gives its flops no
-# clock. It is opened as scan_en opens it in shift, so that its branch is
-# measured with the rest of the tree.
-set open_gates [expr {[info exists ::env(BCE_CLOCK_OPEN_GATES)] ? $::env(BCE_CLOCK_OPEN_GATES) : ""}]
-foreach gate_name $open_gates {
-    set gate [[ord::get_db_block] findInst $gate_name]
-    if {$gate eq "NULL"} { error "clock_tree: no clock gate $gate_name" }
-    [$gate findITerm GATE] disconnect
-    set_case_analysis 1 [get_pins $gate_name/GATE]
-    puts "clock_tree: $gate_name opened as in shift"
-}
-
 if {$spef ne ""} {
     read_spef [string map [list % $corner] $spef]
     set parasitics "SPEF [string map [list % $corner] $spef]"

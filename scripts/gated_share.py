@@ -14,14 +14,19 @@ INSTANCE = re.compile(r'^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);', re.S | re.
 PIN = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
 
 
+# A clock gate whose functional enable is tied high is open in every mode,
+# so its flops count as not gated.
 def read_netlist(path):
     with open(path) as netlist:
         text = netlist.read()
+    instances = [(master, name, dict(PIN.findall(body))) for master, name, body in INSTANCE.findall(text)]
+    tied_high = {pins['L_HI'] for master, _, pins in instances if master == 'sg13g2_tiehi' and 'L_HI' in pins}
     drivers = {}
     flops = []
-    for master, name, body in INSTANCE.findall(text):
-        pins = dict(PIN.findall(body))
-        if GATE.fullmatch(master):
+    for master, name, pins in instances:
+        if GATE.fullmatch(master) and pins.get('GATE') in tied_high:
+            drivers[pins['GCLK']] = ('pass', pins['CLK'])
+        elif GATE.fullmatch(master):
             drivers[pins['GCLK']] = ('gate', None)
         elif PASS.fullmatch(master):
             output = pins.get('X', pins.get('Y'))
