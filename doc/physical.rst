@@ -274,9 +274,8 @@ every pin keeps its edge and its order (``make bce4-check-pins``).
 
 Spare cells allow a later logic fix to be made in the metal layers only.
 They are about 1% of the placed cells: the first placement held 53,100
-cells, and 40 groups of 13 cells give 520 spares, with a spare clock gate and
-the groups' tie cells on top. Each group holds the cells of the following
-table.
+cells, and 40 groups of 13 cells give 520 spares, with the groups' tie cells
+on top. Each group holds the cells of the following table.
 
 =====================  =====  ==============================================
 Cell                   Count  Use
@@ -290,24 +289,62 @@ Cell                   Count  Use
 ``sg13g2_o21ai_1``     1      OR-AND-invert
 ``sg13g2_xor2_1``      1      XOR
 ``sg13g2_mux2_1``      1      multiplexer
-``sg13g2_tielo``       1      tie of the gates' inputs
+``sg13g2_tielo``       2      ties of the flops' D and of the gates' inputs
 =====================  =====  ==============================================
 
 The groups are spread over the free area by ``flow/spares.tcl``: candidate
 points on a 20 um grid outside every halo, the first group nearest the core
 centre and each next one at the point farthest from all groups so far. A
-group stands on legal sites in two rows of at most 44 um and is fixed there.
+group stands on legal sites in rows of at most 44 um and is fixed there.
 
-The 80 spare flops take ``clk_core`` through ``spare_clock_gate``
-(``sg13g2_slgcp_1``), whose functional enable is tied low and whose test
-enable is ``scan_en``. They hold their reset value in function mode, shift
-with the ``clk_core`` chains they are stitched into, and take the core reset
-like every other flop. They are added after the first placement and before
-the chains are stitched. The spare gates are added after the tie collapse,
-which would otherwise replace an inverter or buffer on a tie and delete it,
-and are kept from repair. ``make bce4-spares`` lists every spare with its
-cell, position and orientation from the final layout
+The 80 spare flops run on ``clk_core`` in both modes, so they are clocked,
+timed, reset and stitched like every other flop. Each group's two flops
+hang on the gated clock of the nearest unit flop (``spare_clock`` ``unit``
+in ``flow/bce4.tcl``), found after the first placement by tracing each
+flop's clock back through buffers to a clock gate fed from ``clk_core``. The
+flops then switch only while that unit's clock runs, and they join that
+unit's subtree when the tree is built. They are added after the first
+placement and before the chains are stitched. The spare gates are added
+after the tie collapse, which would otherwise replace an inverter or buffer
+on a tie and delete it, and are kept from repair. ``make bce4-spares`` lists
+every spare with its cell, position and orientation from the final layout,
+and each spare flop with its clock net and the clock gate that drives it
 (``bce_top_spares.txt`` among the views).
+
+Two ways of clocking the spare flops were built and compared on one commit
+(run r19): a clock gate of each group's own, with its functional enable on
+a tie high and ``scan_en`` on its test enable (``spare_clock``
+``group_gate``), and the nearest unit clock. The figures are listed in the
+following table, from the own checks on each final layout.
+
+==============================================  ==============  ==============
+Figure (slow corner unless named)               Group gate      Unit clock
+==============================================  ==============  ==============
+``clk_core`` insertion                          2.796 ns        2.565 ns
+``clk_core`` skew                               0.716 ns        0.523 ns
+Flops behind a working clock gate               99.0%           100.0%
+Standard-cell power at idle                     5.657 mW        4.927 mW
+Idle power against the workload                 16.0%           14.1%
+Partial power against the workload              44.4%           43.2%
+Cells added to the spare groups                 80              0
+==============================================  ==============  ==============
+
+The unit clock was chosen. With a gate in each group, 40 more sinks hang on
+``clk_core``'s root net, spread over the whole core, so the first level of
+the tree reaches every corner of the die and the unit gates behind it come
+out later: the latest register (a lag 3 term register) was reached at
+2.796 ns, over the 2.7 ns limit, with 0.716 ns of skew, over the 0.6 ns
+limit. On the unit clocks the root net keeps the release structure and each
+spare flop adds one leaf to a subtree that already passes within tens of
+micrometres. The gated share stays at 100%, since a gate tied open does not
+count as gated, and the spare flops switch only with their unit. A later
+fix that needs a flop on another enable rewires its clock pin to a nearby
+clock net of that unit in the metal layers, or uses the flop with its own
+unit's enable. Note that the nearest unit flop can be a register whose
+gate opens only on a bus write: groups 23 and 35 take the clocks of
+``u_regs.u_ts_lo_gate`` and ``u_regs.u_thr_off_gate`` (the spare list of the
+final layout gives each group's gate), so their flops are of use mainly for
+a fix in those registers.
 
 3.4 Power grid
 --------------
