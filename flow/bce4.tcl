@@ -66,6 +66,14 @@ set spare_gate_kinds {
 }
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Unit clock gates gathered at their common centre (flow/cts.tcl). The top
+# tree then ends in one cluster instead of leaf buffers of one or two gates
+# spread over the taller core.
+set cts_unit_gates_together 1
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Every signal pin where release 1.0's abstract has it (flow/pins.tcl)

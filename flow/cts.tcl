@@ -199,6 +199,37 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
+# A level that sets cts_unit_gates_together gathers its unit clock gates, the
+# gates on the root clock net that drive other gates, at their common centre
+# before the tree is built. The tree builder places clock gates itself, so
+# they are held with set_dont_touch.
+proc gated_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::clock_gate_cell} { return 1 }
+    }
+    return 0
+}
+
+if {[info exists cts_unit_gates_together] && $cts_unit_gates_together} {
+    set unit_gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_gate_cell || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[gated_net [[$inst findITerm CLK] getNet]]} continue
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+                lappend unit_gates $inst
+                break
+            }
+        }
+    }
+    set point [centre [lmap inst $unit_gates { sink_point [$inst findITerm CLK] }]]
+    foreach inst $unit_gates { $inst setLocation {*}$point }
+    detailed_placement
+    set_dont_touch [get_cells [lmap inst $unit_gates { $inst getName }]]
+    puts [format "cts: %d unit clock gates gathered at %.1f, %.1f um" [llength $unit_gates] \
+        {*}[lmap value $point { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }]]
+}
+
 set tool_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span \
