@@ -405,3 +405,28 @@ datapaths within the channel, 621 um long on average and 706 um at most; none
 passes through the mouth or a gap. The rotation CORDIC is placed in the
 channel's west half, near the lag datapaths, rather than in the west column.
 Detailed routing ended with no router violation.
+
+3.7 Clock tree
+--------------
+
+``bce4`` builds its clock trees as release 1.x does, with one change for the
+taller core. The clock enters at the southwest corner, and the 17 unit clock
+gates on the root net, spread over the core by placement, left the top tree
+ending in leaf buffers of one or two gates, five buffers from the port.
+Before the tree is built, the clock stage gathers these gates at their
+common centre and holds them there (``cts_unit_gates_together`` in
+``flow/bce4.tcl``), since the tree builder otherwise places clock gates
+itself. The figures of the clock tree check on the final layout at the slow
+corner are given in the following table (run r18).
+
+==========================================  ==================  ============
+Figure, slow corner                         ``bce4``            Target
+==========================================  ==================  ============
+``clk_core`` insertion / skew               2.334 / 0.304 ns    2.0 / 0.4 ns
+``clk_axi`` insertion / skew                2.212 / 0.064 ns    2.0 / 0.4 ns
+Largest difference at crossing registers    0.099 ns            0.3 ns
+==========================================  ==================  ============
+
+The insertion target is missed. Below the unit gates the depth is the
+release's: two gate levels, three in the pointer of ``u_cyclic``, each gate
+behind a root buffer, and local trees of two or three levels.

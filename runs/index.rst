@@ -33,6 +33,7 @@ r14    (tree)   sign-off (bce4)  +0.534      0          +0.099        0         
 r15    a72e282  sign-off, three  +0.357      0          +0.098        0         0      2,765,842    bce4 OPEN, releases PASS
 r16    b637bb0  sign-off, three  +0.357      0          +0.098        0         0      2,765,842    views check mended
 r17    b496c10  sign-off, three  +0.357      0          +0.098        0         0      2,765,842    all steps pass, bce4 OPEN
+r18    3687c7d  routing (bce4)   +0.171      0          +0.097        0         0      2,765,842    bce4 unit gates gathered
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
@@ -57,7 +58,9 @@ added the level; its core area is ``bce4``'s and its slacks its sign-off's
 on the first layout. Run r15 is the first ``make signoff`` over all three
 levels, from a clean checkout of commit a72e282, with ``bce4``'s figures; its
 own checks stopped on a missing prerequisite of ``bce4-own-checks``. Run r16, from commit b637bb0, stopped in ``bce4``'s views check on a fault of
-that check, and run r17, from commit b496c10, ran every step to its end. ``bce4``'s rows of
+that check, and run r17, from commit b496c10, ran every step to its end. Run r18 is ``bce4``'s
+clock tree at commit 3687c7d, built to the final layout with the flow's own
+slacks and not signed off. ``bce4``'s rows of
 ``signoff.csv`` were written by run r15. ``signoff.csv`` holds the figures that sign-off's
 record check compares with, those of ``bce`` written by run r10 and those of
 ``bce_eco11`` by run r12, which run r13 wrote again unchanged.
