@@ -100,54 +100,57 @@ test-bce4-gate-runs: $(BCE4_SRC)/gate_sim.f $(CHECKS)/cells.v
 # Release 1.0's runs go through the own check's rules in the sub-make, and
 # the partial run once more with IRQ_COALESCE at LEVEL 8 and HOLDOFF 3, so
 # that the holdoff timer's clock shows. The second pass keeps its own copy
-# of the netlist and layout, and both copies must be equal. The final layout
+# of the netlist and layout, and both copies must be equal. Both passes write
+# under bce4's own power folder, with their own cell models, so that the own
+# checks' power runs of any level can go at the same time. The final layout
 # is the default, with the typical parasitics that make bce4-extract writes.
 # For an estimate before it exists, give the placed netlist and DEF with
 # BCE4_POWER_SPEF empty, and the parasitics are estimated from the placement.
 BCE4_POWER_NETLIST ?= $(BCE4)/finish/bce_top.v
 BCE4_POWER_DEF     ?= $(BCE4)/eco/bce_top.def
 BCE4_POWER_SPEF    ?= $(BCE4)/extract/bce_top_typ.spef
-BCE4_COALESCED     := $(BCE4_CHECKS)/coalesced
+BCE4_POWER         := $(BCE4)/power
+BCE4_COALESCED     := $(BCE4_POWER)/coalesced
 BCE4_COALESCE_ARGS := +coalesce_level=8 +coalesce_holdoff=3
 
 # The layout stages are not remade from here.
 BCE4_POWER_LEVEL = $(BCE4_LEVEL) -o $(BCE4)/finish/bce_top.odb -o $(BCE4)/eco/bce_top.odb \
-    POWER_NETLIST=$(BCE4_POWER_NETLIST) POWER_DEF=$(BCE4_POWER_DEF)
+    POWER_NETLIST=$(BCE4_POWER_NETLIST) POWER_DEF=$(BCE4_POWER_DEF) CHECKS=$(BCE4_POWER)
 
 # The copies are dated when they are made, so a copy of another netlist or
 # layout than the one given is removed with its runs first.
-$(BCE4_CHECKS)/power/activity.txt: $(BCE4_SRC)/applied FORCE
+$(BCE4_POWER)/activity.txt: $(BCE4_SRC)/applied FORCE
 	@test -z "$(BCE4_POWER_SPEF)" -o -f "$(BCE4_POWER_SPEF)" || { echo "power: no parasitics $(BCE4_POWER_SPEF)"; false; }
-	@for folder in $(BCE4_CHECKS)/power $(BCE4_COALESCED)/power; do \
+	@for folder in $(BCE4_POWER) $(BCE4_COALESCED); do \
 	    cmp -s $(BCE4_POWER_NETLIST) $$folder/bce_top.v && cmp -s $(BCE4_POWER_DEF) $$folder/bce_top.def || rm -rf $$folder; \
 	done
-	$(BCE4_POWER_LEVEL) $(foreach run,workload idle partial,$(BCE4_CHECKS)/power/$(run).vcd)
-	$(BCE4_POWER_LEVEL) CHECKS=$(BCE4_COALESCED) POWER_PLUSARGS="+cases=$(BCE4_CASES) $(BCE4_COALESCE_ARGS)" \
-	    $(BCE4_COALESCED)/power/partial.vcd
-	@cmp -s $(BCE4_CHECKS)/power/bce_top.v $(BCE4_COALESCED)/power/bce_top.v && \
-	    cmp -s $(BCE4_CHECKS)/power/bce_top.def $(BCE4_COALESCED)/power/bce_top.def || \
+	$(BCE4_POWER_LEVEL) POWER_DIR=$(BCE4_POWER) $(foreach run,workload idle partial,$(BCE4_POWER)/$(run).vcd)
+	$(BCE4_POWER_LEVEL) POWER_DIR=$(BCE4_COALESCED) POWER_PLUSARGS="+cases=$(BCE4_CASES) $(BCE4_COALESCE_ARGS)" \
+	    $(BCE4_COALESCED)/partial.vcd
+	@cmp -s $(BCE4_POWER)/bce_top.v $(BCE4_COALESCED)/bce_top.v && \
+	    cmp -s $(BCE4_POWER)/bce_top.def $(BCE4_COALESCED)/bce_top.def || \
 	    { echo "power: the coalescing run was simulated on another netlist or layout"; false; }
-	@grep -h "^power_tb: \|^FIGURE power_window" $(foreach run,workload idle partial,$(BCE4_CHECKS)/power/$(run).log) \
-	    $(BCE4_COALESCED)/power/partial.log
-	@echo "workload $(BCE4_CHECKS)/power/workload.vcd idle $(BCE4_CHECKS)/power/idle.vcd" \
-	    "partial $(BCE4_CHECKS)/power/partial.vcd partial_coalesced $(BCE4_COALESCED)/power/partial.vcd" > $@
+	@grep -h "^power_tb: \|^FIGURE power_window" $(foreach run,workload idle partial,$(BCE4_POWER)/$(run).log) \
+	    $(BCE4_COALESCED)/partial.log
+	@echo "workload $(BCE4_POWER)/workload.vcd idle $(BCE4_POWER)/idle.vcd" \
+	    "partial $(BCE4_POWER)/partial.vcd partial_coalesced $(BCE4_COALESCED)/partial.vcd" > $@
 
 # $(call bce4_power_ratio,ACTIVITY,LOG)
-bce4_power_ratio = BCE_POWER_DEF=$(BCE4_CHECKS)/power/bce_top.def BCE_SPEF=$(BCE4_POWER_SPEF) BCE_POWER_ACTIVITY="$(1)" \
+bce4_power_ratio = BCE_POWER_DEF=$(BCE4_POWER)/bce_top.def BCE_SPEF=$(BCE4_POWER_SPEF) BCE_POWER_ACTIVITY="$(1)" \
     openroad -exit -no_splash -threads $(THREADS) scripts/power_ratio.tcl > $(2) 2>&1; \
     status=$$?; grep "^power: \|^FIGURE\|^Error" $(2); exit $$status
 
-bce4-power: $(BCE4_CHECKS)/power/activity.txt
-	@$(call bce4_power_ratio,$$(cat $<),$(BCE4_CHECKS)/power/ratio.log)
+bce4-power: $(BCE4_POWER)/activity.txt
+	@$(call bce4_power_ratio,$$(cat $<),$(BCE4_POWER)/ratio.log)
 
 # The workload's own activity, offered as the coalescing run, must miss the
 # partial limit.
-test-bce4-power: $(BCE4_CHECKS)/power/activity.txt
-	@activity="$$(sed 's| partial_coalesced .*| partial_coalesced $(BCE4_CHECKS)/power/workload.vcd|' $<)"; \
-	if ( $(call bce4_power_ratio,$$activity,$(BCE4_CHECKS)/power/ratio_bad.log) ) > /dev/null; then \
+test-bce4-power: $(BCE4_POWER)/activity.txt
+	@activity="$$(sed 's| partial_coalesced .*| partial_coalesced $(BCE4_POWER)/workload.vcd|' $<)"; \
+	if ( $(call bce4_power_ratio,$$activity,$(BCE4_POWER)/ratio_bad.log) ) > /dev/null; then \
 	    echo "power check passed the workload as the coalescing run"; exit 1; fi
-	@grep -q "FAIL: partial_coalesced at 100.0% of the workload" $(BCE4_CHECKS)/power/ratio_bad.log || \
-	    { tail -5 $(BCE4_CHECKS)/power/ratio_bad.log; echo "power check failed for another reason"; exit 1; }
+	@grep -q "FAIL: partial_coalesced at 100.0% of the workload" $(BCE4_POWER)/ratio_bad.log || \
+	    { tail -5 $(BCE4_POWER)/ratio_bad.log; echo "power check failed for another reason"; exit 1; }
 	@echo "power check rejects the workload as the coalescing run, as it should"
 
 # Release 1.0's synthesized netlist has no IRQ_COALESCE, and the coalescing

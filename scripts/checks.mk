@@ -20,6 +20,7 @@ CLOCK_OPEN_GATES ?=
 POWER_NETLIST  ?= $(BUILD)/finish/bce_top.v
 POWER_DEF      ?= $(BUILD)/eco/bce_top.def
 POWER_SPEF     ?= $(BUILD)/eco/bce_top.spef
+POWER_DIR      ?= $(CHECKS)/power
 
 # The stages write these beside their databases.
 $(BUILD)/finish/bce_top.v: $(BUILD)/finish/bce_top.odb
@@ -159,26 +160,26 @@ test-check-clock-tree:
 # ----------------------------------------------------------------------------
 # The netlist and layout are copied first, so that the activity and the power
 # come from one build while the flow may be writing the next.
-$(CHECKS)/power/bce_top.v: $(POWER_NETLIST) $(POWER_DEF)
-	@mkdir -p $(dir $@)
-	cp $(POWER_DEF) $(CHECKS)/power/bce_top.def
+$(POWER_DIR)/bce_top.v: $(POWER_NETLIST) $(POWER_DEF)
+	@mkdir -p $(POWER_DIR)
+	cp $(POWER_DEF) $(POWER_DIR)/bce_top.def
 	cp $(POWER_NETLIST) $@
 
-$(CHECKS)/power/%.vcd: $(CHECKS)/power/bce_top.v $(CHECKS)/cells.v $(POWER_BENCH) tb/power_tb.sv
-	$(call netlist_sim,power_tb,$(POWER_BENCH) tb/power_tb.sv $< +test=$* +dump=$@ $(POWER_PLUSARGS),$(CHECKS)/power/$*.log) || true
-	@tail -1 $(CHECKS)/power/$*.log | grep -q "^FIGURE power_window" && \
-	    grep -q "^BENCH PASS" $(CHECKS)/power/$*.log || { tail -5 $(CHECKS)/power/$*.log; rm -f $@; false; }
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/bce_top.v $(CHECKS)/cells.v $(POWER_BENCH) tb/power_tb.sv
+	$(call netlist_sim,power_tb,$(POWER_BENCH) tb/power_tb.sv $< +test=$* +dump=$@ $(POWER_PLUSARGS),$(POWER_DIR)/$*.log) || true
+	@tail -1 $(POWER_DIR)/$*.log | grep -q "^FIGURE power_window" && \
+	    grep -q "^BENCH PASS" $(POWER_DIR)/$*.log || { tail -5 $(POWER_DIR)/$*.log; rm -f $@; false; }
 
-check-power: $(foreach run,$(POWER_RUNS),$(CHECKS)/power/$(run).vcd)
-	@grep -h "^FIGURE power_window" $(foreach run,$(POWER_RUNS),$(CHECKS)/power/$(run).log)
-	@BCE_POWER_DEF=$(CHECKS)/power/bce_top.def BCE_SPEF=$(POWER_SPEF) \
-	BCE_POWER_ACTIVITY="workload $(CHECKS)/power/workload.vcd idle $(CHECKS)/power/$(POWER_IDLE_RUN).vcd \
-	                    partial $(CHECKS)/power/partial.vcd" \
-	    openroad -exit -no_splash -threads $(THREADS) scripts/power_ratio.tcl > $(CHECKS)/power/ratio_$(POWER_IDLE_RUN).log 2>&1; \
-	    status=$$?; grep "^power: \|^FIGURE\|^Error" $(CHECKS)/power/ratio_$(POWER_IDLE_RUN).log; exit $$status
+check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd)
+	@grep -h "^FIGURE power_window" $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).log)
+	@BCE_POWER_DEF=$(POWER_DIR)/bce_top.def BCE_SPEF=$(POWER_SPEF) \
+	BCE_POWER_ACTIVITY="workload $(POWER_DIR)/workload.vcd idle $(POWER_DIR)/$(POWER_IDLE_RUN).vcd \
+	                    partial $(POWER_DIR)/partial.vcd" \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/power_ratio.tcl > $(POWER_DIR)/ratio_$(POWER_IDLE_RUN).log 2>&1; \
+	    status=$$?; grep "^power: \|^FIGURE\|^Error" $(POWER_DIR)/ratio_$(POWER_IDLE_RUN).log; exit $$status
 
 # The workload's own activity, offered as the idle run, must miss the idle limit.
-test-check-power: $(foreach run,$(POWER_RUNS),$(CHECKS)/power/$(run).vcd)
+test-check-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-power POWER_IDLE_RUN=workload > $(CHECKS)/power_bad.log 2>&1; then \
 	    echo "power check passed the workload as idle"; exit 1; fi
 	@grep -q "FAIL: idle at 100.0% of the workload" $(CHECKS)/power_bad.log || \
