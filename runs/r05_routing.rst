@@ -49,14 +49,9 @@ Adjustment (Metal2, 3, 4, 5)          Edges over     Tracks over
 
 Detailed routing ends the signal wiring without a violation after six
 iterations. Its final check of all wires, supply straps included, leaves
-7,468 markers, all of the same kind::
-
-    [INFO DRT-0199]   Number of violations = 7468.
-    Viol/Layer        Via4
-    Minimum Cut       7468
-    violation type: Minimum Cut
-        srcs: net:VSS
-        bbox = (15.2650, 260.7250) - (15.4550, 260.9150) on Layer Via4
+7,468 markers, all of the same kind. Every one is a minimum cut violation
+on Via4, the first of them on net VSS at (15.265, 260.725) to
+(15.455, 260.915) um.
 
 They are the single Via4 cuts of the power grid stage, under the Metal5
 straps that lie over rails of their own net. The technology LEF asks for

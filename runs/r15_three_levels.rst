@@ -67,9 +67,10 @@ endpoints between -0.071 and +0.011 ns.
 2. A failed step
 ================
 
-``bce4``'s own checks stopped at their first step::
+``bce4``'s own checks stopped at their first step. The simulator of the
+scan shift check reported that it could not read its file list
+(``build/bce4/src/gate_sim.f``), and make stopped::
 
-    poppy: error: cannot read the option file build/bce4/src/gate_sim.f
     make[3]: *** [scripts/checks.mk:89: check-scan-shift] Error 1
     make[1]: *** [Makefile:275: signoff-checks-bce4] Error 2
 
