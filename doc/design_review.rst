@@ -26,7 +26,7 @@ ones first.
 No.  Failing case                                 Severity  Fix                                                 Covered by
 ===  ===========================================  ========  ==================================================  ======================================
 1    ``clk_axi`` written as 16.6667 ns gives no   serious   ``clk_axi`` is 16.6666 ns, exactly twice            timing report of one core-to-AXI and
-     common period, and every crossing path is              ``clk_core``, so the crossing has an 8.3333 ns       one AXI-to-core path in the first
+     common period, and every crossing path is              ``clk_core``, so the crossing has an 8.3333 ns      one AXI-to-core path in the first
      timed over 0.1 ps                                      window                                              placed run (``runs/``)
 2    A gated x[n-1] register still holds the      serious   x[n] and x[n-1] come from the always-on delay line  ``workload``: two bursts at different
      last sample of the previous burst when the             and previous-sample register                        frequencies at the shortest gap

@@ -79,30 +79,30 @@ A record holds 64 fields of 16 bits. Word ``w`` holds fields ``4w`` (bits 15
 to 0) to ``4w + 3`` (bits 63 to 48). The fields are listed in the following
 table. Reserved fields are 0.
 
-========  =======  ============================================================
-Word      Field    Content
-========  =======  ============================================================
-0         0        sequence number, bursts closed since core reset, from 0
-0         1        flags: bit 0 long burst (measured part was cut)
-0         2        bits 7 to 0: start time bits 39 to 32
-0         3        start time bits 31 to 16
-1         4        start time bits 15 to 0
-1         5        bits 3 to 0: duration bits 19 to 16
-1         6        duration bits 15 to 0
-1         7        peak power field
-2         8        mean power field
-2         9        bits 4 to 0 center bin, bits 13 to 8 bandwidth
-2         10       burst ``CYC_FREQ`` bits 31 to 16
-2         11       burst ``CYC_FREQ`` bits 15 to 0
-3         12       bits 3 to 0 track, 4 track generation after the write,
-                   5 new track (replaced), 6 scored, 11 to 8 technology
-3         13       bits 7 to 0 template score (0 when not scored)
-3         14       duty cycle field
-3         15       hop field
-4 .. 11   16 .. 47 histogram field of bin ``f - 16``
-12 ..     48 ..    lag ``k``: real part in field ``48 + 2k``, imaginary part
-                   in field ``49 + 2k``, for ``k`` below ``NUM_LAGS``
-========  =======  ============================================================
+========  ========  ============================================================
+Word      Field     Content
+========  ========  ============================================================
+0         0         sequence number, bursts closed since core reset, from 0
+0         1         flags: bit 0 long burst (measured part was cut)
+0         2         bits 7 to 0: start time bits 39 to 32
+0         3         start time bits 31 to 16
+1         4         start time bits 15 to 0
+1         5         bits 3 to 0: duration bits 19 to 16
+1         6         duration bits 15 to 0
+1         7         peak power field
+2         8         mean power field
+2         9         bits 4 to 0 center bin, bits 13 to 8 bandwidth
+2         10        burst ``CYC_FREQ`` bits 31 to 16
+2         11        burst ``CYC_FREQ`` bits 15 to 0
+3         12        bits 3 to 0 track, 4 track generation after the write,
+                    5 new track (replaced), 6 scored, 11 to 8 technology
+3         13        bits 7 to 0 template score (0 when not scored)
+3         14        duty cycle field
+3         15        hop field
+4 .. 11   16 .. 47  histogram field of bin ``f - 16``
+12 ..     48 ..     lag ``k``: real part in field ``48 + 2k``, imaginary part
+                    in field ``49 + 2k``, for ``k`` below ``NUM_LAGS``
+========  ========  ============================================================
 
 Field 12's technology bits are 0 when the result is not scored. The fields
 and their rounding are defined in the Eleuthera-BCE specification, sections
@@ -192,53 +192,53 @@ the bit) and RC (any strobed write clears the register). Settings of kind
 "burst" are latched at a burst's first sample, and settings of kind
 "detector" act on the next sample after the write lands.
 
-=============  ========  ======  ==========  =========  ==================================
-Offset         Name      Access  Reset       Kind       Content
-=============  ========  ======  ==========  =========  ==================================
-0x000          ID        RO      see text               bits 31..16 0x0BCE, 15..8 version
-                                                        (1 in release 1.0, 2 in release 1.1),
-                                                        7..0 ``NUM_LAGS``
-0x004          CTRL      RW      0                      bit 0 ``DET_EN``, bit 1 ``SCORER_EN``
-0x008          STATUS    RO      0                      bit 0 burst open, bit 1 in finish window,
-                                                        bit 2 scorer busy, bits 13..8 records
-                                                        held in the store (0 to 32)
-0x00C          IRQ_STATUS W1C    0                      bit 0 RECORD, 1 DROP, 2 BLOCKED, 3 LONG
-0x010          IRQ_ENABLE RW     0                      bits 3..0, as ``IRQ_STATUS``
-0x014          ALPHA     RW      4           detector   bits 3..0
-0x018          THR_ON    RW      0x01000     detector   bits 19..0
-0x01C          THR_OFF   RW      0x00800     burst      bits 19..0
-0x020          HANG      RW      16          burst      bits 15..0
-0x024          BURST_MAX RW      0xFFFFF     burst      bits 19..0
-0x028          CYC_FREQ  RW      0           burst      bits 31..0
-0x02C          BW_THRESH RW      0x0800      burst      bits 15..0
-0x030          MATCH_THR RW      256         burst      bits 11..0
-0x034          TS_LO     RW      0                      read: timestamp bits 31..0, and bits
-                                                        39..32 are copied to the ``TS_HI`` read
-                                                        value; write: low half of a load value
-0x038          TS_HI     RW      0                      read: the copy of bits 39..32; write
-                                                        with strobe 0: load the timestamp with
-                                                        bits 7..0 and the ``TS_LO`` load value
-0x03C          BURST_CNT RO      0                      bits 15..0 bursts closed, wrapping
-0x040          DROP_CNT  RC      0                      bits 15..0 records dropped, saturating
-0x044          BLOCK_CNT RC      0                      bits 15..0 blocked samples, saturating
-0x048          IRQ_COALESCE RW   0x00000001             1.1: bits 5..0 ``LEVEL`` (1 to 63, a write
-                                                        of 0 stores 1), bits 31..16 ``HOLDOFF``
-                                                        in units of 256 ``clk_core`` cycles,
-                                                        other bits read 0
-0x080 + 4k     LAG[k]    RW      k + 1       burst      bits 8..0, for k below ``NUM_LAGS``;
-                                                        a write of 0 stores 1
-0x100 + 16t    TRK_INFO  RO      0                      track t below 12: bit 0 valid, 1 gen,
-                                                        3..2 age, 4 hop valid, 12..8 freq,
-                                                        21..16 bw, 31..24 count
-0x104 + 16t    TRK_START RO      0                      start bits 31..0
-0x108 + 16t    TRK_DUTY  RO      0                      bits 7..0 start bits 39..32,
-                                                        31..16 duty
-0x10C + 16t    TRK_HOP   RO      0                      hop bits 31..0
-0x1C0 + 4t     RESULT    RO      0                      track t below 12: bit 0 scored,
-                                                        7..4 technology, 15..8 score
-                                                        (both 0 when not scored)
-0x400 + 4a     TABLE     RW      undefined              template table word a (0 to 255)
-=============  ========  ======  ==========  =========  ==================================
+=============  ============  ======  ==========  ========  ==========================================
+Offset         Name          Access  Reset       Kind      Content
+=============  ============  ======  ==========  ========  ==========================================
+0x000          ID            RO      see text              bits 31..16 0x0BCE, 15..8 version
+                                                           (1 in release 1.0, 2 in release 1.1),
+                                                           7..0 ``NUM_LAGS``
+0x004          CTRL          RW      0                     bit 0 ``DET_EN``, bit 1 ``SCORER_EN``
+0x008          STATUS        RO      0                     bit 0 burst open, bit 1 in finish window,
+                                                           bit 2 scorer busy, bits 13..8 records
+                                                           held in the store (0 to 32)
+0x00C          IRQ_STATUS    W1C     0                     bit 0 RECORD, 1 DROP, 2 BLOCKED, 3 LONG
+0x010          IRQ_ENABLE    RW      0                     bits 3..0, as ``IRQ_STATUS``
+0x014          ALPHA         RW      4           detector  bits 3..0
+0x018          THR_ON        RW      0x01000     detector  bits 19..0
+0x01C          THR_OFF       RW      0x00800     burst     bits 19..0
+0x020          HANG          RW      16          burst     bits 15..0
+0x024          BURST_MAX     RW      0xFFFFF     burst     bits 19..0
+0x028          CYC_FREQ      RW      0           burst     bits 31..0
+0x02C          BW_THRESH     RW      0x0800      burst     bits 15..0
+0x030          MATCH_THR     RW      256         burst     bits 11..0
+0x034          TS_LO         RW      0                     read: timestamp bits 31..0, and bits
+                                                           39..32 are copied to the ``TS_HI`` read
+                                                           value; write: low half of a load value
+0x038          TS_HI         RW      0                     read: the copy of bits 39..32; write
+                                                           with strobe 0: load the timestamp with
+                                                           bits 7..0 and the ``TS_LO`` load value
+0x03C          BURST_CNT     RO      0                     bits 15..0 bursts closed, wrapping
+0x040          DROP_CNT      RC      0                     bits 15..0 records dropped, saturating
+0x044          BLOCK_CNT     RC      0                     bits 15..0 blocked samples, saturating
+0x048          IRQ_COALESCE  RW      0x00000001            1.1: bits 5..0 ``LEVEL`` (1 to 63, a write
+                                                           of 0 stores 1), bits 31..16 ``HOLDOFF``
+                                                           in units of 256 ``clk_core`` cycles,
+                                                           other bits read 0
+0x080 + 4k     LAG[k]        RW      k + 1       burst     bits 8..0, for k below ``NUM_LAGS``;
+                                                           a write of 0 stores 1
+0x100 + 16t    TRK_INFO      RO      0                     track t below 12: bit 0 valid, 1 gen,
+                                                           3..2 age, 4 hop valid, 12..8 freq,
+                                                           21..16 bw, 31..24 count
+0x104 + 16t    TRK_START     RO      0                     start bits 31..0
+0x108 + 16t    TRK_DUTY      RO      0                     bits 7..0 start bits 39..32,
+                                                           31..16 duty
+0x10C + 16t    TRK_HOP       RO      0                     hop bits 31..0
+0x1C0 + 4t     RESULT        RO      0                     track t below 12: bit 0 scored,
+                                                           7..4 technology, 15..8 score
+                                                           (both 0 when not scored)
+0x400 + 4a     TABLE         RW      undefined             template table word a (0 to 255)
+=============  ============  ======  ==========  ========  ==========================================
 
 The ID register reads 0x0BCE0100 plus ``NUM_LAGS`` in release 1.0 and
 0x0BCE0200 plus ``NUM_LAGS`` in release 1.1. A timestamp read reads

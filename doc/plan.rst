@@ -273,21 +273,21 @@ cycle 0, which is 4 cycles after the port register captured sample ``n1``.
 The record is complete in the store and the track is written by cycle 40.
 The planned schedule is given in the following table.
 
-=======  ===================================================================
-Cycle    Event
-=======  ===================================================================
-0        close decision, slot allocation or drop; start, duration, sums final
-1        ``L`` registered
-2 .. 3   mean power and peak fields
-12 .. 14 words 0 to 2 written
-16       last measured sample counted in the histogram
-18       autocorrelation accumulators final
-17 .. 25 readout scan, words 4 to 11 written, center and bandwidth final
-26       match scores and update candidates of all tracks registered
-27       best-match select and winning track write
-26 .. 29 autocorrelation words written
-30       word 3 written, record complete
-=======  ===================================================================
+========  ===================================================================
+Cycle     Event
+========  ===================================================================
+0         close decision, slot allocation or drop; start, duration, sums final
+1         ``L`` registered
+2 .. 3    mean power and peak fields
+12 .. 14  words 0 to 2 written
+16        last measured sample counted in the histogram
+18        autocorrelation accumulators final
+17 .. 25  readout scan, words 4 to 11 written, center and bandwidth final
+26        match scores and update candidates of all tracks registered
+27        best-match select and winning track write
+26 .. 29  autocorrelation words written
+30        word 3 written, record complete
+========  ===================================================================
 
 The testbench checks the bound, not the individual cycles. With the stream
 idle and ``rec_ready`` high, word 0 of a record is on the stream at most 3

@@ -15,12 +15,12 @@ The results are given in the following table. The cell counts include the
 SRAMs. Buffers, inverters and ties are counted apart because placement
 rebuilds most of them.
 
-=========  ========  =========  =======================  ==========
+=========  ========  =========  ========================  ===========
 NUM_LAGS   Cells     Registers  Buffers, inverters, ties  Other cells
-=========  ========  =========  =======================  ==========
-4          42,811    7,938      5,761                    37,050
-3          39,390    7,702      5,259                    34,131
-=========  ========  =========  =======================  ==========
+=========  ========  =========  ========================  ===========
+4          42,811    7,938      5,761                     37,050
+3          39,390    7,702      5,259                     34,131
+=========  ========  =========  ========================  ===========
 
 Each lag costs about 2,900 cells, more than the plan's 2,000, because its
 complex multiply and 36-bit accumulators are fixed by the bit-exact

@@ -2,9 +2,9 @@
 ..  r03_first_placement.rst  First placement at the derived outline
 ..  ===========================================================================
 
-==========================================
+===========================================
 r03  First placement at the derived outline
-==========================================
+===========================================
 
 The first placements (commit 7dd72f3) used the plan's first guess for the
 core, 1,900 x 1,450 um. The floorplan check then measured the standard cells
@@ -21,15 +21,15 @@ synthesis to the timing reports. The timing is the placed design's at the
 slow corner with ideal clocks, scan flops and clock gates, 5% OCV and the
 constraints' uncertainties.
 
-================================  =====================  =====================
+================================  =======================  =======================
 Figure                            1,900 x 1,450 (7dd72f3)  1,820 x 1,319 (a95be2c)
-================================  =====================  =====================
-Utilization over the free area    42.7%                  52.1%
-Function setup WNS / TNS          +0.528 / 0 ns          +0.634 / 0 ns
-Shift setup WNS                   +6.775 ns              +6.679 ns
-Hold WNS, before the clock tree   -0.528 ns              -0.533 ns
-Placed instances                  45,835                 45,915
-================================  =====================  =====================
+================================  =======================  =======================
+Utilization over the free area    42.7%                    52.1%
+Function setup WNS / TNS          +0.528 / 0 ns            +0.634 / 0 ns
+Shift setup WNS                   +6.775 ns                +6.679 ns
+Hold WNS, before the clock tree   -0.528 ns                -0.533 ns
+Placed instances                  45,835                   45,915
+================================  =======================  =======================
 
 The worst function-mode setup paths are the lag datapaths' complex
 multiplies (+0.63 ns) and the lag-line read data into its capture register:

@@ -23,14 +23,14 @@ varied on one placement. The figures in the following table are the timer's
 at the slow corner, on estimated wires and without derates, over every
 register and SRAM clock pin of ``clk_core``.
 
-==========================================  ===============  =========
-Tree builder setting                        Insertion (ns)   Skew (ns)
-==========================================  ===============  =========
-skew bound 0.3 ns                           1.933            0.362
-skew bound 0.25 ns, clusters 40 um          1.975            0.322
-skew bound 0.2 ns                           2.080            0.215
-skew bound 0.3 ns, data paths not looked at 2.197            0.165
-==========================================  ===============  =========
+===========================================  ===============  =========
+Tree builder setting                         Insertion (ns)   Skew (ns)
+===========================================  ===============  =========
+skew bound 0.3 ns                            1.933            0.362
+skew bound 0.25 ns, clusters 40 um           1.975            0.322
+skew bound 0.2 ns                            2.080            0.215
+skew bound 0.3 ns, data paths not looked at  2.197            0.165
+===========================================  ===============  =========
 
 The bound of 0.2 ns was kept. The plan's own trunk to the lag channel and
 the north strip was not built, because the stock tree meets the limits of
