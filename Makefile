@@ -224,9 +224,35 @@ signoff-function:
 	signoff run signoff/bce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
 
 # ----------------------------------------------------------------------------
+# Documents
+# ----------------------------------------------------------------------------
+# Every committed .rst renders, warnings counted as errors.
+.PHONY: check-docs test-check-docs
+check-docs:
+	@scripts/check_docs.sh
+
+# A table with a column one character too narrow must fail, and so must a
+# title with a short overline, which is only a warning.
+DOCS_BAD := $(BUILD)/docs_bad
+
+test-check-docs:
+	rm -rf $(DOCS_BAD) && mkdir -p $(DOCS_BAD)
+	sed 's/^\(=========  ========  =========  \)=/\1 /' runs/r01_lag_count.rst > $(DOCS_BAD)/narrow_table.rst
+	sed '5s/^=//;7s/^=//' runs/r03_first_placement.rst > $(DOCS_BAD)/short_overline.rst
+	@! cmp -s runs/r01_lag_count.rst $(DOCS_BAD)/narrow_table.rst || { echo "the table was not narrowed"; false; }
+	@! cmp -s runs/r03_first_placement.rst $(DOCS_BAD)/short_overline.rst || { echo "the overline was not shortened"; false; }
+	@if scripts/check_docs.sh $(DOCS_BAD)/narrow_table.rst $(DOCS_BAD)/short_overline.rst > $(DOCS_BAD).log 2>&1; then \
+	    echo "document check passed a broken table"; exit 1; fi
+	@grep -q "^$(DOCS_BAD)/narrow_table.rst:[0-9]*: (ERROR/3) Malformed table.$$" $(DOCS_BAD).log && \
+	    grep -q "^$(DOCS_BAD)/short_overline.rst:5: (WARNING/2) Title overline too short.$$" $(DOCS_BAD).log && \
+	    grep -q "^check_docs: FAIL, 2 of 2 documents$$" $(DOCS_BAD).log || \
+	    { cat $(DOCS_BAD).log; echo "document check failed for another reason"; exit 1; }
+	@echo "document check rejects the narrow table and the short overline, as it should"
+
+# ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
-ci: model-test check-cases sim signoff-function place check-floorplan test-check-floorplan lec signoff-early eco11-ci bce4-ci
+ci: check-docs test-check-docs model-test check-cases sim signoff-function place check-floorplan test-check-floorplan lec signoff-early eco11-ci bce4-ci
 
 # ----------------------------------------------------------------------------
 # Full rebuild and sign-off
