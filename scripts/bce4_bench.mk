@@ -119,7 +119,7 @@ BCE4_POWER_LEVEL = $(BCE4_LEVEL) -o $(BCE4)/finish/bce_top.odb -o $(BCE4)/eco/bc
 
 # The copies are dated when they are made, so a copy of another netlist or
 # layout than the one given is removed with its runs first.
-$(BCE4_POWER)/activity.txt: $(BCE4_SRC)/applied FORCE
+$(BCE4_POWER)/activity.txt: $(BCE4_SRC)/applied $(BCE4_SRC)/gate_sim.f FORCE
 	@test -z "$(BCE4_POWER_SPEF)" -o -f "$(BCE4_POWER_SPEF)" || { echo "power: no parasitics $(BCE4_POWER_SPEF)"; false; }
 	@for folder in $(BCE4_POWER) $(BCE4_COALESCED); do \
 	    cmp -s $(BCE4_POWER_NETLIST) $$folder/bce_top.v && cmp -s $(BCE4_POWER_DEF) $$folder/bce_top.def || rm -rf $$folder; \
