@@ -56,8 +56,19 @@ four-lag derivative ``bce4``, in the working tree ahead of the commit that
 added the level; its core area is ``bce4``'s and its slacks its sign-off's
 on the first layout. Run r15 is the first ``make signoff`` over all three
 levels, from a clean checkout of commit a72e282, with ``bce4``'s figures; its
-own checks stopped on a missing prerequisite of ``bce4-own-checks``. Run r16, from commit b637bb0, stopped in ``bce4``'s views check on a fault of
-that check, and run r17, from commit b496c10, ran every step to its end. ``bce4``'s rows of
-``signoff.csv`` were written by run r15. ``signoff.csv`` holds the figures that sign-off's
-record check compares with, those of ``bce`` written by run r10 and those of
-``bce_eco11`` by run r12, which run r13 wrote again unchanged.
+own checks stopped on a missing prerequisite of ``bce4-own-checks``. Run
+r16, from commit b637bb0, stopped in ``bce4``'s views check on a fault of
+that check, and run r17, from commit b496c10, ran every step to its end.
+``signoff.csv`` holds the figures that sign-off's record check compares
+with, those of ``bce`` written by run r10, those of ``bce_eco11`` by run
+r12, which run r13 wrote again unchanged, and those of ``bce4`` by run r15.
+
+After run r13 the proof of release 1.1's holdoff timer (``make
+eco11-prove-timer``) was added. After run r17, ``make bce4-survivors`` was added, which shows the
+testbench's white-box checks catching the five mutants that survive
+``bce4``'s sign-off bench. The detailed route, the writes and the reports
+that the route and repair stages share were then moved into
+``flow/routed.tcl``. Release 1.0 rebuilt from the cached placement matched
+run r13's checksums, and release 1.0's and ``bce4``'s routed and repaired
+DEF, netlists and extractions, and release 1.1's repaired DEF, equalled run
+r17's byte for byte.

@@ -71,14 +71,32 @@ level's sign-off::
     SIGNOFF PASS bce_eco11: 32 passed; not applicable: levels, record
 
 Its ``rebuilt`` check passed 4 of 4 items: the committed LEF and the three
-Liberty views of ``views/1.1`` equal the rebuilt ones. Release 1.0's
-sign-off on its rebuilt database ended with::
+Liberty views of ``views/1.1`` equal the rebuilt ones. The change targets,
+goals of ``signoff/bce_eco11.toml`` that its ``frozen`` check measures
+against release 1.0's final layout, are listed in the following table.
+
+======================================================  ========================  =====================================
+Change target                                           Goal                      Run r13
+======================================================  ========================  =====================================
+Cells added                                             at most 600               528 (53 flops, 3 clock gates, copied
+                                                                                  cones, local change, clock, slew and
+                                                                                  hold buffers)
+Cells removed                                           at most 20                7 (dead gates of the replaced cones)
+Cells resized                                           0                         0
+Release cells moved                                     0                         0
+Nets rerouted                                           at most 1,200             1,069
+Ports, pins, pin order, outline, placement, clock tree  unchanged but the change  pass, with an ``except`` list naming
+                                                                                  only the change
+======================================================  ========================  =====================================
+
+Release 1.0's sign-off on its rebuilt database ended with::
 
     PASS  drc          3 of 3 items passed, 4038 s
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS bce: 31 passed; not applicable: frozen, levels, faults
 
+Its ``rebuilt`` check found the committed views of ``views/`` unchanged.
 ``signoff run signoff/bce_eco11.toml --release`` on the same build gave
 ``SIGNOFF PASS bce_eco11: 33 passed; not applicable: levels`` in 26
 minutes. It left out the kit's extra DRC rules, as the sign-off does for a
