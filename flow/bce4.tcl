@@ -31,6 +31,12 @@ set lag_slots {
 # and capacitance in pF/um.
 set wire_model          signoff
 set rc_factors          {slow 1.12 typ 1.00 fast 0.88}
+
+# The layout tool's extraction reads 2.6% more capacitance than sign-off's
+# on the same rules and layout (526.0 against 512.7 pF), mostly on short
+# nets. Its corner files are scaled back by this factor before timing.
+set extraction_factor   0.975
+
 set layer_rc {
     Metal1  {8.54576e-3  1e-10}
     Metal2  {2.53519e-3  1.69121e-4}

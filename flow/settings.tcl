@@ -116,6 +116,7 @@ set repair_dont_use {
 # ----------------------------------------------------------------------------
 # The platform's values (flow/wires.tcl)
 set wire_model          platform
+set extraction_factor   1.00
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -70,16 +70,19 @@ proc set_stage_wires {{scenes {}}} {
 # ----------------------------------------------------------------------------
 # Extracts the routed block into SPEF and has the timer read it. With the
 # wire model "signoff", each corner gets its own file with capacitance
-# scaled by the corner's factor, as sign-off's extraction has it.
+# scaled by the corner's factor, as sign-off's extraction has it, and by the
+# level's extraction factor.
 proc read_wires {spef} {
     if {$::wire_model eq "platform"} {
+        if {$::extraction_factor != 1} { error "wires: an extraction factor needs the wire model signoff" }
         read_spef $spef
         return
     }
     foreach scene {slow fast} {
         set corner_spef [file rootname $spef]_$scene.spef
+        set factor [expr {[dict get $::rc_factors $scene] * $::extraction_factor}]
         if {![file exists $corner_spef] || [file mtime $corner_spef] < [file mtime $spef]} {
-            exec python3 flow/spef_corner.py --corner $scene --factor [dict get $::rc_factors $scene] $spef $corner_spef
+            exec python3 flow/spef_corner.py --corner $scene --factor $factor $spef $corner_spef
         }
         read_spef -corner $scene $corner_spef
     }

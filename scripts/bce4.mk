@@ -78,7 +78,7 @@ include scripts/bce4_bench.mk
 # ----------------------------------------------------------------------------
 # Hand-off views and checks
 # ----------------------------------------------------------------------------
-.PHONY: bce4-extract bce4-own-checks bce4-check-views bce4-spares bce4-slack-table bce4-signoff
+.PHONY: bce4-extract bce4-own-checks bce4-check-views bce4-spares bce4-slack-table bce4-wire-table bce4-signoff
 
 bce4-extract: $(BCE4_SRC)/applied
 	$(BCE4_LEVEL) extract
@@ -128,6 +128,13 @@ bce4-slack-table: $(BCE4_SRC)/applied
 	    python3 scripts/slack_table.py $$check $(BCE4_SLACK)/flow_$$check.txt $(BCE4_SLACK)/signoff_$$check.txt \
 	        | tee $(BCE4_SLACK)/$$check.txt || exit 1; \
 	done
+
+# The slow-corner capacitance that the slack table times, net by net
+bce4-wire-table: $(BCE4_SRC)/applied
+	@mkdir -p $(BCE4_SLACK)
+	@signoff_spef=$$(ls $(BCE4_SIGNOFF)/parasitics/slow_*.spef) || exit 1; \
+	    python3 scripts/wire_table.py $(BCE4)/eco/bce_top_slow.spef $$signoff_spef > $(BCE4_SLACK)/wires.txt; \
+	    status=$$?; cat $(BCE4_SLACK)/wires.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off
