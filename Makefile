@@ -23,7 +23,8 @@ export QT_QPA_PLATFORM := offscreen
 # after the release settings.
 LEVEL_SETTINGS ?=
 export BCE_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
-FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/kit.tcl flow/wires.tcl flow/spef_corner.py flow/spares.tcl $(LEVEL_SETTINGS)
+FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/kit.tcl flow/wires.tcl flow/rc_corners.mk flow/spef_corner.py flow/spares.tcl \
+                $(LEVEL_SETTINGS)
 CONSTRAINTS  := constraints/bce_func.sdc constraints/bce_shift.sdc constraints/bce_flow.sdc
 
 .PHONY: all synth floorplan pins scan pdn place cts route eco finish gds views timing image check-floorplan test-check-floorplan \

@@ -373,7 +373,8 @@ calibrated set of extraction rules, at nominal. ``flow/extract.tcl``
 therefore extracts the final layout once with the kit's rules, and
 ``flow/spef_corner.py`` writes the three files from that extraction with
 the capacitances multiplied by 1.12, 1 and 0.88. The factors stand in
-``scripts/eco11.mk``.
+``flow/rc_corners.mk``, which make and the layout stages of ``bce4`` both
+read.
 
 The extraction of ``flow/extract.tcl`` also sets each cut layer back to the
 technology LEF's resistance (20 ohm a cut from Via1 to Via4, 4 and 2.2 ohm

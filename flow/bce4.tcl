@@ -27,10 +27,9 @@ set lag_slots {
 # ----------------------------------------------------------------------------
 # Vias at the technology LEF's resistance, layers at the platform's values
 # fitted to the kit's extraction rules, and capacitance scaled by corner as
-# sign-off scales its extraction (flow/wires.tcl). Resistance is in kohm/um
-# and capacitance in pF/um.
+# sign-off scales its extraction (flow/wires.tcl, flow/rc_corners.mk).
+# Resistance is in kohm/um and capacitance in pF/um.
 set wire_model          signoff
-set rc_factors          {slow 1.12 typ 1.00 fast 0.88}
 
 # The layout tool's extraction reads 2.6% more capacitance than sign-off's
 # on the same rules and layout (526.0 against 512.7 pF), mostly on short

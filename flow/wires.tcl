@@ -5,6 +5,19 @@
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
+# RC corner factors
+# ----------------------------------------------------------------------------
+set rc_factors {}
+set factor_file [open flow/rc_corners.mk]
+foreach {line corner factor} [regexp -all -inline -line {^RC_FACTOR_(\w+)\s*:=\s*([0-9.]+)\s*$} [read $factor_file]] {
+    dict set rc_factors $corner $factor
+}
+close $factor_file
+foreach corner {slow fast} {
+    if {![dict exists $rc_factors $corner]} { error "wires: no RC_FACTOR_$corner in flow/rc_corners.mk" }
+}
+
+# ----------------------------------------------------------------------------
 # Cut resistances of the technology LEF
 # ----------------------------------------------------------------------------
 # Returns {layer ohms ...} for every cut layer of the database, read from the

@@ -46,11 +46,10 @@ TYPICAL_SRAMS  := $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_5
 # of that nominal extraction as sign-off does, with resistance as extracted
 # (flow/spef_corner.py). A level that runs these rules with its own BUILD gets
 # its own extraction.
+include flow/rc_corners.mk
+
 EXTRACT         := $(BUILD)/extract
 EXTRACT_CORNERS := slow typ fast
-RC_FACTOR_slow  := 1.12
-RC_FACTOR_typ   := 1.00
-RC_FACTOR_fast  := 0.88
 EXTRACT_SPEF    := $(foreach corner,$(EXTRACT_CORNERS),$(EXTRACT)/bce_top_$(corner).spef)
 
 .PHONY: extract
@@ -65,8 +64,11 @@ $(EXTRACT)/bce_top.spef: $(EXTRACT)/inputs.sha256
 	BCE_BUILD=$(BUILD) BCE_STAGE=$(EXTRACT) $(call PNR,$(EXTRACT),flow/extract.tcl)
 	@grep "^extract:" $(EXTRACT)/log.txt
 
-$(EXTRACT)/bce_top_%.spef: $(EXTRACT)/bce_top.spef flow/spef_corner.py
-	python3 flow/spef_corner.py --corner $* --factor $(RC_FACTOR_$*) $< $@
+$(EXTRACT)/corners.sha256: $(EXTRACT)/bce_top.spef FORCE
+	$(call stamp,$@,$(EXTRACT)/bce_top.spef flow/spef_corner.py flow/rc_corners.mk,)
+
+$(EXTRACT)/bce_top_%.spef: $(EXTRACT)/corners.sha256
+	python3 flow/spef_corner.py --corner $* --factor $(RC_FACTOR_$*) $(EXTRACT)/bce_top.spef $@
 
 # ----------------------------------------------------------------------------
 # Cell models
