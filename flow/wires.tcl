@@ -84,7 +84,12 @@ proc set_stage_wires {{scenes {}}} {
 # Extracts the routed block into SPEF and has the timer read it. With the
 # wire model "signoff", each corner gets its own file with capacitance
 # scaled by the corner's factor, as sign-off's extraction has it, and by the
-# level's extraction factor.
+# level's extraction factor. The corner files are written from the nominal
+# one in the session that extracts, and a later stage reads them as they are.
+proc corner_spef {spef scene} {
+    return [file rootname $spef]_$scene.spef
+}
+
 proc read_wires {spef} {
     if {$::wire_model eq "platform"} {
         if {$::extraction_factor != 1} { error "wires: an extraction factor needs the wire model signoff" }
@@ -92,18 +97,19 @@ proc read_wires {spef} {
         return
     }
     foreach scene {slow fast} {
-        set corner_spef [file rootname $spef]_$scene.spef
-        set factor [expr {[dict get $::rc_factors $scene] * $::extraction_factor}]
-        if {![file exists $corner_spef] || [file mtime $corner_spef] < [file mtime $spef]} {
-            exec python3 flow/spef_corner.py --corner $scene --factor $factor $spef $corner_spef
-        }
-        read_spef -corner $scene $corner_spef
+        if {![file exists [corner_spef $spef $scene]]} { error "wires: no [corner_spef $spef $scene] beside $spef" }
+        read_spef -corner $scene [corner_spef $spef $scene]
     }
 }
 
 proc extract_wires {spef} {
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $spef
-    file delete [file rootname $spef]_slow.spef [file rootname $spef]_fast.spef
+    if {$::wire_model ne "platform"} {
+        foreach scene {slow fast} {
+            set factor [expr {[dict get $::rc_factors $scene] * $::extraction_factor}]
+            exec python3 flow/spef_corner.py --corner $scene --factor $factor $spef [corner_spef $spef $scene]
+        }
+    }
     read_wires $spef
 }
