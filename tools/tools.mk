@@ -18,6 +18,10 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 PNR = laypnr -exit -no_splash -threads $(THREADS) -log $(1)/log.txt $(2) > /dev/null 2>&1 || { tail -20 $(1)/log.txt; false; }
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 
+# Timer settings of laypnr's own that follow sign-off's timer, for a level's
+# route and repair stages and its slack table (TIMER_SETTINGS).
+PNR_SIGNOFF_TIMING := tools/signoff_timing.tcl
+
 # The clock stage adds these options of laypnr's own to its clock tree call.
 # Without a skew bound the tree builder spends skew on data paths, which left
 # 0.88 ns between the clk_core registers; 0.2 gives about 0.22 ns.
