@@ -23,6 +23,12 @@ export QT_QPA_PLATFORM := offscreen
 # after the release settings.
 LEVEL_SETTINGS ?=
 export BCE_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
+
+# Timer settings that a level's route and repair stages and the flow side
+# of its slack table source, none in the release (tools/tools.mk)
+TIMER_SETTINGS ?=
+export BCE_TIMER_SETTINGS := $(TIMER_SETTINGS)
+
 FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/kit.tcl flow/wires.tcl flow/rc_corners.mk flow/spef_corner.py flow/spares.tcl \
                 $(LEVEL_SETTINGS)
 CONSTRAINTS  := constraints/bce_func.sdc constraints/bce_shift.sdc constraints/bce_flow.sdc
@@ -74,8 +80,8 @@ $(eval $(call layout_stage,scan,$(BUILD)/pins/bce_top.odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan/bce_top.odb,))
 $(eval $(call layout_stage,place,$(BUILD)/pdn/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/stitch.tcl $(RTL_FILES)))
 $(eval $(call layout_stage,cts,$(BUILD)/place/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl tools/tools.mk))
-$(eval $(call layout_stage,route,$(BUILD)/cts/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl flow/routed.tcl tools/tools.mk))
-$(eval $(call layout_stage,eco,$(BUILD)/route/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl flow/routed.tcl))
+$(eval $(call layout_stage,route,$(BUILD)/cts/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl flow/routed.tcl tools/tools.mk $(TIMER_SETTINGS)))
+$(eval $(call layout_stage,eco,$(BUILD)/route/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/corners.tcl flow/clocks.tcl flow/routed.tcl $(TIMER_SETTINGS)))
 $(eval $(call layout_stage,finish,$(BUILD)/eco/bce_top.odb,flow/merge_gds.py))
 
 # The finishing stage streams the GDS beside the DEF of the repair stage on

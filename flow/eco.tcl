@@ -21,6 +21,7 @@ set ::clock_tree_built 1
 read_constraints constraints/bce_flow.sdc
 set_propagated_clock [all_clocks]
 set_stage_wires {slow fast}
+if {$::env(BCE_TIMER_SETTINGS) ne ""} { source $::env(BCE_TIMER_SETTINGS) }
 set_dont_use $repair_dont_use
 file mkdir $build/eco
 file delete $build/eco/bce_top.gds

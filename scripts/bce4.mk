@@ -49,7 +49,7 @@ $(BCE4_SRC)/%.f: $(BCE4_SRC)/applied
 # release rules extract from the final layout (scripts/checks.mk).
 BCE4_CORNER_SPEF = $(foreach corner,$(EXTRACT_CORNERS),$(BCE4)/extract/bce_top_$(corner).spef)
 BCE4_LEVEL = $(MAKE) --no-print-directory BUILD=$(BCE4) RTL_DIR=$(BCE4_SRC)/rtl \
-    LEVEL_SETTINGS=flow/bce4.tcl GATE_SIM_LIST=$(BCE4_SRC)/gate_sim.f \
+    LEVEL_SETTINGS=flow/bce4.tcl TIMER_SETTINGS=$(PNR_SIGNOFF_TIMING) GATE_SIM_LIST=$(BCE4_SRC)/gate_sim.f \
     POWER_BENCH=$(BCE4_SRC)/tb/bce_tb.sv POWER_PLUSARGS=+cases=$(BCE4_SRC)/tests/cases \
     SIGNOFF_REPORT=$(BCE4_SIGNOFF)/report.json SIGNOFF_NAME=bce4 \
     VIEW_SPEF=$(BCE4)/extract/bce_top_%.spef VIEW_SPEF_FILES="$(BCE4_CORNER_SPEF)" \
@@ -121,7 +121,7 @@ bce4-slack-table: $(BCE4_SRC)/applied
 	    signoff_spef=$$(ls $(BCE4_SIGNOFF)/parasitics/$${corner}_*.spef) || exit 1; \
 	    mkdir -p $(BCE4_SLACK)/flow_$$check; \
 	    BCE_NETLIST=$(BCE4)/eco/bce_top.v BCE_SPEF=$(BCE4)/eco/bce_top_$$corner.spef BCE_CORNER=$$corner BCE_CHECK=$$check \
-	        BCE_OUT=$(BCE4_SLACK)/flow_$$check.txt $(call PNR,$(BCE4_SLACK)/flow_$$check,scripts/slack_table.tcl) || exit 1; \
+	        BCE_OUT=$(BCE4_SLACK)/flow_$$check.txt BCE_TIMER_SETTINGS=$(PNR_SIGNOFF_TIMING) $(call PNR,$(BCE4_SLACK)/flow_$$check,scripts/slack_table.tcl) || exit 1; \
 	    BCE_NETLIST=$(BCE4_SIGNOFF)/layout/final.v BCE_SPEF=$$signoff_spef BCE_CORNER=$$corner BCE_CHECK=$$check \
 	        BCE_OUT=$(BCE4_SLACK)/signoff_$$check.txt sta -no_splash -exit -threads $(THREADS) scripts/slack_table.tcl \
 	        > $(BCE4_SLACK)/signoff_$$check.log 2>&1 || { tail -5 $(BCE4_SLACK)/signoff_$$check.log; exit 1; }; \

@@ -24,3 +24,7 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $session_sdc
 set_propagated_clock [all_clocks]
+
+if {[info exists ::env(BCE_TIMER_SETTINGS)] && $::env(BCE_TIMER_SETTINGS) ne ""} {
+    source $::env(BCE_TIMER_SETTINGS)
+}
