@@ -323,56 +323,90 @@ sign-off of run r14 measured a static drop of 0.94 mV (0.08%) against the
 
 Release 1.x's stages take the platform's wire values, which leave every cut
 layer at a tenth of the technology LEF's resistance. ``bce4``'s stages set
-``wire_model`` to ``signoff`` (``flow/wires.tcl``): every cut layer takes the
-LEF's resistance (20 ohm a Via1 to Via4 cut), the layers take the platform's
-values, which are fitted to the kit's extraction rules at nominal, and each
-corner scales capacitance as sign-off scales its extraction, by 1.12 at the
-slow corner and 0.88 at the fast one. The routed block is extracted with the
-kit's rules, and each corner is timed on its own scaled SPEF.
+``wire_model`` to ``signoff`` (``flow/wires.tcl``). Every cut layer then
+takes the LEF's resistance (20 ohm a Via1 to Via4 cut), and the layers take
+the platform's values, which are fitted to the kit's extraction rules at
+nominal. The routed block is extracted with the kit's rules in the route
+and repair stages, and each corner is timed on its own SPEF file, written
+from that extraction with every capacitance scaled by the corner's factor
+and by ``extraction_factor``. The corner factors are sign-off's, 1.12 at the
+slow corner and 0.88 at the fast one (``flow/rc_corners.mk``, which the
+hand-off extraction reads too). The extraction factor is 0.975 for ``bce4``
+and 1.00 in the release.
+
+The extraction factor is the ratio of the two extractions of one final
+layout. With the same rules file and cut resistances, the layout tool's
+extraction gives 526.0 pF at nominal and sign-off's gives 512.7 pF, a ratio
+of 1.026. These are figures of the final layout rebuilt with run r17's
+settings, whose slack table repeats run r17's. The excess is not uniform
+over the nets, as the following table of ``make bce4-wire-table`` shows for
+the slow-corner files that the slack table times. Short nets read up to 13%
+high and the longest 3% low after the factor, but the block total agrees.
+
+=============================  ===============  ===============
+Nets by sign-off capacitance   Flow / sign-off  Flow / sign-off
+                               factor 1.00      factor 0.975
+=============================  ===============  ===============
+Under 2 fF                     1.156            1.127
+2 to 5 fF                      1.066            1.039
+5 to 10 fF                     1.049            1.023
+10 to 20 fF                    1.037            1.011
+20 to 50 fF                    1.008            0.983
+50 to 100 fF                   0.996            0.971
+100 fF and more                0.994            0.969
+All nets                       1.026 (589.1 pF  1.000 (573.5 pF
+                               to 574.2 pF)     to 573.3 pF)
+=============================  ===============  ===============
 
 ``make bce4-slack-table`` times the final netlist endpoint by endpoint in
-function mode, in the layout tool on the flow's SPEF and in the timer on
-sign-off's own, and compares the worst slacks and the spread over the
-endpoints within 1 ns of sign-off's worst. The project's own targets are
-0.1 ns for setup and 0.02 ns for hold. The figures of the first layout of
-run r14 and of the final layout, on sign-off's extraction of runs r16 and
-r17, are given in the following table.
+function mode, in the layout tool on the flow's corner files and in the
+timer on sign-off's own SPEF, and compares the worst slacks and the spread
+over the endpoints within 1 ns of sign-off's worst. The project's own
+targets are 0.1 ns for setup and 0.02 ns for hold. The final layout of run
+r17 and the layout rebuilt with the extraction factor and sign-off's reading
+of joint inputs (below) compare as given in the following table. Sign-off's
+figures of the rebuilt layout come from ``signoff run signoff/bce4.toml
+--only slack`` on that layout.
 
 =================================  ===================  ===================  ===================  ===================
-Quantity                           Setup, first layout  Setup, final layout  Hold, first layout   Hold, final layout
+Quantity                           Setup, run r17       Setup, rebuilt       Hold, run r17        Hold, rebuilt
 =================================  ===================  ===================  ===================  ===================
-Worst slack, flow                  +0.530 ns            +0.276 ns            +0.099 ns            +0.099 ns
-Worst slack, sign-off              +0.534 ns            +0.357 ns            +0.099 ns            +0.098 ns
-Endpoints within 1 ns              507                  368                  24,307               24,319
-Flow less sign-off, mean           -0.022 ns            -0.015 ns            0.000 ns             0.000 ns
-Flow less sign-off, range          -0.105 to +0.014 ns  -0.108 to +0.019 ns  -0.072 to +0.010 ns  -0.071 to +0.011 ns
-Endpoints outside the target       2                    3                    128                  135
+Worst slack, flow                  +0.276 ns            +0.644 ns            +0.099 ns            +0.098 ns
+Worst slack, sign-off              +0.357 ns            +0.684 ns            +0.098 ns            +0.098 ns
+Endpoints within 1 ns              368                  479                  24,319               24,319
+Flow less sign-off, mean           -0.015 ns            -0.006 ns            0.000 ns             -0.002 ns
+Flow less sign-off, range          -0.108 to +0.019 ns  -0.080 to +0.063 ns  -0.071 to +0.011 ns  -0.071 to +0.012 ns
+Endpoints outside the target       3                    0                    135                  116
 =================================  ===================  ===================  ===================  ===================
 
-On the final layout the flow reads the worst setup path 0.082 ns worse
-than sign-off: the same path, from ``copy_re[1]`` to ``term_re[14]`` of lag
-datapath 2, some 40 cells long. The two causes were separated by timing the
-flow's SPEF in sign-off's timer as well (run r16's build):
+Setup now meets its target. The rebuilt layout differs from run r17's in
+its repairs, so its slacks are not those of the same paths.
 
-- Setup comes from the two extractions. On the same SPEF the layout tool's
-  timer and sign-off's agree within -0.008 to +0.001 ns. Both extractions
-  use the same rules file and cut resistances, but the layout tool's
-  extraction gives 2.6% more capacitance over the whole block (526.0 pF
-  against 512.7 pF at nominal). Along the worst path each net reads 2 to 4%
-  more, and the stages add up to the 0.08 to 0.1 ns seen on the long
-  arithmetic paths of the lag and frequency datapaths. The flow is
-  therefore pessimistic; no correction factor was put into the stage
-  settings, so the layout was not changed for it.
-- Hold comes from the layout tool's timer: on the same SPEF the timers
-  differ by up to 0.069 ns, at output ports (``rec_data``, ``s_axi_rdata``,
-  ``scan_out`` and the AXI responses, 115 of the 135 endpoints outside the
-  target) and at 20 flops, 16 of them in the two CORDICs, where the layout
-  tool reads hold the more pessimistic. The extractions alone differ by -0.009 to
-  +0.011 ns at hold, within the target.
+At hold every flop of the rebuilt layout lies within -0.015 to +0.012 ns of
+sign-off. Before, 25 flops read 0.020 to 0.052 ns more pessimistic in the
+layout tool, 16 of them in the two CORDICs. The layout tool times the
+inputs of a gate that carry one signal as switching together, and sign-off's
+timer times them one by one. The route and repair stages of ``bce4`` and the
+flow side of its slack table now time them as sign-off does (the tool notes
+in ``tools/`` give the setting).
 
-On the first layout the worst slacks agreed within 4 ps, and the spread
-had the same two causes. Why its worst setup path agreed so closely, while
-the final layout's reads 0.082 ns apart, was not traced.
+The 116 endpoints outside the hold target are the output ports, at -0.071
+to -0.027 ns. Both timers read ``constraints/bce_func.sdc`` with the same
+loads, driving cell, minimum output delay of 0, propagated clocks, clock
+reconvergence pessimism removal and 5% derates. The port budgets count from
+the clock arrival at a register near the mean (``-reference_pin``). At a
+hold check the layout tool takes that register's clock arrival late (+5%)
+less the pessimism of the tree it shares with the launching register, while
+sign-off's timer takes it early (-5%), as on the launching side. In a full
+path report to ``rec_data[28]`` on sign-off's SPEF (``report_checks
+-format full_clock_expanded`` after ``scripts/final_session.tcl``), the
+layout tool reads the reference clock at 1.0521 ns with 0.0315 ns of
+pessimism removed and a slack of 0.161 ns, and sign-off's timer reads it at
+0.9515 ns and a slack of 0.230 ns. With the late clock derate lowered to the early one
+(``set_timing_derate -late 0.95 -clock``) in the flow session of the slack
+table, every output port comes within -0.017 to +0.003 ns of sign-off. The
+spread is therefore a difference between the timers, not a setting of the
+flow, and the flow stays the more pessimistic of the two.
 
 3.6 Routing at global route
 ---------------------------
