@@ -5,6 +5,19 @@
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
+# RC corner factors
+# ----------------------------------------------------------------------------
+set rc_factors {}
+set factor_file [open flow/rc_corners.mk]
+foreach {line corner factor} [regexp -all -inline -line {^RC_FACTOR_(\w+)\s*:=\s*([0-9.]+)\s*$} [read $factor_file]] {
+    dict set rc_factors $corner $factor
+}
+close $factor_file
+foreach corner {slow fast} {
+    if {![dict exists $rc_factors $corner]} { error "wires: no RC_FACTOR_$corner in flow/rc_corners.mk" }
+}
+
+# ----------------------------------------------------------------------------
 # Cut resistances of the technology LEF
 # ----------------------------------------------------------------------------
 # Returns {layer ohms ...} for every cut layer of the database, read from the
@@ -70,24 +83,33 @@ proc set_stage_wires {{scenes {}}} {
 # ----------------------------------------------------------------------------
 # Extracts the routed block into SPEF and has the timer read it. With the
 # wire model "signoff", each corner gets its own file with capacitance
-# scaled by the corner's factor, as sign-off's extraction has it.
+# scaled by the corner's factor, as sign-off's extraction has it, and by the
+# level's extraction factor. The corner files are written from the nominal
+# one in the session that extracts, and a later stage reads them as they are.
+proc corner_spef {spef scene} {
+    return [file rootname $spef]_$scene.spef
+}
+
 proc read_wires {spef} {
     if {$::wire_model eq "platform"} {
+        if {$::extraction_factor != 1} { error "wires: an extraction factor needs the wire model signoff" }
         read_spef $spef
         return
     }
     foreach scene {slow fast} {
-        set corner_spef [file rootname $spef]_$scene.spef
-        if {![file exists $corner_spef] || [file mtime $corner_spef] < [file mtime $spef]} {
-            exec python3 flow/spef_corner.py --corner $scene --factor [dict get $::rc_factors $scene] $spef $corner_spef
-        }
-        read_spef -corner $scene $corner_spef
+        if {![file exists [corner_spef $spef $scene]]} { error "wires: no [corner_spef $spef $scene] beside $spef" }
+        read_spef -corner $scene [corner_spef $spef $scene]
     }
 }
 
 proc extract_wires {spef} {
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $spef
-    file delete [file rootname $spef]_slow.spef [file rootname $spef]_fast.spef
+    if {$::wire_model ne "platform"} {
+        foreach scene {slow fast} {
+            set factor [expr {[dict get $::rc_factors $scene] * $::extraction_factor}]
+            exec python3 flow/spef_corner.py --corner $scene --factor $factor $spef [corner_spef $spef $scene]
+        }
+    }
     read_wires $spef
 }
