@@ -100,6 +100,8 @@ def main():
             elif "_flop_" in name:
                 clocks[name] = f"{net} (no clock gate)"
 
+    print(f"# Spare cells of {args.def_file}, written by scripts/spares.py")
+    print()
     print(f"{'Spare':32} {'Cell':18} {'x um':>9} {'y um':>9}  {'Orient':6}  Clock net (clock gate)")
     for name, cell, x, y, orient in spares:
         print(f"{name:32} {cell:18} {x / units:9.2f} {y / units:9.2f}  {orient:6}  {clocks.get(name, '')}")

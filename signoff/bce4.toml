@@ -45,8 +45,8 @@ plusargs = ["+test=coalesce +cases=build/bce4/src/tests/cases",
 # ----------------------------------------------------------------------------
 # Released views
 # ----------------------------------------------------------------------------
-# The abstract and the timing models in views/bce4 are those of the bce4
-# build, and make bce4-views must write the same again.
+# The abstract, the timing models and the spare list in views/bce4 are those
+# of the bce4 build, and make bce4-views must write the same again.
 [[rebuilt]]
 committed = "views/bce4/bce_top.lef"
 built     = "build/bce4/views/bce_top.lef"
@@ -54,6 +54,12 @@ built     = "build/bce4/views/bce_top.lef"
 [[rebuilt]]
 committed = "views/bce4/bce_top_*.lib"
 built     = "build/bce4/views/bce_top_*.lib"
+
+# Spare cells with their positions and each spare flop's clock, for a later
+# metal-only fix
+[[rebuilt]]
+committed = "views/bce4/bce_top_spares.txt"
+built     = "build/bce4/views/bce_top_spares.txt"
 
 # ----------------------------------------------------------------------------
 # SRAMs
