@@ -34,6 +34,9 @@ r15    a72e282  sign-off, three  +0.357      0          +0.098        0         
 r16    b637bb0  sign-off, three  +0.357      0          +0.098        0         0      2,765,842    views check mended
 r17    b496c10  sign-off, three  +0.357      0          +0.098        0         0      2,765,842    all steps pass, bce4 OPEN
 r18    3687c7d  routing (bce4)   +0.171      0          +0.097        0         0      2,765,842    bce4 unit gates gathered
+r19    8f4a9ab  routing (bce4)                                                         2,765,842    spare flops on unit clocks
+r20    dfaa703  sign-off (bce4)  +0.644      0          +0.074        0         0      2,765,842    out of memory, record moved
+r21    dfaa703  sign-off, three  +0.644      0          +0.074        0         0      2,765,842    all PASS, bce4 released
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
@@ -63,9 +66,13 @@ that check, and run r17, from commit b496c10, ran every step to its end.
 Run r18 is ``bce4``'s clock tree at commit 3687c7d, built to the final
 layout with the flow's own slacks and not signed off. Run r19 built
 ``bce4`` twice to choose the clock of its spare flops, with own checks and
-some sign-off checks only. ``signoff.csv`` holds the figures that sign-off's record check compares
+some sign-off checks only. Run r20, from commit dfaa703, stopped when
+a fourth sign-off run beside ``make signoff`` ran the machine out of memory;
+its release run of ``bce4`` failed only the record check. Run r21 repeated
+``make signoff`` from the same commit alone, recorded ``bce4``'s figures and
+released ``bce4`` with ``--release``. ``signoff.csv`` holds the figures that sign-off's record check compares
 with, those of ``bce`` written by run r10, those of ``bce_eco11`` by run
-r12, which run r13 wrote again unchanged, and those of ``bce4`` by run r15.
+r12, which run r13 wrote again unchanged, and those of ``bce4`` by run r21.
 
 After run r13 the proof of release 1.1's holdoff timer (``make
 eco11-prove-timer``) was added. After run r17, ``make bce4-survivors`` was added, which shows the

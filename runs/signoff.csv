@@ -14,19 +14,19 @@ bce,synth_cells,41765
 bce,timed_endpoints,47500
 bce,wire_length_um,3.2861e+06
 bce4,bench_samples_per_cycle,1
-bce4,cell_area_um2,1.07474e+06
+bce4,cell_area_um2,1.0785e+06
 bce4,core_area_um2,2.76584e+06
 bce4,die_area_um2,2.83673e+06
-bce4,excepted_endpoints,16646
+bce4,excepted_endpoints,16806
 bce4,exceptions,8
-bce4,hold_slack_ns,0.098038
+bce4,hold_slack_ns,0.073711
 bce4,max_delays_ns,28
 bce4,period_ns,8.3333
-bce4,power_mw,66.2059
-bce4,setup_slack_ns,0.35741
+bce4,power_mw,67.3779
+bce4,setup_slack_ns,0.644092
 bce4,synth_cells,45818
-bce4,timed_endpoints,49256
-bce4,wire_length_um,3.45181e+06
+bce4,timed_endpoints,49664
+bce4,wire_length_um,3.53564e+06
 bce_eco11,bench_samples_per_cycle,1
 bce_eco11,cell_area_um2,998316
 bce_eco11,core_area_um2,2.40119e+06
