@@ -125,9 +125,9 @@ No.  Failing case                                 Severity  Fix                 
 The plan of the four-lag derivative ``bce4`` was read where it goes beyond
 release 1.1: the spare cells of its layout, its locked sign-off limits and
 the floorplan script that it shares with release 1.0. The findings continue
-the numbering and are listed in the following table. Runs r15 to r17 and
-r20 are the ``make signoff`` runs that rebuild and sign off all three levels
-from one clean checkout, run r17 the first of them to reach its end. Item 24
+the numbering and are listed in the following table. Runs r15 to r17, r20
+and r21 are the ``make signoff`` runs that rebuild and sign off all three levels
+from one clean checkout, runs r17 and r21 reaching their end. Item 24
 was found once the first layout of ``bce4`` had been signed off, and its fix
 replaces the spare clock gate of item 21.
 
@@ -154,7 +154,7 @@ No.  Failing case                                 Severity  Fix                 
      of the plan to the lower east one                      and final layout come out byte for byte unchanged   checksums, and release 1.0's
                                                                                                                 rebuilt-view and record checks in
                                                                                                                 run r17
-24   Spare flops behind a clock gate whose        serious   every spare flop takes a running ``clk_core`` in    run r20: ``bce4`` gives SIGNOFF PASS
+24   Spare flops behind a clock gate whose        serious   every spare flop takes a running ``clk_core`` in    run r21: ``bce4`` gives SIGNOFF PASS
      functional enable is tied low have no                  both modes, here the gated clock of the nearest     with ``--release`` and no ``tool:``
      clock in function mode, so the 44 scan                 unit flop (physical plan, section 3.3); no clock    row, with the scan shift through
      inputs and outputs behind them are                     gate has a constant 0 enable; the spare flops       every chain, the clock tree check

@@ -417,8 +417,10 @@ has release 1.1's function with ``NUM_LAGS`` = 4 (interface specification,
 section 8) and the same module name, ports, clocks, modes and constraints.
 The two products are never placed on one chip. ``make bce4 bce4-views``
 writes its views, with release 1.1's names, into ``build/bce4/views/``, one
-SPEF for each corner as for release 1.1, and its abstract and Liberty views
-are committed in ``views/bce4/``. The differences for the chip top are
+SPEF for each corner as for release 1.1, and its abstract, Liberty views
+and spare list are committed in ``views/bce4/``. ``signoff run
+signoff/bce4.toml`` and ``signoff run signoff/bce4.toml --release`` give
+SIGNOFF PASS on the layout of run r21. The differences for the chip top are
 listed in the following table.
 
 ==========================  =============================  ===================================
@@ -429,8 +431,8 @@ SRAMs                       5 (3 lag lines)                6 (4 lag lines)
 ``ID``                      0x0BCE0203                     0x0BCE0204
 Pins                        placed in the release regions  at release 1.0's positions, the
                                                            north pins 200.34 um higher
-Spare cells                 none                           602 (80 scan flops, 440 gates,
-                                                           clock gate and ties)
+Spare cells                 none                           600 (80 scan flops, 440 gates,
+                                                           80 ties) in 40 groups
 Scan chains 0 to 6          1,092 to 1,093 flops           1,137 to 1,140 flops, spares in
 Scan chain 7 (``clk_axi``)  155 flops                      155 flops
 ==========================  =============================  ===================================
@@ -446,32 +448,84 @@ and the record store and template table 158.76 um higher than in release
 1.x. The power grid has the structure of section 2 of the physical plan.
 
 The spare cells serve a later fix in the metal layers only, by the block's
-owner. ``bce_top_spares.txt`` among the views lists each with its cell and
-position. The spare flops are on the ``clk_core`` chains behind a clock
-gate whose functional enable is tied low, so they never switch in function
-mode and shift with their chains.
+owner. Each of the 40 groups holds two scan flops (``sg13g2_sdfrbp_1``, D
+tied low), two inverters (``sg13g2_inv_2``), a buffer (``sg13g2_buf_2``),
+two NAND and two NOR gates (``sg13g2_nand2_2``, ``sg13g2_nor2_2``), one
+each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1`` and
+``sg13g2_mux2_1``, and two ties (``sg13g2_tielo``), one for the flops' D
+and one for the gates' inputs. The spare flops are on the ``clk_core``
+chains and take the core reset. Each group's two flops take the gated clock
+of the nearest unit flop, so they are clocked in both modes and switch only
+while that unit's clock runs (physical plan, section 3.3). The groups'
+positions (lower left cell) and the clock gate behind their flops are
+listed in the following table, from ``views/bce4/bce_top_spares.txt``,
+which ``make bce4-spares`` writes from the final layout with every spare
+cell, its position and orientation, and each flop's clock net.
+
+=====  ========  ========  ===================================================
+Group  x (um)    y (um)    Clock gate of both flops
+=====  ========  ========  ===================================================
+00       919.20    797.58  ``u_energy.u_burst_gate.u_cell``
+01        19.20     18.90  ``u_freq.u_cordic.gen_gate[1].u_gate.u_cell``
+02        79.20   1360.80  ``u_scorer.u_capture_gate.u_cell``
+03      1779.36    260.82  ``u_cyclic.gen_lag[0].u_lag.u_capture_gate.u_cell``
+04      1619.52   1300.32  ``u_record.gen_capture[0].u_gate.u_cell``
+05       219.36    657.72  ``u_energy.u_start_gate.u_cell``
+06       779.52   1500.66  ``u_assoc.gen_candidate[3].u_gate.u_cell``
+07       639.36    260.82  ``u_cyclic.gen_lag[3].u_lag.u_capture_gate.u_cell``
+08       499.20   1081.08  ``u_assoc.u_s1_gate.u_cell``
+09      1219.20    400.68  ``u_cyclic.gen_lag[1].u_lag.u_term_gate.u_cell``
+10      1099.20   1220.94  ``u_record.u_writer_gate.u_cell``
+11      1399.20    918.54  ``u_cyclic.gen_lag[2].u_lag.u_acc_gate.u_cell``
+12      1779.36    797.58  ``u_cyclic.gen_lag[2].u_lag.u_term_gate.u_cell``
+13        19.20    941.22  ``u_assoc.gen_track[9].u_gate.u_cell``
+14      1559.52    498.96  ``u_cyclic.gen_lag[2].u_lag.u_copy_gate.u_cell``
+15        19.20    438.48  ``u_freq.u_cordic.gen_gate[6].u_gate.u_cell``
+16       239.52    219.24  ``u_freq.u_product_gate.u_cell``
+17       419.52    438.48  ``u_input.u_burst_gate.u_cell``
+18       799.20    498.96  ``u_regs.u_burst_copy_gate.u_cell``
+19       459.36   1421.28  ``u_scorer.u_address_gate.u_cell``
+20       799.20   1137.78  ``u_regs.u_burst_copy_gate.u_cell``
+21       959.52    298.62  ``u_cyclic.u_cordic.gen_gate[7].u_gate.u_cell``
+22       179.52   1118.88  ``u_assoc.gen_track[7].u_gate.u_cell``
+23       319.20    899.64  ``u_regs.u_ts_lo_gate.u_cell``
+24       559.20    797.58  ``u_energy.gen_buffer[2].u_low_gate.u_cell``
+25      1419.36    260.82  ``u_cyclic.gen_lag[0].u_lag.u_capture_gate.u_cell``
+26      1639.20    997.92  ``u_freq.gen_bin[4].u_gate.u_cell``
+27       339.36     18.90  ``u_freq.u_product_gate.u_cell``
+28       619.20   1258.74  ``u_assoc.gen_track[7].u_gate.u_cell``
+29       919.20   1338.12  ``u_assoc.u_score_gate.u_cell``
+30       999.36   1020.60  ``u_regs.u_burst_copy_gate.u_cell``
+31      1159.20    858.06  ``u_cyclic.gen_lag[1].u_lag.u_acc_gate.u_cell``
+32      1259.52   1081.08  ``u_freq.u_word_gate.u_cell``
+33      1779.36   1160.46  ``u_freq.gen_bin[18].u_gate.u_cell``
+34       299.52   1277.64  ``u_assoc.gen_track[9].u_gate.u_cell``
+35       679.20    960.12  ``u_regs.u_thr_off_gate.u_cell``
+36      1319.52   1300.32  ``u_record.gen_capture[1].u_gate.u_cell``
+37      1459.20   1160.46  ``u_freq.gen_bin[29].u_gate.u_cell``
+38      1039.20    480.06  ``u_cyclic.gen_lag[2].u_lag.u_read_gate.u_cell``
+39        19.20    699.30  ``u_assoc.gen_candidate[10].u_gate.u_cell``
+=====  ========  ========  ===================================================
 
 The clock insertion delay to the latest register of each domain, measured
 by ``make bce4-own-checks`` on the per-corner parasitics of the final layout
-(runs r14 and r17, including the spare flops with their gate opened as in
-shift), is
-listed in the following table.
+(run r21, spare flops included), is listed in the following table.
 
 ======  ============================  ============================
 Corner  ``clk_core`` insertion (ns)   ``clk_axi`` insertion (ns)
 ======  ============================  ============================
-slow    2.445                         2.314
-typ     1.568                         1.484
-fast    1.063                         1.009
+slow    2.450                         2.319
+typ     1.581                         1.502
+fast    1.086                         1.028
 ======  ============================  ============================
 
-At the slow corner the skew is 0.277 ns on ``clk_core`` and 0.083 ns on
-``clk_axi``, and the crossing registers differ by 0.112 ns. The taller core
-adds about 0.19 ns of insertion against release 1.1. On the same final
-layout the standard cells take 33.98 mW on the workload at the typical
-corner, 13.5% of that at idle and 42.8% at 30% occupancy
-(``make bce4-own-checks``, runs r14 and r17). With interrupt coalescing on at 30%
-occupancy (``LEVEL`` 8, ``HOLDOFF`` 3) they take 44.1%, 0.44 mW more, of
-which 0.23 mW in the clock (``make bce4-power``, runs r14 and r17). The
-sign-off figures of this layout (timing, static drop, power) come from runs
-r15 and r17, which gave the same figures.
+At the slow corner the skew is 0.257 ns on ``clk_core`` and 0.073 ns on
+``clk_axi``, and the crossing registers differ by 0.121 ns. The unit clock
+gates are gathered at the core centre before the tree is built (physical
+plan, section 3.7). On the same final layout the standard cells take
+35.19 mW on the workload at the typical corner, 14.2% of that
+at idle and 43.2% at 30% occupancy (``make bce4-own-checks``, run
+r21). With interrupt coalescing on at 30% occupancy (``LEVEL`` 8,
+``HOLDOFF`` 3) they take 44.6% (``make bce4-power``, run r21).
+The sign-off figures of this layout (timing, static drop, power) come from
+run r21.

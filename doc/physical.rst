@@ -298,7 +298,10 @@ centre and each next one at the point farthest from all groups so far. A
 group stands on legal sites in rows of at most 44 um and is fixed there.
 
 The 80 spare flops run on ``clk_core`` in both modes, so they are clocked,
-timed, reset and stitched like every other flop. Each group's two flops
+timed, reset and stitched like every other flop. Sign-off's ``constrained``
+check finds no unconstrained endpoint in either mode and no register input
+that no mode times (run r21; run r17 noted 124, the spare flops' resets
+among them). Their D pins are tied low and carry no timing path. Each group's two flops
 hang on the gated clock of the nearest unit flop (``spare_clock`` ``unit``
 in ``flow/bce4.tcl``), found after the first placement by tracing each
 flop's clock back through buffers to a clock gate fed from ``clk_core``. The
@@ -419,6 +422,14 @@ Endpoints outside the target       3                    0                    135
 Setup now meets its target. The rebuilt layout differs from run r17's in
 its repairs, so its slacks are not those of the same paths.
 
+On the final layout of run r21, with the spare flops on their unit clocks
+and the unit gates gathered (sections 3.3 and 3.7), ``make
+bce4-slack-table`` reads the flow's worst slacks 0.003 ns (setup, +0.647
+against +0.644 ns) and 0.002 ns (hold) from sign-off's, with the endpoints
+within 1 ns at -0.079 to +0.096 ns for setup and -0.079 to +0.010 ns for
+hold. Setup meets its target at every endpoint, and the 116 endpoints
+outside the hold target are all output ports.
+
 At hold every flop of the rebuilt layout lies within -0.015 to +0.012 ns of
 sign-off. Before, 25 flops read 0.020 to 0.052 ns more pessimistic in the
 layout tool, 16 of them in the two CORDICs. The layout tool times the
@@ -488,15 +499,22 @@ Before the tree is built, the clock stage gathers these gates at their
 common centre and holds them there (``cts_unit_gates_together`` in
 ``flow/bce4.tcl``), since the tree builder otherwise places clock gates
 itself. The figures of the clock tree check on the final layout at the slow
-corner are given in the following table (run r18).
+corner are given in the following table, with the spare flops on their
+spare clock gate (run r18) and on their unit clocks, with the wire settings
+of section 3.5 (run r21).
 
-==========================================  ==================  ============
-Figure, slow corner                         ``bce4``            Target
-==========================================  ==================  ============
-``clk_core`` insertion / skew               2.334 / 0.304 ns    2.0 / 0.4 ns
-``clk_axi`` insertion / skew                2.212 / 0.064 ns    2.0 / 0.4 ns
-Largest difference at crossing registers    0.099 ns            0.3 ns
-==========================================  ==================  ============
+==========================================  ==================  ==================  ============
+Figure, slow corner                         Run r18             Run r21             Target
+==========================================  ==================  ==================  ============
+``clk_core`` insertion / skew               2.334 / 0.304 ns    2.450 / 0.257 ns    2.0 / 0.4 ns
+``clk_axi`` insertion / skew                2.212 / 0.064 ns    2.319 / 0.073 ns    2.0 / 0.4 ns
+Largest difference at crossing registers    0.099 ns            0.121 ns            0.3 ns
+==========================================  ==================  ==================  ============
+
+In run r21 the latest ``clk_core`` register is ``u_scorer.snap_bw[2]``, not
+a spare flop. The 0.12 ns between the two runs comes with a new placement
+(the spare flops' clock nets are fixed before the chains are stitched) and
+was not traced further.
 
 The insertion target is missed. Below the unit gates the depth is the
 release's: two gate levels, three in the pointer of ``u_cyclic``, each gate

@@ -21,14 +21,15 @@ the north edge, and the clock and sample pins at the southwest corner.
 ## Status
 
 The state of each level is given in the following table, with the verdicts
-of `make signoff` over the three levels from a clean checkout (run r17).
-Release 1.1 is the current release.
+of `make signoff` over the three levels from a clean checkout of commit
+dfaa703 (run r21). Release 1.1 is the current release of `bce`, and `bce4`
+is released with its views in `views/bce4/`.
 
 | Level | Release | Sign-off verdict | Run | Commit | Open |
 |---|---|---|---|---|---|
-| `bce` | 1.0, built in run r10 (c70382c) | `SIGNOFF PASS` | r17 | b496c10 | clock insertion target, clock trunk |
-| `bce_eco11` | 1.1, built in run r13 (e4cf69b) | `SIGNOFF PASS` | r17 | b496c10 | clock insertion target, clock trunk |
-| `bce4` | none | `SIGNOFF OPEN`, every check passing but `constrained` | r17 | b496c10 | unconstrained endpoints behind the spare flops, clock insertion target, flow against sign-off |
+| `bce` | 1.0, built in run r10 (c70382c) | `SIGNOFF PASS` | r21 | dfaa703 | clock insertion target, clock trunk |
+| `bce_eco11` | 1.1, built in run r13 (e4cf69b) | `SIGNOFF PASS` | r21 | dfaa703 | clock insertion target, clock trunk |
+| `bce4` | `bce4`, built in run r21 (dfaa703) | `SIGNOFF PASS`, also with `--release` | r21 | dfaa703 | clock insertion target, flow against sign-off at hold |
 
 Both releases are signed off from main, since the lock check of the
 four-lag limits wants every locked file present. The run table and the run
@@ -38,27 +39,33 @@ records in `runs/` hold the history of the runs.
 
 The targets of `bce4` and its results are listed in the following table.
 
-| Target | Limit | `bce4`, run r17 | Source |
+| Target | Limit | `bce4`, run r21 | Source |
 |---|---|---|---|
-| Throughput | 1 sample per cycle | 1.000 on the RTL and on the synthesized, placed and final netlists | sign-off bench, `make bce4-gate-runs` |
+| Throughput | 1 sample per cycle | 1.000 on the RTL and on the synthesized and final netlists | sign-off bench, `make bce4-gate-runs` |
 | Release 1.0's 12 runs and release 1.1's 8 coalescing runs | all pass | 20 of 20 on the RTL and on each netlist | `make bce4-sim`, `make bce4-gate-runs` |
-| Coverage, lines and branches | 90% | 99.4%, 98.9% (design bench alone) | sign-off coverage |
-| Mutants caught, all and control logic | 85%, 70% | 90%, 85% (design bench alone; the five survivors caught by the white-box checks, `make bce4-survivors`) | sign-off mutants |
-| Setup and hold, function mode, slow / fast | 0 ns | +0.357 ns, +0.098 ns | sign-off slack |
-| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.445 ns, 2.314 ns (target missed) | `make bce4-own-checks` |
-| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.277 ns, 0.083 ns | `make bce4-own-checks` |
-| Clock difference at crossing registers | 0.3 ns target | 0.112 ns | `make bce4-own-checks` |
-| Static IR drop per rail | 3% | 0.074% | sign-off ir |
-| Idle and 30% occupancy power, of full load | 18%, 50% | 13.5%, 42.8% (44.1% with coalescing on) | `make bce4-own-checks`, `make bce4-power` |
-| Flops behind clock gates | 85% | 100.0% | `make bce4-own-checks` |
+| Coverage, lines and branches | 90% | 100%, 99.8% | sign-off coverage |
+| Mutants caught, all and control logic | 85%, 70% | 90%, 90% | sign-off mutants |
+| Setup, function mode, slow / typ / fast | 0 ns | +0.644 / +2.294 / +3.033 ns | sign-off slack |
+| Hold, function mode, slow / typ / fast | 0 ns | +0.303 / +0.158 / +0.074 ns | sign-off slack |
+| Setup and hold, shift mode | 0 ns | +7.591 ns, +0.074 ns | sign-off slack |
+| Unconstrained endpoints | none | none, 49,664 timed in each mode | sign-off constrained |
+| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.450 ns, 2.319 ns (target missed) | `make bce4-own-checks` |
+| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.257 ns, 0.073 ns | `make bce4-own-checks` |
+| Clock difference at crossing registers | 0.3 ns target | 0.121 ns | `make bce4-own-checks` |
+| Clock skew at port registers | 0.5 ns | 0.080 ns | sign-off clocks |
+| Static IR drop per rail | 3% | 0.069% | sign-off ir |
+| Workload power | | 67.38 mW | sign-off power |
+| Idle and 30% occupancy power, of full load | 18%, 50% | 14.2%, 43.2% (44.6% with coalescing on) | `make bce4-own-checks`, `make bce4-power` |
+| Flops behind clock gates | 85% | 100.0%, spare flops included | `make bce4-own-checks` |
 | Scan chains, shift through each | 8 | 8 pass, spare flops on chains 0 to 6 | `make bce4-own-checks` |
 | Control outputs after reset from X | none unknown | none | `make bce4-own-checks` |
-| Utilization at placement | 52% | 52.1% | `make bce4-check-floorplan` |
-| Outline | die at most 2,836,735 um2 (goal) | 2,836,735 um2, 1.19:1 | sign-off goals |
-| Spare cells | about 1% | 602 (520 in 40 groups) | `make bce4-spares` |
-| Flow against sign-off, worst slack | 0.1 ns setup, 0.02 ns hold (own) | 0.041 ns, 0.001 ns; endpoints within 1 ns -0.080 to +0.063 ns and -0.071 to +0.012 ns (hold target missed at the 116 output ports, where the two timers read the reference clock of a port budget differently, physical plan section 3.5) | `make bce4-slack-table`, `make bce4-wire-table` |
-| Equivalence, LVS, DRC, antennas | clean | clean with the spares in | sign-off |
-| Unconstrained endpoints | none | 44 behind spare flops, open under `tool:` rows | sign-off constrained |
+| Utilization at placement | 52% | 52.0% | `make bce4-check-floorplan` |
+| Outline | die at most 2,836,740 um2 (locked) | 2,836,735 um2, 1.19:1 | sign-off goals |
+| Spare cells | about 1% | 600 in 40 groups (80 flops on unit clocks, 440 gates, 80 ties) | `make bce4-spares` |
+| Hand-off views against the routed block | 20 ps per port arc | largest 8.0 ps (slow corner, hold) | `make bce4-check-views` |
+| Flow against sign-off, worst slack | 0.1 ns setup, 0.02 ns hold (own) | worst slacks 0.003 and 0.002 ns apart; endpoints within 1 ns -0.079 to +0.096 ns at setup, -0.079 to +0.010 ns at hold, 116 output ports beyond the hold target (physical plan, section 3.5) | `make bce4-slack-table`, `make bce4-wire-table` |
+| Router violations, DRC, LVS, antennas | none | 0, 0, clean, clean | sign-off |
+| Released views equal to the rebuilt ones | equal | `views/bce4` equal, spare list included | sign-off rebuilt |
 
 ## Targets of releases 1.1 and 1.0
 
@@ -104,16 +111,14 @@ the sign-off's `frozen` check, are listed in the record of run r13.
 
 ## Open items
 
-The open items of `signoff/pending` are listed in the following table. Only
-the `constrained` rows are sign-off checks. The others are targets of the
-project's own.
+The open items of `signoff/pending` are listed in the following table. They
+are targets of the project's own, which sign-off does not judge.
 
 | Item | Level | What is open |
 |---|---|---|
-| `clock_insertion` | all three | Clock insertion at the slow corner misses the 2.0 ns target and meets the 2.7 ns limit: 2.254 ns on `clk_core` and 2.127 ns on `clk_axi` in release 1.0, 2.263 and 2.130 ns in release 1.1, 2.445 and 2.314 ns in `bce4` (runs r14 and r16). |
+| `clock_insertion` | all three | Clock insertion at the slow corner misses the 2.0 ns target and meets the 2.7 ns limit: 2.254 ns on `clk_core` and 2.127 ns on `clk_axi` in release 1.0, 2.263 and 2.130 ns in release 1.1 (run r14), 2.450 and 2.319 ns in `bce4` (run r21; best 2.334 ns in run r18, with the former spare clock gate). Below the unit gates the depth is the release's. |
 | `clock_trunk` | 1.0, 1.1 | The planned trunk with the unit clock gates at its taps is not built (run r09). |
-| `bce4:constrained:endpoints/func`, `bce4:constrained:endpoints/shift` | `bce4` | The 44 scan inputs and outputs behind the spare flops are unconstrained. The spare clock gate has its functional enable tied low, as the plan asks, and the timer takes it as closed in shift mode too, although `scan_en` holds its test enable at 1. Both are `tool:` rows, seen again with sign-off 1.6d in run r16. `make bce4-check-spare-shift` times shift mode with the gate opened. `signoff run signoff/bce4.toml --release` allows nothing open and was not run. |
-| `flow_correlation` | `bce4` | The flow's slack lies within -0.108 to +0.019 ns of sign-off's at slow-corner setup and within -0.071 to +0.011 ns at fast-corner hold (runs r16 and r17), beyond the own targets of 0.1 and 0.02 ns. |
+| `flow_correlation` | `bce4` | The flow's slack lies within -0.079 to +0.096 ns of sign-off's at slow-corner setup, inside the 0.1 ns target, and within -0.079 to +0.010 ns at fast-corner hold, where 116 output ports miss the 0.02 ns target: at a hold check the layout tool's timer reads the clock at a port budget's reference pin late and sign-off's timer early (run r21). |
 
 ## Building and testing
 
@@ -142,8 +147,11 @@ checksums, runs the three full sign-offs side by side, then the own checks
 the hand-off SDC check of each level and `bce4`'s own further checks, stops
 at the first failure, and prints where each result lies. It runs outside
 CI; with two levels it took 126 minutes in run r13, most of it in the
-sign-off's DRC, and with three it took 72 minutes in run r17. `make signoff
-ECO11_SIGNOFF_FLAGS=--record` records release 1.1's figures. `make finish` builds the block to GDS
+sign-off's DRC, and with three it took 72 minutes in run r17 and 92 in run
+r21. Its three sign-off runs take most of the machine's 48 GB: a fourth run
+beside them ran it out of memory in run r20. `make signoff
+ECO11_SIGNOFF_FLAGS=--record` records release 1.1's figures, and
+`BCE4_SIGNOFF_FLAGS=--record` those of `bce4`. `make finish` builds the block to GDS
 (`build/eco/bce_top.gds`), `make views` writes the hand-off views into
 `build/views/`, and `make own-checks` runs the own checks on the final
 layout. `make eco11`, `make eco11-views`, `make eco11-own-checks` and
@@ -151,18 +159,13 @@ layout. `make eco11`, `make eco11-views`, `make eco11-own-checks` and
 proves its final netlist equal to the patched RTL. `make bce4`,
 `make bce4-views`, `make bce4-own-checks`, `make bce4-power`,
 `make bce4-gate-runs`, `make bce4-check-views`, `make bce4-spares`,
-`make bce4-check-spare-shift`, `make bce4-check-pins`,
+`make bce4-check-pins`,
 `make bce4-route-regions`, `make bce4-slack-table`, `make bce4-wire-table`, `make bce4-survivors` and `make bce4-signoff`
 do the same for `bce4` under `build/bce4/`, and `make check-release-layout`
 compares release 1.0's layout with the checksums of run r13. `make prove-assoc` runs the formal proof of the association unit's
 sweep order. Other targets: `make synth`, `make place`, `make sim`,
 `make cases`, `make lec`, `make check-floorplan`.
 
-The build needs the installed sign-off command `signoff`, the synthesis,
-layout, simulation and equivalence tools named in `tools/README.rst`,
-OpenROAD with its timer `sta`, KLayout, Verilator, SymbiYosys with Yices
-(for the proofs), Python 3 and the IHP SG13G2 kit under
-`$PDK_ROOT`, with the OpenROAD flow's platform files under `$FLOW_HOME`.
 Only a `SIGNOFF PASS` of `signoff run signoff/bce_eco11.toml` (release
 1.1) and of `signoff run signoff/bce.toml` (release 1.0) signs the block
 off, and of `signoff run signoff/bce4.toml` the derivative.
