@@ -22,14 +22,21 @@ BUFFER = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv)_\d+")
 PLACED = re.compile(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
 
 
-def read_nets(path):
-    """Cell of every instance, and the net on every pin, from the DEF."""
+def read_layout(path):
+    """Units, spare cells, the cell of every instance and the net on every
+    pin, in one pass over the DEF."""
+    units = None
+    spares = []
+    unplaced = []
     cells = {}
     pins = {}
     section = None
     net = None
     with open(path) as layout:
         for line in layout:
+            found = re.match(r"^UNITS DISTANCE MICRONS (\d+) ;", line)
+            if found:
+                units = int(found.group(1))
             if line.startswith(("COMPONENTS ", "NETS ")):
                 section = line.split()[0]
                 continue
@@ -40,24 +47,32 @@ def read_nets(path):
                 found = re.match(r"^\s*- (\S+) (\S+)", line)
                 if found:
                     cells[found.group(1)] = found.group(2)
+                found = COMPONENT.match(line)
+                if not found:
+                    continue
+                name, cell, rest = found.groups()
+                where = PLACED.search(rest)
+                if where:
+                    spares.append((name, cell, int(where.group(2)), int(where.group(3)), where.group(4)))
+                else:
+                    unplaced.append(name)
             elif section == "NETS":
                 start = NET.match(line)
                 if start:
                     net = start.group(1)
                 for inst, pin in CONNECTION.findall(line):
                     pins[(inst, pin)] = net
-    return cells, pins
+    return units, spares, unplaced, cells, pins
 
 
-def clock_gate(net, cells, pins):
+def clock_gate(net, cells, pins, drivers):
     """The clock gate behind a clock net, through buffers and inverters."""
-    drivers = {value: key for key, value in pins.items() if key[1] in ("X", "Y", "GCLK")}
     for _ in range(16):
         if net not in drivers:
             return None
         inst, pin = drivers[net]
         if pin == "GCLK":
-            return inst
+            return inst.replace("\\", "")
         if not BUFFER.fullmatch(cells.get(inst, "")):
             return None
         net = pins.get((inst, "A"))
@@ -70,41 +85,29 @@ def main():
     parser.add_argument("--expect", type=int)
     args = parser.parse_args()
 
-    units = None
-    spares = []
-    unplaced = []
-    with open(args.def_file) as layout:
-        for line in layout:
-            found = re.match(r"^UNITS DISTANCE MICRONS (\d+) ;", line)
-            if found:
-                units = int(found.group(1))
-            found = COMPONENT.match(line)
-            if not found:
-                continue
-            name, cell, rest = found.groups()
-            where = PLACED.search(rest)
-            if not where:
-                unplaced.append(name)
-                continue
-            spares.append((name, cell, int(where.group(2)), int(where.group(3)), where.group(4)))
+    units, spares, unplaced, cells, pins = read_layout(args.def_file)
     if units is None:
         sys.exit("spares: no UNITS line")
-    cells, pins = read_nets(args.def_file)
+
+    # Clock net and clock gate of each spare flop
+    drivers = {value: key for key, value in pins.items() if key[1] in ("X", "Y", "GCLK")}
     clocks = {}
-    for name, cell, *_ in spares:
-        if (name, "CLK") in pins:
+    for name, *_ in spares:
+        if "_flop_" in name and (name, "CLK") in pins:
             net = pins[(name, "CLK")]
-            gate = clock_gate(net, cells, pins) if "_flop_" in name else None
-            if gate:
-                clocks[name] = f"{net} ({gate.replace(chr(92), '')})"
-            elif "_flop_" in name:
-                clocks[name] = f"{net} (no clock gate)"
+            clocks[name] = (net, clock_gate(net, cells, pins, drivers))
+
+    def clock_text(name):
+        if name not in clocks:
+            return ""
+        net, gate = clocks[name]
+        return f"{net} ({gate or 'no clock gate'})"
 
     print(f"# Spare cells of {args.def_file}, written by scripts/spares.py")
     print()
     print(f"{'Spare':32} {'Cell':18} {'x um':>9} {'y um':>9}  {'Orient':6}  Clock net (clock gate)")
     for name, cell, x, y, orient in spares:
-        print(f"{name:32} {cell:18} {x / units:9.2f} {y / units:9.2f}  {orient:6}  {clocks.get(name, '')}")
+        print(f"{name:32} {cell:18} {x / units:9.2f} {y / units:9.2f}  {orient:6}  {clock_text(name)}")
 
     # Groups by their lower left cell, with the clock gate of their flops
     corners = {}
@@ -116,8 +119,8 @@ def main():
         group = found.group(1)
         corner = corners.get(group, (x, y))
         corners[group] = (min(corner[0], x), min(corner[1], y))
-        if "_flop_" in name and name in clocks:
-            gates[group].add(clocks[name].split(" (")[1].rstrip(")"))
+        if name in clocks:
+            gates[group].add(clocks[name][1] or "no clock gate")
     print()
     print(f"{'Group':6} {'x um':>9} {'y um':>9}  Clock gate of the flops")
     for group in sorted(corners):
@@ -145,7 +148,7 @@ def main():
         for name, *_ in spares:
             if "_flop_" in name and name not in clocks:
                 failed.append(f"{name} has no clock net")
-            elif "_flop_" in name and clocks[name].endswith("(no clock gate)"):
+            elif "_flop_" in name and clocks[name][1] is None:
                 failed.append(f"{name} is behind no clock gate")
     for text in failed:
         print(f"spares: FAIL {text}")
