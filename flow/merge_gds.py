@@ -68,7 +68,10 @@ def main():
     if missing or orphans:
         sys.exit(1)
 
-    result.write(args.out)
+    # Without dates, so that two builds of one layout give the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    result.write(args.out, save)
     print(f"merge_gds: {args.out} with {sum(1 for _ in result.each_cell())} cells")
 
 

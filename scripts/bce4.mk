@@ -137,6 +137,36 @@ bce4-wire-table: $(BCE4_SRC)/applied
 	    status=$$?; cat $(BCE4_SLACK)/wires.txt; exit $$status
 
 # ----------------------------------------------------------------------------
+# Released layout, byte for byte
+# ----------------------------------------------------------------------------
+# A metal fix of bce4 starts from its released layout. BCE4_LAYOUT_SUMS holds
+# the checksums of its floorplan, placed and final DEF, final netlist and GDS,
+# written by make bce4-layout-sums on a build that equals the released one.
+BCE4_LAYOUT_SUMS  := tests/cases/bce4_layout.sha256
+BCE4_LAYOUT_FILES := floorplan/bce_top.def place/bce_top.def eco/bce_top.def finish/bce_top.v eco/bce_top.gds
+
+.PHONY: check-bce4-layout test-check-bce4-layout bce4-layout-sums
+check-bce4-layout: bce4
+	cd $(BCE4) && sha256sum --strict -c $(CURDIR)/$(BCE4_LAYOUT_SUMS)
+
+bce4-layout-sums: bce4
+	cd $(BCE4) && sha256sum $(BCE4_LAYOUT_FILES) > $(CURDIR)/$(BCE4_LAYOUT_SUMS)
+
+# A final DEF with one spare cell moved by a site must fail the check.
+BCE4_LAYOUT_BAD := $(BUILD)/bce4_layout_bad
+
+test-check-bce4-layout: bce4
+	rm -rf $(BCE4_LAYOUT_BAD)
+	@for file in $(BCE4_LAYOUT_FILES); do mkdir -p $(BCE4_LAYOUT_BAD)/$$(dirname $$file); cp $(BCE4)/$$file $(BCE4_LAYOUT_BAD)/$$file; done
+	sed -i 's/^\(    - spare_00_nand2_2_0 sg13g2_nand2_2 + FIXED ( \)926880 /\1927360 /' $(BCE4_LAYOUT_BAD)/eco/bce_top.def
+	@! cmp -s $(BCE4)/eco/bce_top.def $(BCE4_LAYOUT_BAD)/eco/bce_top.def || { echo "the spare cell was not moved"; false; }
+	@if (cd $(BCE4_LAYOUT_BAD) && sha256sum --strict -c $(CURDIR)/$(BCE4_LAYOUT_SUMS)) > $(BCE4_LAYOUT_BAD).log 2>&1; then \
+	    echo "bce4 layout check passed a moved cell"; exit 1; fi
+	@grep -q "^eco/bce_top.def: FAILED$$" $(BCE4_LAYOUT_BAD).log || \
+	    { cat $(BCE4_LAYOUT_BAD).log; echo "bce4 layout check failed for another reason"; exit 1; }
+	@echo "bce4 layout check rejects the moved spare cell, as it should"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 BCE4_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
