@@ -2,13 +2,15 @@
 # ============================================================================
 # spares.py  Spare cells of a final layout, with their positions
 # ============================================================================
-"""Usage: spares.py DEF [--expect GROUPS]
+"""Usage: spares.py DEF [--expect GROUPS] [--changes LIST]
 
 Lists every spare cell of the layout (instances named spare_*) with its
 cell, position and orientation, and for a flop the net on its clock pin,
 then the count by cell. With --expect, the layout must hold that many
 groups, each with the same cells, every spare must be placed and every
-spare flop must have a clock net behind a clock gate."""
+spare flop must have a clock net behind a clock gate. With --changes, the
+spares that a metal fix uses are listed with their nets, and they must be
+exactly the cells of the change list's cell lines."""
 
 import argparse
 import collections
@@ -79,10 +81,43 @@ def clock_gate(net, cells, pins, drivers):
     return None
 
 
+def list_used(spares, cells, pins, changes):
+    """The spares that have left their ties, with the nets on their pins."""
+    ties = {net for (inst, pin), net in pins.items() if "_tie_" in inst and pin in ("L_LO", "L_HI")}
+    listed = set()
+    for line in open(changes):
+        words = line.split("#")[0].split()
+        if words[:1] == ["cell"]:
+            listed.add(words[1])
+    used = []
+    for name, cell, *_ in spares:
+        if "_tie_" in name:
+            continue
+        own = sorted((pin, net) for (inst, pin), net in pins.items() if inst == name)
+        data = [pin for pin, net in own if pin not in ("CLK", "SCD", "SCE", "RESET_B", "Q", "Q_N")] \
+            if "_flop_" in name else [pin for pin, _ in own]
+        if any(net not in ties for pin, net in own if pin in data and pin not in ("X", "Y")) or \
+                any(pin in ("X", "Y") for pin, _ in own):
+            used.append((name, cell, [f"{pin}={net.replace(chr(92), '')}" for pin, net in own]))
+    print()
+    print(f"Spares used by the change list {changes}")
+    print()
+    print(f"{'Spare':32} {'Cell':18} Nets")
+    for name, cell, nets in used:
+        print(f"{name:32} {cell:18} {' '.join(nets)}")
+    print()
+    print(f"FIGURE spares_used {len(used)}")
+    print(f"FIGURE spares_free {sum(1 for name, *_ in spares if '_tie_' not in name) - len(used)}")
+    found = {name for name, *_ in used}
+    return [f"{name} is used but not in the change list" for name in sorted(found - listed)] + \
+        [f"{name} is in the change list but not used" for name in sorted(listed - found)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--expect", type=int)
+    parser.add_argument("--changes")
     args = parser.parse_args()
 
     units, spares, unplaced, cells, pins = read_layout(args.def_file)
@@ -127,13 +162,15 @@ def main():
         x, y = corners[group]
         print(f"{group:6} {x / units:9.2f} {y / units:9.2f}  {', '.join(sorted(gates[group]))}")
 
+    failed = [f"{name} is not placed" for name in unplaced]
+    if args.changes:
+        failed += list_used(spares, cells, pins, args.changes)
+
     counts = collections.Counter(cell for _, cell, *_ in spares)
     print()
     for cell, count in sorted(counts.items()):
         print(f"FIGURE spares_{cell} {count}")
     print(f"FIGURE spares_total {len(spares)}")
-
-    failed = [f"{name} is not placed" for name in unplaced]
     if args.expect is not None:
         groups = collections.defaultdict(list)
         for name, cell, *_ in spares:
