@@ -186,7 +186,8 @@ Reset            First accepting edge
 
 The registers are listed in the following table. Offsets are bytes. Rows
 marked 1.1 exist in release 1.1 only, and in release 1.0 their offsets are
-unmapped (SLVERR). The
+unmapped (SLVERR). Bits marked A1 exist in the metal fix ``bce4_a1`` only
+(section 9) and read 0 in the other levels. The
 access types are RW, RO (read only, a write gets SLVERR), W1C (a 1 clears
 the bit) and RC (any strobed write clears the register). Settings of kind
 "burst" are latched at a burst's first sample, and settings of kind
@@ -196,14 +197,15 @@ the bit) and RC (any strobed write clears the register). Settings of kind
 Offset         Name          Access  Reset       Kind      Content
 =============  ============  ======  ==========  ========  ==========================================
 0x000          ID            RO      see text              bits 31..16 0x0BCE, 15..8 version
-                                                           (1 in release 1.0, 2 in release 1.1),
-                                                           7..0 ``NUM_LAGS``
+                                                           (1 in release 1.0, 2 in release 1.1,
+                                                           3 in ``bce4_a1``), 7..0 ``NUM_LAGS``
 0x004          CTRL          RW      0                     bit 0 ``DET_EN``, bit 1 ``SCORER_EN``
 0x008          STATUS        RO      0                     bit 0 burst open, bit 1 in finish window,
                                                            bit 2 scorer busy, bits 13..8 records
                                                            held in the store (0 to 32)
-0x00C          IRQ_STATUS    W1C     0                     bit 0 RECORD, 1 DROP, 2 BLOCKED, 3 LONG
-0x010          IRQ_ENABLE    RW      0                     bits 3..0, as ``IRQ_STATUS``
+0x00C          IRQ_STATUS    W1C     0                     bit 0 RECORD, 1 DROP, 2 BLOCKED, 3 LONG,
+                                                           A1: bit 4 TRACK
+0x010          IRQ_ENABLE    RW      0                     bits 3..0, as ``IRQ_STATUS``, A1: bit 4
 0x014          ALPHA         RW      4           detector  bits 3..0
 0x018          THR_ON        RW      0x01000     detector  bits 19..0
 0x01C          THR_OFF       RW      0x00800     burst     bits 19..0
@@ -369,7 +371,7 @@ Record fields 54, 55    0                            lag 3
 ======================  ===========================  ===========================
 
 ``ID`` keeps the version of release 1.1, so software tells ``bce4`` apart by
-bits 7..0 alone.
+bits 7..0 alone, and ``bce4_a1`` by bits 15..8 (section 9).
 
 The lag range holds 32 words, 0x080 to 0x0FC, and word k is mapped only for
 k below ``NUM_LAGS``. A read or write of an unmapped word is answered SLVERR
@@ -390,3 +392,54 @@ Word  Field     ``NUM_LAGS`` = 3             ``NUM_LAGS`` = 4 (``bce4``)
 14    56 .. 59  reserved, 0                  reserved, 0
 15    60 .. 63  reserved, 0                  reserved, 0
 ====  ========  ===========================  ===========================
+
+9. Metal fix bce4_a1
+====================
+
+Revision A1 of ``bce4`` (``bce4_a1``) adds an interrupt for every burst that
+takes a new track. It is made on spare cells and metal alone, and it keeps
+the ports, register map, record layout and timing of ``bce4``, cycle for
+cycle, except for the points listed in the following table.
+
+======================  ===========================  =====================================
+Item                    ``bce4``                     ``bce4_a1``
+======================  ===========================  =====================================
+``ID``                  0x0BCE0204                   0x0BCE0304 (version 3)
+``IRQ_STATUS``          bits 3..0                    bit 4 ``TRACK`` added, W1C
+``IRQ_ENABLE``          bits 3..0                    bit 4 added, enables ``TRACK``
+``irq``                 bits 3..0 of the status      bits 4..0 of the status and enable
+                        and enable
+======================  ===========================  =====================================
+
+``TRACK`` is set by every burst that the association writes into a track
+that no match score selected, which is every record with bit 5 of field 12
+set (section 3.1). It is set whether the record is kept or dropped, and
+whatever ``IRQ_COALESCE`` holds, so the coalescing rule of section 6.2 delays
+``RECORD`` but never ``TRACK``. A burst that updates a matched track does not
+set it.
+
+The association registers its result, ``assoc_done`` with
+``assoc_replaced``, at the edge that ends the cycle in which it selects the
+track. The result is 1 during the following cycle, and ``TRACK`` is set at
+the edge that ends that cycle. This is two edges before the edge at which a
+flush of the same record sets ``RECORD``, so with ``HOLDOFF`` 0 and the
+stream idle ``irq`` rises for ``TRACK`` two ``clk_core`` cycles before it
+would rise for ``RECORD``, at the same distance from the setting edge. With
+``HOLDOFF`` set, the ``TRACK`` interrupt comes before the record's word 0 is
+on the stream and before the record is announced.
+
+A write of 1 to bit 4 of ``IRQ_STATUS`` with byte strobe 0 set clears
+``TRACK`` at the edge that ends the cycle in which the core carries out the
+write. A new event in that cycle wins, and the bit stays set. A clear that
+lands in any later cycle takes effect. Writes of 0 to bit 4, and writes
+without strobe 0, leave it unchanged. Bit 4 of ``IRQ_ENABLE`` is read and
+written as bits 3..0. ``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is not 0
+and follows ``TRACK`` with the delay of section 4.2.
+
+A core reset clears ``TRACK`` and bit 4 of ``IRQ_ENABLE``, and the records
+and events of the bursts in progress are lost as in section 5. An AXI reset
+keeps both bits, and ``irq`` follows them again after the reset.
+
+Software tells ``bce4_a1`` from ``bce4`` by the version in bits 15..8 of
+``ID``, which reads 0x0BCE0304. In ``bce4`` and both releases bit 4 of
+``IRQ_STATUS`` and of ``IRQ_ENABLE`` reads 0 and a write to it has no effect.
