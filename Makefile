@@ -266,28 +266,35 @@ ci: check-docs test-check-docs model-test check-cases sim signoff-function place
 # ----------------------------------------------------------------------------
 # Outside CI. The build folder is emptied first. Release 1.0 is rebuilt to
 # GDS on a fixed thread count, with release 1.1 as the ECO on its final
-# layout, and bce4 beside them; the views of each level come before the
-# sign-off runs, which compare them with the released ones in views/,
-# views/1.1/ and views/bce4/. The three sign-off runs go side by side, then
-# each level's own checks. Each step stops the target when it fails.
+# layout, and bce4 beside them. Both layouts must match their checksums
+# before bce4_a1, the metal fix, is made on bce4's. The views of each level
+# come before the sign-off runs, which compare them with the released ones
+# in views/, views/1.1/, views/bce4/ and views/bce4_a1/. Three sign-off runs
+# go side by side, bce4_a1's after bce4's, then each level's own checks.
+# Each step stops the target when it fails.
 SIGNOFF_THREADS := 8
 SIGNOFF_JOBS    := 5
 SIGNOFF_FLAGS   ?=
 
-.PHONY: signoff-release signoff-eco11 signoff-build-release signoff-build-bce4 signoff-checks-release signoff-checks-bce4
+.PHONY: signoff-release signoff-eco11 signoff-build-release signoff-build-bce4 signoff-checks-release signoff-checks-bce4 \
+        signoff-build-bce4-a1 signoff-bce4-levels signoff-checks-bce4-a1
 
 signoff:
 	rm -rf $(BUILD)/*
 	$(MAKE) --no-print-directory -j 2 signoff-build-release signoff-build-bce4
 	$(MAKE) --no-print-directory check-release-layout
-	$(MAKE) --no-print-directory -j 3 signoff-release signoff-eco11 bce4-signoff
+	$(MAKE) --no-print-directory check-bce4-layout
+	$(MAKE) --no-print-directory signoff-build-bce4-a1
+	$(MAKE) --no-print-directory -j 3 signoff-release signoff-eco11 signoff-bce4-levels
 	$(MAKE) --no-print-directory -j 2 signoff-checks-release signoff-checks-bce4
+	$(MAKE) --no-print-directory signoff-checks-bce4-a1
 	@echo "release 1.0 GDS, DEF:  $(BUILD)/eco/bce_top.gds, $(BUILD)/eco/bce_top.def"
 	@echo "release 1.1 GDS, DEF:  $(BUILD)/eco11/eco/bce_top.gds, $(BUILD)/eco11/eco/bce_top.def"
 	@echo "bce4 GDS, DEF:         $(BUILD)/bce4/eco/bce_top.gds, $(BUILD)/bce4/eco/bce_top.def"
-	@echo "sign-off reports:      $(BUILD)/signoff, $(BUILD)/signoff_eco11, $(BUILD)/signoff_bce4"
-	@echo "own checks:            $(BUILD)/checks, $(BUILD)/eco11/checks, $(BUILD)/bce4/checks"
-	@echo "hand-off views:        $(BUILD)/views, $(BUILD)/eco11/views, $(BUILD)/bce4/views"
+	@echo "bce4_a1 GDS, DEF:      $(BUILD)/bce4_a1/eco/bce_top.gds, $(BUILD)/bce4_a1/eco/bce_top.def"
+	@echo "sign-off reports:      $(BUILD)/signoff, $(BUILD)/signoff_eco11, $(BUILD)/signoff_bce4, $(BUILD)/signoff_bce4_a1"
+	@echo "own checks:            $(BUILD)/checks, $(BUILD)/eco11/checks, $(BUILD)/bce4/checks, $(BUILD)/bce4_a1/checks"
+	@echo "hand-off views:        $(BUILD)/views, $(BUILD)/eco11/views, $(BUILD)/bce4/views, $(BUILD)/bce4_a1/views"
 
 signoff-build-release:
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) finish
@@ -298,6 +305,16 @@ signoff-build-release:
 signoff-build-bce4:
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) bce4
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) bce4-views
+
+# The metal fix starts from bce4's layout once its checksums have passed.
+signoff-build-bce4-a1:
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) bce4-a1 bce4-a1-synth
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) bce4-a1-views
+
+# bce4_a1's sign-off follows bce4's, so that no more than three run at once.
+signoff-bce4-levels:
+	$(MAKE) --no-print-directory bce4-signoff
+	$(MAKE) --no-print-directory bce4-a1-signoff
 
 signoff-checks-release:
 	$(MAKE) --no-print-directory THREADS=4 own-checks
@@ -312,6 +329,12 @@ signoff-checks-bce4:
 	$(MAKE) --no-print-directory THREADS=4 bce4-check-views
 	$(MAKE) --no-print-directory THREADS=4 bce4-check-pins bce4-check-floorplan bce4-route-regions
 	$(MAKE) --no-print-directory THREADS=4 bce4-slack-table
+
+signoff-checks-bce4-a1:
+	$(MAKE) --no-print-directory THREADS=4 bce4-a1-own-checks
+	$(MAKE) --no-print-directory THREADS=4 bce4-a1-gate-runs
+	$(MAKE) --no-print-directory THREADS=4 bce4-a1-check-views
+	$(MAKE) --no-print-directory THREADS=4 bce4-a1-timing
 
 # The runs write their figures into one record file, each under its own
 # name. They end at about the same time, so --record is given to one level

@@ -30,6 +30,10 @@ CUTS          = {"Via1": ("Metal1", "Metal2"), "Via2": ("Metal2", "Metal3"), "Vi
 # Gap cut into a held wire at a tap, and the tap pin in its middle, in DEF
 # units. The gap leaves room for a via and its spacing on either side.
 TAP_GAP = 1600
+
+# A net that is cut and also tapped loses only the wiring within this
+# distance of the cut pin, so that its tap stays on wiring that it keeps.
+CUT_RADIUS = 4000
 TAP_PIN = 400
 
 
@@ -278,6 +282,7 @@ class Net:
         words = head.split()
         self.name = words[1]
         self.pins = [tuple(pair.split()) for pair in re.findall(r"\(\s*([^()]+?)\s*\)", head)]
+        self.original = list(self.pins)
         self.properties = []
         self.statements = []
         if rest:
@@ -372,9 +377,10 @@ class Design:
 # ----------------------------------------------------------------------------
 # Connectivity
 # ----------------------------------------------------------------------------
-def connected(design, lef, net, statements):
-    """The pins of a net that its wiring joins, in groups."""
-    nodes = []
+def connected(design, lef, net, statements, extra=()):
+    """The pins of a net that its wiring joins, in groups. Extra shapes count
+    as pins."""
+    nodes = [(layer, rect, ("pin", ("TAP", str(rect)))) for layer, rect in extra]
     for position, statement in enumerate(statements):
         for layer, rect in statement.shapes:
             nodes.append((layer, rect, ("wire", position)))
@@ -468,7 +474,9 @@ def prepare(args):
             parsed[net.name] = [Statement(text, lef, design.vias) for text in net.statements]
         return parsed[net.name]
 
-    # Pins that leave their nets, and cuts of those nets
+    # Pins that leave their nets, and cuts of those nets. A net that also
+    # gains pins keeps its wiring up to its tap.
+    gaining = {escape(target) for _, _, target, _ in moves} & set(design.net_index)
     new_nets = {}
     joined = defaultdict(list)
     cuts = []
@@ -484,7 +492,10 @@ def prepare(args):
         if old is not None:
             statements = statements_of(old)
             pin_rects = [rect for layer, rect in design.pin_shapes(lef, *key) if layer == "Metal1"]
-            removed = prune_stub(design, lef, old, key, statements)
+            tap = taps.get(old.name.replace("\\", ""))
+            anchor = tap[:3] if tap else None
+            radius = CUT_RADIUS if old.name in gaining else None
+            removed = prune_stub(design, lef, old, key, statements, anchor, radius)
             kept = [statement for statement in statements if statement not in removed]
             for statement in removed:
                 if not statement.layers() <= CUT_LAYERS:
@@ -514,7 +525,9 @@ def prepare(args):
     # Every net that lost a pin keeps its other pins joined.
     for name, where, removed in cuts:
         net = design.net_index[name]
-        groups = connected(design, lef, net, statements_of(net))
+        kept = Net([f"    - {name} ;"])
+        kept.pins = [pin for pin in net.original if pin in net.pins]
+        groups = connected(design, lef, kept, statements_of(net))
         if len(groups) > 1:
             fail(f"the cut of {name} at {where} splits it: {groups}")
 
@@ -564,30 +577,40 @@ def prepare(args):
         print(f"branch {branch['net'].replace(chr(92), '')}: {where} -> {pins}")
 
 
-def prune_stub(design, lef, net, pin, statements):
+def prune_stub(design, lef, net, pin, statements, anchor, radius):
     """The wiring that only served a pin: the shapes on its Metal1, then each
-    shape next to them that the other pins do without, back to a junction,
-    a pin or Metal5."""
-    pin_rects = [rect for layer, rect in design.pin_shapes(lef, *pin) if layer == "Metal1"]
+    shape next to them that the other pins and the anchor (a tap of the same
+    net) do without, back to a junction, a pin or Metal5. With a radius, only
+    shapes within it of the pin go."""
+    pin_shapes = design.pin_shapes(lef, *pin)
+    pin_rects = [rect for layer, rect in pin_shapes if layer == "Metal1"]
     removed = [statement for statement in statements
                if any(layer == "Metal1" and overlap(rect, pin_rect)
                       for layer, rect in statement.shapes for pin_rect in pin_rects)]
     rest = Net([f"    - {net.name} ;"])
-    rest.pins = [other for other in net.pins if other != pin]
+    rest.pins = [other for other in net.original if other != pin and other in net.pins]
+    marker = Statement(f"{anchor[0]} ( {anchor[1]} {anchor[2]} ) RECT ( -1 -1 1 1 )", lef, {}) if anchor else None
+    if radius is not None:
+        box = (min(rect[0] for _, rect in pin_shapes) - radius, min(rect[1] for _, rect in pin_shapes) - radius,
+               max(rect[2] for _, rect in pin_shapes) + radius, max(rect[3] for _, rect in pin_shapes) + radius)
 
     def touches(first, second):
         return any(a[0] == b[0] and overlap(a[1], b[1]) for a in first.shapes for b in second.shapes)
+
+    def near(statement):
+        return radius is None or all(box[0] <= rect[0] and rect[2] <= box[2] and box[1] <= rect[1] and rect[3] <= box[3]
+                                     for _, rect in statement.shapes)
 
     changed = True
     while changed:
         changed = False
         for statement in statements:
-            if statement in removed or not statement.layers() <= CUT_LAYERS:
+            if statement in removed or not statement.layers() <= CUT_LAYERS or not near(statement):
                 continue
             if not any(touches(statement, gone) for gone in removed):
                 continue
             trial = [other for other in statements if other is not statement and other not in removed]
-            if len(connected(design, lef, rest, trial)) <= 1:
+            if len(connected(design, lef, rest, trial, marker.shapes if marker else ())) <= 1:
                 removed.append(statement)
                 changed = True
     return removed

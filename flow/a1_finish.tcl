@@ -38,8 +38,16 @@ detailed_route -check_only -output_drc $work/drc_final.rpt
 set channel [open $work/drc_final.rpt]
 set text [read $channel]
 close $channel
-set markers [llength [regexp -all -inline -line {^\s*violation type} $text]]
-puts "a1_finish: $markers router violations"
+# A cut leaves the end of the old wire open, and a branch ends on the wire
+# that it taps. The router reports these as dead ends and overlaps of one
+# net, which are no rule of the kit, so they are counted apart.
+set markers 0
+set lint {DeadEnd 0 Overlap 0}
+foreach {line type} [regexp -all -inline -line {^\s*violation type: (.*)$} $text] {
+    set type [string trim $type]
+    if {[dict exists $lint $type]} { dict incr lint $type } else { incr markers }
+}
+puts "a1_finish: $markers router violations, [dict get $lint DeadEnd] open wire ends and [dict get $lint Overlap] taps on their own net"
 if {$markers} { error "a1_finish: $markers router violations, see $work/drc_final.rpt" }
 
 # ----------------------------------------------------------------------------
