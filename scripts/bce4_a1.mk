@@ -161,10 +161,33 @@ BCE4_A1_TRIAL := $(BUILD)/bce4_a1_trial
 
 bce4-a1-trial: bce4
 	$(MAKE) --no-print-directory check-bce4-layout
-	@mkdir -p $(BCE4_A1_TRIAL)/change
+	rm -rf $(BCE4_A1_TRIAL) && mkdir -p $(BCE4_A1_TRIAL)/change
 	$(call a1_change,$(BCE4_A1_TRIAL)/change,tests/cases/a1_trial_changes.txt)
 	BCE_BUILD=$(BCE4_A1_TRIAL) BCE_A1_WORK=$(BCE4_A1_TRIAL)/change $(call PNR,$(BCE4_A1_TRIAL)/change,flow/a1_finish.tcl)
 	sed -e 's|"build/bce4_a1/eco/|"$(BCE4_A1_TRIAL)/eco/|' -e 's|^name *= "bce4_a1"|name    = "bce4_a1_trial"|' \
 	    signoff/bce4_a1.toml > $(BCE4_A1_TRIAL)/trial.toml
 	signoff run $(BCE4_A1_TRIAL)/trial.toml --only frozen -v --out $(BCE4_A1_TRIAL)/signoff > $(BCE4_A1_TRIAL)/frozen.log 2>&1; \
 	    status=$$?; grep "^PASS\|^FAIL\|pass \|fail \|^figures\|^SIGNOFF" $(BCE4_A1_TRIAL)/frozen.log; exit $$status
+
+# A tap on Metal5 must stop the change, and so must a branch left without
+# its wiring when it is spliced.
+.PHONY: test-bce4-a1-change
+test-bce4-a1-change:
+	@test -f $(BCE4_A1_TRIAL)/change/routed.def || { echo "make bce4-a1-trial first"; false; }
+	rm -rf $(BCE4_A1_TRIAL)/bad && mkdir -p $(BCE4_A1_TRIAL)/bad/metal5 $(BCE4_A1_TRIAL)/bad/open
+	sed 's/^tap \(.*\) Metal3 /tap \1 Metal5 /' tests/cases/a1_trial_changes.txt > $(BCE4_A1_TRIAL)/bad/metal5/changes.txt
+	@! cmp -s tests/cases/a1_trial_changes.txt $(BCE4_A1_TRIAL)/bad/metal5/changes.txt || { echo "the tap was not moved"; false; }
+	@if python3 flow/a1_eco.py prepare --def $(BCE4)/eco/bce_top.def --changes $(BCE4_A1_TRIAL)/bad/metal5/changes.txt \
+	    $(addprefix --lef ,$(A1_LEFS)) --out $(BCE4_A1_TRIAL)/bad/metal5 > $(BCE4_A1_TRIAL)/bad/metal5.log 2>&1; then \
+	    echo "the change took a tap on Metal5"; exit 1; fi
+	@grep -q "tap of .* on Metal5, not on Metal2 Metal3 Metal4" $(BCE4_A1_TRIAL)/bad/metal5.log || \
+	    { cat $(BCE4_A1_TRIAL)/bad/metal5.log; echo "the change failed for another reason"; exit 1; }
+	cp $(BCE4_A1_TRIAL)/change/patched.def $(BCE4_A1_TRIAL)/change/branches.json $(BCE4_A1_TRIAL)/bad/open/
+	awk '/^    - a1_branch_0 /{print "    - a1_branch_0 ( PIN a1_branch_0 ) + USE SIGNAL ;"; skip=1; next} \
+	     skip && /;$$/{skip=0; next} !skip' $(BCE4_A1_TRIAL)/change/routed.def > $(BCE4_A1_TRIAL)/bad/open/routed.def
+	@! cmp -s $(BCE4_A1_TRIAL)/change/routed.def $(BCE4_A1_TRIAL)/bad/open/routed.def || { echo "the branch kept its wiring"; false; }
+	@if python3 flow/a1_eco.py splice $(addprefix --lef ,$(A1_LEFS)) --out $(BCE4_A1_TRIAL)/bad/open \
+	    > $(BCE4_A1_TRIAL)/bad/open.log 2>&1; then echo "the splice took a branch without wiring"; exit 1; fi
+	@grep -q "branch a1_branch_0 of .* has no wiring" $(BCE4_A1_TRIAL)/bad/open.log || \
+	    { cat $(BCE4_A1_TRIAL)/bad/open.log; echo "the splice failed for another reason"; exit 1; }
+	@echo "the change rejects a tap on Metal5 and a branch without wiring, as it should"
