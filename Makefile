@@ -334,7 +334,7 @@ signoff-checks-bce4-a1:
 	$(MAKE) --no-print-directory THREADS=4 bce4-a1-own-checks
 	$(MAKE) --no-print-directory THREADS=4 bce4-a1-gate-runs
 	$(MAKE) --no-print-directory THREADS=4 bce4-a1-check-views
-	$(MAKE) --no-print-directory THREADS=4 bce4-a1-timing
+	$(MAKE) --no-print-directory THREADS=4 bce4-a1-timing bce4-a1-masks
 
 # The runs write their figures into one record file, each under its own
 # name. They end at about the same time, so --record is given to one level

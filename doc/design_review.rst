@@ -163,3 +163,43 @@ No.  Failing case                                 Severity  Fix                 
      gate as closed although ``scan_en`` holds              count as gated                                      and the spare list with each flop's
      its test enable at 1                                                                                       clock (``make bce4-spares``)
 ===  ===========================================  ========  ==================================================  ======================================
+
+6. Review of the metal fix bce4_a1
+==================================
+
+The plan of revision A1 of ``bce4`` (level ``bce4_a1``) was read before its
+change list was written: the method of the metal-only change, the start
+layout, antenna and hold repair with spare cells alone, and the memory of
+``make signoff`` with a fourth level. The findings continue the numbering
+and are listed in the following table. Run r22 is the trial of the method
+and the first layout and sign-off of ``bce4_a1``, and run r23 the ``make
+signoff`` over all four levels.
+
+===  ===========================================  ========  ==================================================  ======================================
+No.  Failing case                                 Severity  Fix                                                 Covered by
+===  ===========================================  ========  ==================================================  ======================================
+25   The nets that the fix joins already use      serious   every existing net keeps its released wiring and    sign-off ``frozen`` with
+     Metal5 (every clock leaf, ``assoc_done``,              is cut or tapped only on Metal1 to Metal4 where     ``base_layers`` and the six held
+     the read selects), and the release's ECO               it has a shape; branches are routed on Metal2 to    layers, and the ``nets_rerouted``
+     route destroys a changed net's wire and                Metal4 in a session of their own with every other   goal at the 32 nets that the change
+     lets the router move its neighbours, so                net held as special wiring, and spliced into the    list touches (runs r22 and r23);
+     holding Metal5 and Via4 would fail                     released DEF (``flow/a1_eco.py``); the method was   the trial on one spare inverter
+     ``frozen``                                             tried on one spare inverter first                   (``make bce4-a1-trial``)
+26   ``bce4``'s layout has no checksums, so a     serious   ``bce4`` was rebuilt from dfaa703 and from main     ``make check-bce4-layout`` and its
+     rebuild that drifted would pass ``frozen``             and the two compared; the GDS merge writes no       failing case
+     with masks that fit no released base                   dates; sums of the floorplan, placed and final      (``make test-check-bce4-layout``),
+                                                            DEF, final netlist and GDS are committed, and the   ahead of the A1 stage in ``make
+                                                            A1 stage starts only after they pass                bce4-a1`` and ``make signoff``
+27   Antenna and slew repair add diodes and       serious   the A1 stage has no repair at all and fails on an   the stage's antenna check and
+     buffers, which break ``base_layers``                   antenna violation or a router violation; branches   sign-off ``antenna``, ``drc`` and
+                                                            were kept short by choosing the spare groups next   ``frozen`` (run r22: no antenna
+                                                            to the register unit and taps near the new pins,    violation, longest branch on
+                                                            so that no jumper or spare buffer was needed        ``assoc_replaced``)
+28   Hold with spare cells only: crossing         serious   inputs from ``clk_axi`` are tapped after the        ``make bce4-a1-timing`` before and
+     inputs need delay, and a moved flop's scan             release's hold buffers; the two moved flops take    after routing, sign-off slack in both
+     link launches on another leaf                          the leaf of the register unit that clocks           modes at the fast corner, the scan
+                                                            ``irq_status`` and ``irq_enable``, so their clock   shift through every chain
+                                                            and their chain neighbours' stay within a few ps    (``make bce4-a1-own-checks``)
+29   A fourth full sign-off beside three runs     minor     ``bce4_a1``'s sign-off runs after ``bce4``'s in     run r23
+     the machine out of memory (run r20)                    ``make signoff``, never as a fourth at once
+===  ===========================================  ========  ==================================================  ======================================

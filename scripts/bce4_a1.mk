@@ -144,6 +144,15 @@ bce4-a1-timing: $(BCE4_A1)/finish/bce_top.v
 	done
 
 # ----------------------------------------------------------------------------
+# Masks against bce4
+# ----------------------------------------------------------------------------
+.PHONY: bce4-a1-masks
+bce4-a1-masks: $(BCE4_A1)/finish/bce_top.odb
+	$(PYTHON_EXE) scripts/mask_diff.py $(BCE4)/eco/bce_top.gds $(BCE4_A1)/eco/bce_top.gds --top bce_top \
+	    --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(BCE4_A1)/masks.txt
+	@grep -v " 0$$" $(BCE4_A1)/masks.txt
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 BCE4_A1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
