@@ -173,3 +173,4 @@ $(BCE4)/eco/bce_top.png: $(BCE4)/eco/bce_top.odb flow/image.tcl
 doc/bce4_routed.png: $(BCE4)/eco/bce_top.png
 	convert $< -resize 480x -colors 32 $@
 include scripts/bce4_route.mk
+include scripts/bce4_a1_changes.mk
