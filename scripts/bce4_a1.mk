@@ -18,6 +18,8 @@ A1_LEFS     := $(A1_PLATFORM)/lef/sg13g2_tech.lef $(A1_PLATFORM)/lef/sg13g2_stdc
                                                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef))
 A1_FLOW     := flow/a1_eco.py flow/a1_route.tcl flow/settings.tcl flow/kit.tcl
 
+include scripts/bce4_a1_changes.mk
+
 # ----------------------------------------------------------------------------
 # The change on the released layout
 # ----------------------------------------------------------------------------
