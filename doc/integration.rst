@@ -529,3 +529,75 @@ r21). With interrupt coalescing on at 30% occupancy (``LEVEL`` 8,
 ``HOLDOFF`` 3) they take 44.6% (``make bce4-power``, run r21).
 The sign-off figures of this layout (timing, static drop, power) come from
 run r21.
+
+12.1 Extraction of the hand-off parasitics
+------------------------------------------
+
+The hand-off SPEF of ``bce4`` and of ``bce4_a1`` comes from the extraction of
+``flow/extract.tcl`` without the factor of 0.975 that ``bce4``'s stage
+extractions take, so its capacitance reads about 2.6% higher than the one
+that ``bce4``'s flow timed. The views check passes on it within 8.0 ps, so it was left as
+it is for both levels. A chip top that times the block on it sees slightly
+pessimistic setup and slightly optimistic hold inside the block.
+
+13. Metal fix bce4_a1
+=====================
+
+``bce4_a1`` is revision A1 of ``bce4``. It adds the ``TRACK`` interrupt
+(interface specification, section 9) by rewiring 13 spare cells in Metal1 to
+Metal4 of ``bce4``'s released layout, so every cell and base layer, Metal5
+and the top metals stay as ``bce4`` released them. ``signoff run
+signoff/bce4_a1.toml`` gives SIGNOFF PASS on the layout of run r22, with
+``frozen`` holding the base layers and the six upper layers. What software
+and the chip top see is listed in the following table.
+
+===========================  ===========================  ===========================
+Item                         ``bce4`` (A0)                ``bce4_a1`` (A1)
+===========================  ===========================  ===========================
+``ID``                       0x0BCE0204                   0x0BCE0304
+``IRQ_STATUS``               bits 3..0                    bit 4 ``TRACK`` added (W1C)
+``IRQ_ENABLE``               bits 3..0                    bit 4 added
+Ports, pins, outline         as released                  unchanged
+Abstract                     ``views/bce4``               the same lines, pins listed
+                                                          in another order
+Timing views                 ``views/bce4``               ``views/bce4_a1``
+===========================  ===========================  ===========================
+
+The masks that differ between the A0 and A1 GDS were listed by ``make
+bce4-a1-masks`` layer by layer, and are given in the following table. Every
+other layer, the base layers, Metal5, Via4, TopVia1 and TopMetal1 included,
+is the same, and no cell is placed differently.
+
+===========  ========  ================================
+Layer        GDS       Shapes or placed vias that differ
+===========  ========  ================================
+Metal1       8/0       25 (the pads of new Via1)
+Via1         19/0      25
+Metal2       10/0      215
+Via2         29/0      79
+Metal3       30/0      318
+Via3         49/0      89
+Metal4       50/0      173
+===========  ========  ================================
+
+The spares used are those of groups 35 and 20 in the following table.
+``views/bce4_a1/bce_top_spares.txt`` lists every spare after the fix and,
+for each used one, the nets on its pins.
+
+=====  ===========================================================  ============================================
+Group  Used                                                         Left for the next fix
+=====  ===========================================================  ============================================
+35     both flops (``IRQ_STATUS[4]``, ``IRQ_ENABLE[4]``), both      buffer, ``xor2_1``, both ``nor2_2``
+       inverters, both ``nand2_2``, ``a21oi_1``, ``o21ai_1``,
+       ``mux2_1``
+20     ``nand2_2``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``            both flops, buffer, both inverters,
+                                                                    ``nand2_2``, both ``nor2_2``, ``xor2_1``
+=====  ===========================================================  ============================================
+
+Of the 520 spares that are not ties, 507 are left. The two moved flops take
+``clknet_leaf_10__00627_``, the leaf of the register unit's gated clock that
+also clocks ``irq_status[0]`` and ``[2]``, and stay on their scan chains
+with the core reset. At the fast corner their clock arrives at 1.085 ns,
+within 0.008 ns of the ``irq_status`` and ``irq_enable`` flops, and the
+sign-off figures (setup +0.644 ns, hold +0.074 ns, 67.38 mW, insertion
+2.450 ns on ``clk_core``) equal ``bce4``'s of run r21 (run r22).

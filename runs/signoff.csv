@@ -27,6 +27,20 @@ bce4,setup_slack_ns,0.644092
 bce4,synth_cells,45818
 bce4,timed_endpoints,49664
 bce4,wire_length_um,3.53564e+06
+bce4_a1,bench_samples_per_cycle,1
+bce4_a1,cell_area_um2,1.0785e+06
+bce4_a1,core_area_um2,2.76584e+06
+bce4_a1,die_area_um2,2.83673e+06
+bce4_a1,excepted_endpoints,16806
+bce4_a1,exceptions,8
+bce4_a1,hold_slack_ns,0.073711
+bce4_a1,max_delays_ns,28
+bce4_a1,period_ns,8.3333
+bce4_a1,power_mw,67.3785
+bce4_a1,setup_slack_ns,0.644092
+bce4_a1,synth_cells,45397
+bce4_a1,timed_endpoints,49668
+bce4_a1,wire_length_um,3.53841e+06
 bce_eco11,bench_samples_per_cycle,1
 bce_eco11,cell_area_um2,998316
 bce_eco11,core_area_um2,2.40119e+06

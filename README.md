@@ -10,7 +10,9 @@ record per burst to software, which controls it over AXI4-Lite. The block
 has three lags and five SRAMs. Release 1.1 (`bce_eco11`) adds record
 interrupt coalescing as a scripted ECO on release 1.0's final layout. The
 derivative `bce4` has release 1.1's function with a fourth lag and six
-SRAMs, laid out by the release stages with settings of its own.
+SRAMs, laid out by the release stages with settings of its own. Revision
+A1 of `bce4` (`bce4_a1`) adds a new-transmitter interrupt as a metal-only
+fix on `bce4`'s released layout, with its spare cells.
 
 ![Routed layout](doc/bce_eco11_routed.png)
 
@@ -21,8 +23,9 @@ the north edge, and the clock and sample pins at the southwest corner.
 ## Status
 
 The state of each level is given in the following table, with the verdicts
-of `make signoff` over the three levels from a clean checkout of commit
-dfaa703 (run r21). Release 1.1 is the current release of `bce`, and `bce4`
+of `make signoff` over the three released levels from a clean checkout of
+commit dfaa703 (run r21), and that of `bce4_a1` from run r22, a sign-off of
+a working build of commit 51c17f3. Release 1.1 is the current release of `bce`, and `bce4`
 is released with its views in `views/bce4/`.
 
 | Level | Release | Sign-off verdict | Run | Commit | Open |
@@ -30,6 +33,7 @@ is released with its views in `views/bce4/`.
 | `bce` | 1.0, built in run r10 (c70382c) | `SIGNOFF PASS` | r21 | dfaa703 | clock insertion target, clock trunk |
 | `bce_eco11` | 1.1, built in run r13 (e4cf69b) | `SIGNOFF PASS` | r21 | dfaa703 | clock insertion target, clock trunk |
 | `bce4` | `bce4`, built in run r21 (dfaa703) | `SIGNOFF PASS`, also with `--release` | r21 | dfaa703 | clock insertion target, flow against sign-off at hold |
+| `bce4_a1` | not released | `SIGNOFF PASS` | r22 (working build) | 51c17f3 | `make signoff` over four levels not run; clock insertion target |
 
 Both releases are signed off from main, since the lock check of the
 four-lag limits wants every locked file present. The run table and the run
@@ -66,6 +70,24 @@ The targets of `bce4` and its results are listed in the following table.
 | Flow against sign-off, worst slack | 0.1 ns setup, 0.02 ns hold (own) | worst slacks 0.003 and 0.002 ns apart; endpoints within 1 ns -0.079 to +0.096 ns at setup, -0.079 to +0.010 ns at hold, 116 output ports beyond the hold target (physical plan, section 3.5) | `make bce4-slack-table`, `make bce4-wire-table` |
 | Router violations, DRC, LVS, antennas | none | 0, 0, clean, clean | sign-off |
 | Released views equal to the rebuilt ones | equal | `views/bce4` equal, spare list included | sign-off rebuilt |
+
+## Targets of bce4_a1
+
+`bce4_a1` keeps every target of `bce4`, and its sign-off and own-check
+figures equal those of `bce4` above in run r22. The targets of the change
+itself are listed in the following table.
+
+| Target | Limit | `bce4_a1`, run r22 | Source |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off frozen and goals |
+| Base layers, ports, pins, pin order, outline, Metal5 to TopMetal2 | unchanged against `bce4` | unchanged (11 of 11) | sign-off frozen |
+| Nets rerouted | those the change list names, at most 80 | 32 of 32 | sign-off goals |
+| `bce4`'s 20 runs and the 6 TRACK runs | all pass | 26 of 26 on the RTL and on the final netlist | sign-off bench, `make bce4-a1-sim`, `make bce4-a1-gate-runs` |
+| Faults of the RTL patch and of the change list caught | all | 13 of 13, 4 of 4 | sign-off faults, `make test-bce4-a1-changes-faults` |
+| Final netlist equal to the A1 RTL | equivalent | equivalent | sign-off equiv and rtl |
+| Moved flops' clock against their neighbours, fast corner | | 0.008 ns, hold +0.076 ns in both modes | `make bce4-a1-timing` |
+| Masks changed | Metal1 to Metal4, Via1 to Via3 | those seven | `make bce4-a1-masks` |
+| Hand-off views against the routed block | 20 ps per port arc | largest 8.0 ps | `make bce4-a1-check-views` |
 
 ## Targets of releases 1.1 and 1.0
 
@@ -116,7 +138,7 @@ are targets of the project's own, which sign-off does not judge.
 
 | Item | Level | What is open |
 |---|---|---|
-| `clock_insertion` | all three | Clock insertion at the slow corner misses the 2.0 ns target and meets the 2.7 ns limit: 2.254 ns on `clk_core` and 2.127 ns on `clk_axi` in release 1.0, 2.263 and 2.130 ns in release 1.1 (run r14), 2.450 and 2.319 ns in `bce4` (run r21; best 2.334 ns in run r18, with the former spare clock gate). Below the unit gates the depth is the release's. |
+| `clock_insertion` | all four | Clock insertion at the slow corner misses the 2.0 ns target and meets the 2.7 ns limit: 2.254 ns on `clk_core` and 2.127 ns on `clk_axi` in release 1.0, 2.263 and 2.130 ns in release 1.1 (run r14), 2.450 and 2.319 ns in `bce4` (run r21) and `bce4_a1` (run r22; best 2.334 ns in run r18, with the former spare clock gate). Below the unit gates the depth is the release's. |
 | `clock_trunk` | 1.0, 1.1 | The planned trunk with the unit clock gates at its taps is not built (run r09). |
 | `flow_correlation` | `bce4` | The flow's slack lies within -0.079 to +0.096 ns of sign-off's at slow-corner setup, inside the 0.1 ns target, and within -0.079 to +0.010 ns at fast-corner hold, where 116 output ports miss the 0.02 ns target: at a hold check the layout tool's timer reads the clock at a port budget's reference pin late and sign-off's timer early (run r21). |
 
@@ -161,11 +183,21 @@ proves its final netlist equal to the patched RTL. `make bce4`,
 `make bce4-gate-runs`, `make bce4-check-views`, `make bce4-spares`,
 `make bce4-check-pins`,
 `make bce4-route-regions`, `make bce4-slack-table`, `make bce4-wire-table`, `make bce4-survivors` and `make bce4-signoff`
-do the same for `bce4` under `build/bce4/`, and `make check-release-layout`
+do the same for `bce4` under `build/bce4/`, and `make check-bce4-layout`
+compares its layout with the checksums of run r22. `make bce4-a1`,
+`make bce4-a1-views`, `make bce4-a1-own-checks`, `make bce4-a1-gate-runs`,
+`make bce4-a1-check-views`, `make bce4-a1-timing`, `make bce4-a1-masks`,
+`make bce4-a1-sim`, `make bce4-a1-faults`, `make test-bce4-a1-changes-faults`,
+`make bce4-a1-trial` and `make bce4-a1-signoff` do the same for `bce4_a1`
+under `build/bce4_a1/`, and `make check-release-layout`
 compares release 1.0's layout with the checksums of run r13. `make prove-assoc` runs the formal proof of the association unit's
 sweep order. Other targets: `make synth`, `make place`, `make sim`,
 `make cases`, `make lec`, `make check-floorplan`.
 
 Only a `SIGNOFF PASS` of `signoff run signoff/bce_eco11.toml` (release
 1.1) and of `signoff run signoff/bce.toml` (release 1.0) signs the block
-off, and of `signoff run signoff/bce4.toml` the derivative.
+off, of `signoff run signoff/bce4.toml` the derivative, and of `signoff
+run signoff/bce4_a1.toml` its metal fix. `make signoff` now covers all four
+levels, building `bce4_a1` once `bce4`'s layout has passed its checksums
+and running its sign-off after `bce4`'s, so that no more than three run at
+once; it has not yet been run over four levels.
