@@ -259,7 +259,8 @@ test-check-docs:
 # ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
-ci: check-docs test-check-docs model-test check-cases sim signoff-function place check-floorplan test-check-floorplan lec signoff-early eco11-ci bce4-ci
+ci: check-docs test-check-docs model-test check-cases sim signoff-function place check-floorplan test-check-floorplan lec signoff-early eco11-ci bce4-ci \
+    check-bce4-layout test-check-bce4-layout bce4-a1-ci test-bce4-a1-changes-faults bce4-a1-trial test-bce4-a1-change
 
 # ----------------------------------------------------------------------------
 # Full rebuild and sign-off

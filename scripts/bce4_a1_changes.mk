@@ -5,7 +5,7 @@
 .PHONY: bce4-a1-changes bce4-a1-changes-lec test-bce4-a1-changes-faults
 
 BCE4_A1_RTL     := $(patsubst $(RTL_DIR)/%,$(BCE4_A1_SRC)/rtl/%,$(RTL_FILES))
-BCE4_A1_FAULTS  := $(sort $(wildcard tests/faults/bce4_a1/changes/*.sed))
+BCE4_A1_CHANGE_FAULTS  := $(sort $(wildcard tests/faults/bce4_a1/changes/*.sed))
 
 $(BCE4_A1)/synth/bce_top.v: $(BCE4_A1_SRC)/applied
 	$(BCE4_A1_LEVEL) synth
@@ -45,7 +45,7 @@ $(BCE4_A1)/faults/%/bce_top.v: tests/faults/bce4_a1/changes/%.sed $(BCE4_A1_CHAN
 	@if cmp -s $(dir $@)a1_changes.txt $(BCE4_A1_CHANGES); then echo "fault $*: the edit changes nothing"; false; fi
 	$(call A1_NETLIST,$(dir $@)a1_changes.txt,$@) > $(dir $@)summary.txt || { cat $(dir $@)summary.txt; false; }
 
-.SECONDARY: $(patsubst tests/faults/bce4_a1/changes/%.sed,$(BCE4_A1)/faults/%/bce_top.v,$(BCE4_A1_FAULTS))
+.SECONDARY: $(patsubst tests/faults/bce4_a1/changes/%.sed,$(BCE4_A1)/faults/%/bce_top.v,$(BCE4_A1_CHANGE_FAULTS))
 bce4-a1-fault-lec-%: $(BCE4_A1)/faults/%/bce_top.v $(BCE4_A1)/synth/bce_top.v
 	$(call LEC,$(abspath $(BCE4_A1))/faults/$*/lec,$<,$(BCE4_A1_RTL),$(BCE4_A1)/synth/hints)
 
@@ -57,13 +57,13 @@ a1_track_runs = mkdir -p $(2); for run in $(BCE4_A1_NEW_RUNS); do \
     done
 
 test-bce4-a1-changes-faults: $(BCE4_A1)/changes/bce_top.v $(BCE4_A1_SRC)/gate_sim.f $(CHECKS)/cells.v \
-                             $(patsubst tests/faults/bce4_a1/changes/%.sed,$(BCE4_A1)/faults/%/bce_top.v,$(BCE4_A1_FAULTS))
-	@test -n "$(BCE4_A1_FAULTS)" || { echo "no faults under tests/faults/bce4_a1/changes"; false; }
+                             $(patsubst tests/faults/bce4_a1/changes/%.sed,$(BCE4_A1)/faults/%/bce_top.v,$(BCE4_A1_CHANGE_FAULTS))
+	@test -n "$(BCE4_A1_CHANGE_FAULTS)" || { echo "no faults under tests/faults/bce4_a1/changes"; false; }
 	@failed=$$($(call a1_track_runs,$(BCE4_A1)/changes/bce_top.v,$(BCE4_A1)/faults/control)); \
 	    test -z "$$failed" || { echo "the committed change list fails $$failed"; exit 1; }
-	@for fault in $(notdir $(basename $(BCE4_A1_FAULTS))); do \
+	@for fault in $(notdir $(basename $(BCE4_A1_CHANGE_FAULTS))); do \
 	    failed=$$($(call a1_track_runs,$(BCE4_A1)/faults/$$fault/bce_top.v,$(BCE4_A1)/faults/$$fault/runs)); \
 	    test -n "$$failed" || { echo "fault $$fault: every TRACK run passes, not detected"; exit 1; }; \
 	    echo "fault $$fault: detected by" $$failed; \
 	done
-	@echo "change list faults: all $(words $(BCE4_A1_FAULTS)) detected, the committed list passes every TRACK run"
+	@echo "change list faults: all $(words $(BCE4_A1_CHANGE_FAULTS)) detected, the committed list passes every TRACK run"

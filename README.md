@@ -159,7 +159,11 @@ placement with the floorplan check, proves the placed netlist equal to the
 RTL and runs the sign-off's early constraint checks. Release 1.1 gets the
 same checks short of the layout, on the patched sources, and the proof of
 its holdoff timer. `bce4` gets them on its four-lag copy, with the
-sign-off's bench alone of the function checks.
+sign-off's bench alone of the function checks. It then builds `bce4` to
+GDS and checks its layout against the committed sums with their failing
+case, runs `bce4_a1`'s model, case, run and RTL fault checks and the faults
+of its change list, and repeats the trial of the metal-fix method with
+sign-off's frozen check and the method's failing cases.
 
 `make signoff` empties the build folder, rebuilds release 1.0 to GDS on 8
 threads with release 1.1 on top of it and `bce4` beside them, writes the
