@@ -101,7 +101,14 @@ with ``frozen`` 11 of 11 (``base_layers``, ports, pins, pin order, outline
 and the six held layers), the goals 7 of 7 (no cell added, removed, resized
 or moved, 32 nets rerouted against the goal of 32), ``equiv`` against the
 resynthesized A1 RTL, ``rtl``, and the 13 RTL faults caught. Its 14 figures
-were recorded in ``runs/signoff.csv``. Setup and hold, clock, power and drop
+were recorded in ``runs/signoff.csv``. ``signoff run signoff/bce4_a1.toml
+--release`` on the same build, in the working tree between commits 00d78d3
+and cfdecfc, whose changes since 51c17f3 leave the A1 build's inputs alone,
+gave::
+
+    SIGNOFF PASS bce4_a1: 33 passed; not applicable: levels
+
+with the record check 16 of 16 against the figures just recorded. Setup and hold, clock, power and drop
 figures equal ``bce4``'s of run r21 (setup +0.644 ns, hold +0.074 ns,
 67.38 mW), since only 32 nets changed.
 
@@ -122,7 +129,7 @@ no cell placed differently.
 ==========
 
 ``make signoff`` over the four levels from a clean checkout was not run in
-this session, so ``bce4_a1``'s figures come from a working build, and the
-release run (``--release``) ran on the same build. ``bce4``'s hand-off
+this session, so ``bce4_a1``'s figures and its release run come from a
+working build, and ``bce4_a1`` is not released. ``bce4``'s hand-off
 extraction still lacks the 0.975 factor of its stage extraction (integration
 notes, section 13).

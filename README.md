@@ -33,7 +33,7 @@ is released with its views in `views/bce4/`.
 | `bce` | 1.0, built in run r10 (c70382c) | `SIGNOFF PASS` | r21 | dfaa703 | clock insertion target, clock trunk |
 | `bce_eco11` | 1.1, built in run r13 (e4cf69b) | `SIGNOFF PASS` | r21 | dfaa703 | clock insertion target, clock trunk |
 | `bce4` | `bce4`, built in run r21 (dfaa703) | `SIGNOFF PASS`, also with `--release` | r21 | dfaa703 | clock insertion target, flow against sign-off at hold |
-| `bce4_a1` | not released | `SIGNOFF PASS` | r22 (working build) | 51c17f3 | `make signoff` over four levels not run; clock insertion target |
+| `bce4_a1` | not released | `SIGNOFF PASS`, also with `--release` | r22 (working build) | 51c17f3 | `make signoff` over four levels not run; clock insertion target |
 
 Both releases are signed off from main, since the lock check of the
 four-lag limits wants every locked file present. The run table and the run
