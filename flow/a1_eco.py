@@ -22,10 +22,6 @@ from collections import defaultdict
 CUT_LAYERS    = {"Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"}
 BRANCH_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"}
 TAP_LAYERS    = {"Metal2", "Metal3", "Metal4"}
-METALS        = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-CUTS          = {"Via1": ("Metal1", "Metal2"), "Via2": ("Metal2", "Metal3"), "Via3": ("Metal3", "Metal4"),
-                 "Via4": ("Metal4", "Metal5"), "TopVia1": ("Metal5", "TopMetal1"),
-                 "TopVia2": ("TopMetal1", "TopMetal2")}
 
 # Gap cut into a held wire at a tap, and the tap pin in its middle, in DEF
 # units. The gap leaves room for a via and its spacing on either side.
