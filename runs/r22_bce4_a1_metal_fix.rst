@@ -125,6 +125,11 @@ flop left on its old clock after 23 minutes.
 Metal2, Via2, Metal3, Via3 and Metal4 changed, every other layer equal, and
 no cell placed differently.
 
+The routed layout of ``bce4_a1`` is drawn in ``doc/bce4_a1_routed.png``
+(``make doc/bce4_a1_routed.png``). At this scale it cannot be told from
+``bce4``'s, since the branches are a few short wires around the register
+unit.
+
 5. Not run
 ==========
 

@@ -202,3 +202,12 @@ test-bce4-a1-change:
 	@grep -q "branch a1_branch_0 of .* has no wiring" $(BCE4_A1_TRIAL)/bad/open.log || \
 	    { cat $(BCE4_A1_TRIAL)/bad/open.log; echo "the splice failed for another reason"; exit 1; }
 	@echo "the change rejects a tap on Metal5 and a branch without wiring, as it should"
+
+# ----------------------------------------------------------------------------
+# Picture of bce4_a1
+# ----------------------------------------------------------------------------
+$(BCE4_A1)/eco/bce_top.png: $(BCE4_A1)/eco/bce_top.odb flow/image.tcl
+	BCE_DEF=$(BCE4_A1)/eco/bce_top.def BCE_IMAGE=$@ openroad -exit flow/image.tcl > $(BCE4_A1)/eco/image.log 2>&1
+
+doc/bce4_a1_routed.png: $(BCE4_A1)/eco/bce_top.png
+	convert $< -resize 480x -colors 32 $@
