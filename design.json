@@ -48,6 +48,7 @@
   "bench": {
     "top": "bce_tb",
     "files": [
+      "rtl/bce_pkg.sv",
       "tb/bce_tb.sv"
     ],
     "inc": [],

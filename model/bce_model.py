@@ -6,17 +6,24 @@ import os
 import re
 
 
-# Sizing parameter, taken from the RTL package so that both follow one value
-def package_num_lags():
+# Sizing and release, taken from the RTL package so that both follow one value
+def package_value(name):
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl', 'bce_pkg.sv')
     with open(path) as package:
-        found = re.search(r'parameter\s+int\s+NUM_LAGS\s*=\s*(\d+)\s*;', package.read())
+        found = re.search(r"\b%s\s*=\s*(?:\d+'d)?(\d+)\s*;" % name, package.read())
     if not found:
-        raise SystemExit('NUM_LAGS not found in rtl/bce_pkg.sv')
+        raise SystemExit('%s not found in rtl/bce_pkg.sv' % name)
     return int(found.group(1))
 
 
-NUM_LAGS = package_num_lags()
+# The model follows release 1.1, so a package of another release is refused
+# rather than followed.
+RELEASE_VERSION = 2
+if package_value('BCE_VERSION') != RELEASE_VERSION:
+    raise SystemExit('rtl/bce_pkg.sv gives ID version %d, the model is version %d'
+                     % (package_value('BCE_VERSION'), RELEASE_VERSION))
+
+NUM_LAGS = package_value('NUM_LAGS')
 TRACKS = 12
 SLOTS = 32
 TEMPLATES = 16
@@ -49,6 +56,7 @@ TS_HI = 0x038
 BURST_CNT = 0x03C
 DROP_CNT = 0x040
 BLOCK_CNT = 0x044
+IRQ_COALESCE = 0x048
 LAG_BASE = 0x080
 TRK_BASE = 0x100
 RESULT_BASE = 0x1C0
@@ -333,6 +341,15 @@ class Engine:
         self.burst_cnt = 0
         self.drop_cnt = 0
         self.block_cnt = 0
+        self.level = 1
+        self.holdoff = 0
+
+        self.pending_records = 0
+        self.first_record = None
+        self.timer_live = False
+        self.write_flush = None
+        self.record_settle = 0
+        self.flush_watch = []
 
         self.ts = 0
         self.n = 0
@@ -369,6 +386,14 @@ class Engine:
         self.t_lo += cycles
         self.t_hi += cycles + slack
         self.pending = [p for p in self.pending if p.deadline >= self.t_lo]
+        if slack:
+            self._slack(slack)
+        if self.pending_records:
+            window = self._flush_window()
+            if window is not None and self.t_lo >= window[1]:
+                self._flush()
+        if self.flush_watch:
+            self.flush_watch = [w for w in self.flush_watch if w[1] >= self.t_lo]
 
     def _event(self, kind):
         for pending in self.pending:
@@ -410,6 +435,14 @@ class Engine:
         self.pending = []
         self.axi_free = self.t_lo
         self.t_hi += slack
+        self._slack(slack)
+
+        # A write that flushes has landed once its response is in, and the
+        # flush follows one cycle later.
+        if self.write_flush is not None:
+            self.write_flush = (self.write_flush[0],
+                                min(self.write_flush[1], self.t_lo + EVENT_SETTLE))
+        self.flush_watch = []
         self.last_wait = self.t_lo
         if self.detector_guard == 'wait':
             self.detector_guard = self.t_lo + SETTING_GAP
@@ -454,6 +487,10 @@ class Engine:
     def irq(self):
         if self.t_lo < self.burst_settle or self.t_lo < self.last_wait + EVENT_SETTLE:
             raise ModelError('irq checked before the status settles')
+        window = self._flush_window()
+        if (self.regs[IRQ_ENABLE] & IRQ_RECORD and window is not None
+                and self.t_lo + EVENT_SETTLE >= window[0]):
+            raise ModelError('irq checked at cycle %d while a record flush is open' % self.t_lo)
         if self.t_lo < self.axi_reset_end + 2 * EVENT_SETTLE:
             raise ModelError('irq checked too soon after an AXI reset')
         if any(p.deadline >= self.t_lo for p in self.pending):
@@ -652,7 +689,7 @@ class Engine:
             'cycle': self.line_cycle, 'words': words,
         }
         if not dropped:
-            self.irq_status |= IRQ_RECORD
+            self._complete()
             self.records.append(('REC', self.line_cycle, words))
         return summary
 
@@ -806,13 +843,121 @@ class Engine:
         return lo, hi
 
     # ------------------------------------------------------------------------
+    # Record interrupt coalescing
+    # ------------------------------------------------------------------------
+    # The count is exact, but the cycle of a flush is only known as a window
+    # of the lower time bound. Inside it RECORD is masked in reads, and
+    # anything whose outcome would depend on the flush stops the generator.
+    def _complete(self):
+        window = self._flush_window()
+        if window is not None and self.t_lo + CLOSE_SETTLE >= window[0]:
+            raise ModelError('record completes at cycle %d while a flush is open' % self.t_lo)
+        self.record_settle = self.t_lo + CLOSE_SETTLE
+        self._event('record')
+
+        count = self.pending_records + 1
+        if count >= self.level or self.holdoff == 0:
+            self._flush()
+            return
+        if self.pending_records == 0:
+            self.first_record = {'lo': self.t_lo, 'hi': self.t_lo + CLOSE_SETTLE, 'slack': 0}
+            self.timer_live = True
+        self.pending_records = count
+        self._watch_flush()
+
+    def _flush(self):
+        self.irq_status |= IRQ_RECORD
+        self.pending_records = 0
+        self.first_record = None
+        self.timer_live = False
+        self.write_flush = None
+
+    def _timer_window(self):
+        # The timer starts in the cycle after the first completion and the
+        # flush cycle is the one in which it has reached HOLDOFF x 256.
+        first = self.first_record
+        length = self.holdoff * 256 + 1
+        lo = max(first['lo'], first['lo'] + length - first['slack'])
+        return lo - EVENT_SETTLE, first['hi'] + length + EVENT_SETTLE
+
+    def _flush_window(self):
+        if not self.pending_records:
+            return None
+        parts = []
+        if self.timer_live:
+            parts.append(self._timer_window())
+        if self.write_flush is not None:
+            parts.append(self.write_flush)
+        return min(lo for lo, hi in parts), max(hi for lo, hi in parts)
+
+    def _slack(self, cycles):
+        # Real time can run ahead of the lower bound by the slack, so the
+        # timer can end that much earlier in terms of the bound.
+        if self.first_record is not None:
+            self.first_record['slack'] += cycles
+            self._watch_flush()
+
+    def _coalesce_write(self, level, holdoff, deadline):
+        if (level, holdoff) == (self.level, self.holdoff):
+            return
+        if self.t_lo < self.record_settle:
+            raise ModelError('IRQ_COALESCE written at cycle %d while a record completes'
+                             % self.t_lo)
+        self.pending.append(Pending(deadline, guard=('record',)))
+        window = self._flush_window()
+        if window is not None and deadline >= window[0]:
+            raise ModelError('IRQ_COALESCE written at cycle %d while a flush is open' % self.t_lo)
+        lowered = holdoff < self.holdoff
+        self.level = level
+        self.holdoff = holdoff
+        if not self.pending_records:
+            return
+
+        landing = (self.t_lo, deadline + 1 + EVENT_SETTLE)
+        if self.pending_records >= level or holdoff == 0:
+            self.timer_live = False
+            self.write_flush = landing
+        elif lowered:
+            # The flush comes at the later of the landing and the end of the
+            # new time, and where the bounds leave that open both count.
+            timer = self._timer_window()
+            if timer[1] <= landing[0]:
+                self.timer_live = False
+                self.write_flush = landing
+            elif timer[0] < landing[1]:
+                self.write_flush = landing
+        self._watch_flush()
+
+    def _watch_read(self, expect, deadline):
+        window = self._flush_window()
+        if window is not None and self.t_lo < window[1] and deadline >= window[0]:
+            expect.unknown(IRQ_RECORD)
+        self.flush_watch.append((self.t_lo, deadline, expect))
+
+    def _watch_clear(self, deadline):
+        window = self._flush_window()
+        if window is not None and self.t_lo < window[1] and deadline >= window[0]:
+            raise ModelError('RECORD cleared at cycle %d while a flush is open' % self.t_lo)
+        self.flush_watch.append((self.t_lo, deadline, None))
+
+    def _watch_flush(self):
+        window = self._flush_window()
+        if window is None:
+            return
+        for start, deadline, expect in self.flush_watch:
+            if start < window[1] and deadline >= window[0]:
+                if expect is None:
+                    raise ModelError('RECORD cleared at cycle %d while a flush is open' % start)
+                expect.unknown(IRQ_RECORD)
+
+    # ------------------------------------------------------------------------
     # AXI port
     # ------------------------------------------------------------------------
     def _decode(self, addr):
         if addr & 3 or addr > 0xFFF:
             return None
         if addr in (ID, CTRL, STATUS, IRQ_STATUS, TS_LO, TS_HI, BURST_CNT, DROP_CNT,
-                    BLOCK_CNT) or addr in SETTINGS:
+                    BLOCK_CNT, IRQ_COALESCE) or addr in SETTINGS:
             return ('reg', addr)
         if LAG_BASE <= addr < LAG_BASE + 4 * self.num_lags:
             return ('lag', (addr - LAG_BASE) >> 2)
@@ -868,7 +1013,14 @@ class Engine:
             return 0
         if where == IRQ_STATUS:
             self._settled_write(deadline, 'IRQ_STATUS')
-            self.irq_status &= ~(data & byte_mask(strobes) & 0xF)
+            cleared = data & byte_mask(strobes) & 0xF
+            if cleared & IRQ_RECORD:
+                self._watch_clear(deadline)
+            self.irq_status &= ~cleared
+            return 0
+        if where == IRQ_COALESCE:
+            value = merge(self.holdoff << 16 | self.level, data, strobes)
+            self._coalesce_write(value & 0x3F or 1, (value >> 16) & 0xFFFF, deadline)
             return 0
         if where in (DROP_CNT, BLOCK_CNT):
             self._settled_write(deadline, 'counter clear')
@@ -980,7 +1132,7 @@ class Engine:
             return expect
 
         if where == ID:
-            return self._expect(addr, 0x0BCE0100 + self.num_lags, MASK32, 0)
+            return self._expect(addr, 0x0BCE0000 | RELEASE_VERSION << 8 | self.num_lags, MASK32, 0)
         if where == CTRL:
             return self._expect(addr, self.det_en | self.scorer_en << 1, MASK32, 0)
         if where == STATUS:
@@ -988,7 +1140,10 @@ class Engine:
         if where == IRQ_STATUS:
             expect = self._expect(addr, self.irq_status, MASK32, 0)
             expect.watch = {'burst': 0xF}
+            self._watch_read(expect, deadline)
             return expect
+        if where == IRQ_COALESCE:
+            return self._expect(addr, self.holdoff << 16 | self.level, MASK32, 0)
         if where == TS_LO:
             expect = self._expect(addr, self.ts & MASK32, MASK32, 0)
             expect.watch = {'sample': MASK32}

@@ -122,6 +122,162 @@ check('lag 0 by hand', (real, imag), (-1, 386))
 check('lag 0 field', fields[48:50], [0, 97])
 
 # ----------------------------------------------------------------------------
+# Coalescing rule, one cycle at a time
+# ----------------------------------------------------------------------------
+def rule_flushes(level, holdoff, completions, cycles, writes=None):
+    pending = timer = 0
+    flushes = []
+    longest = run = 0
+    for cycle in range(cycles):
+        count = pending + (cycle in completions)
+        if count and (count >= level or holdoff == 0 or timer >= holdoff * 256):
+            flushes.append(cycle)
+            pending = timer = 0
+        else:
+            if pending and holdoff:
+                timer += 1
+            pending = count
+        run = run + 1 if pending else 0
+        longest = max(longest, run)
+        if writes and cycle in writes:
+            level, holdoff = writes[cycle]
+    return flushes, longest
+
+
+check('HOLDOFF 0 flushes every record', rule_flushes(4, 0, {5, 9}, 20)[0], [5, 9])
+check('LEVEL 4 with three records', rule_flushes(4, 1, {10, 20, 30}, 400)[0], [267])
+check('LEVEL 4 with four records', rule_flushes(4, 1, {10, 20, 30, 40}, 400)[0], [40])
+check('count held at most 257 cycles', rule_flushes(4, 1, {10}, 400)[1], 257)
+check('timer cleared by a level flush', rule_flushes(2, 1, {10, 100, 300}, 700)[0], [100, 557])
+check('HOLDOFF lowered below the time run',
+      rule_flushes(4, 4, {10}, 2000, {500: (4, 1)})[0], [501])
+check('HOLDOFF lowered above the time run',
+      rule_flushes(4, 4, {10}, 2000, {200: (4, 1)})[0], [267])
+check('HOLDOFF raised', rule_flushes(4, 1, {10}, 2000, {200: (4, 2)})[0], [523])
+check('HOLDOFF set to 0', rule_flushes(4, 4, {10}, 2000, {50: (4, 0)})[0], [51])
+check('LEVEL lowered to the count', rule_flushes(4, 4, {10, 20}, 2000, {50: (2, 4)})[0], [51])
+check('completion in the cycle of a write',
+      rule_flushes(4, 4, {10, 50}, 2000, {50: (1, 4)})[0], [51])
+
+# ----------------------------------------------------------------------------
+# Coalescing in the model
+# ----------------------------------------------------------------------------
+def small_engine(level, holdoff):
+    engine = bce.Engine(3)
+    for addr, data in ((bce.ALPHA, 0), (bce.HANG, 1), (bce.CTRL, 1),
+                       (bce.IRQ_COALESCE, holdoff << 16 | level)):
+        engine.axi_write(addr, data)
+    engine.wait_axi()
+    engine.idle(64)
+    return engine
+
+
+def small_record(engine, gap=100):
+    for i, q in samples:
+        engine.cycle(1, i, q)
+    close = engine.t_lo - 1
+    for k in range(gap):
+        engine.cycle(1, 0, 0)
+    return close
+
+
+def status(engine):
+    expect = engine.axi_read(bce.IRQ_STATUS)
+    return expect.value, expect.mask
+
+
+def raises(name, action):
+    try:
+        action()
+    except bce.ModelError:
+        return
+    failures.append('%s: no ModelError' % name)
+
+
+# Register with strobes, and the ID of release 1.1
+engine = bce.Engine(3)
+for data, strobes, value in ((0xFFFFFFFF, 0xF, 0xFFFF003F), (0, 0x1, 0xFFFF0001),
+                             (0x00001200, 0x2, 0xFFFF0001), (0x00ABCDC4, 0x5, 0xFFAB0004)):
+    engine.axi_write(bce.IRQ_COALESCE, data, strobes)
+    check('IRQ_COALESCE after 0x%08x/%x' % (data, strobes),
+          engine.axi_read(bce.IRQ_COALESCE).value, value)
+check('ID', engine.axi_read(bce.ID).value, 0x0BCE0203)
+check('0x04C unmapped', engine.axi_read(0x04C).resp, 2)
+
+# LEVEL 3: the third record flushes and the count starts again.
+engine = small_engine(3, 0x10)
+seen = []
+for number in range(4):
+    small_record(engine)
+    seen.append((engine.pending_records, status(engine)[0]))
+    engine.wait_axi()
+check('LEVEL 3 count and status', seen, [(1, 0), (2, 0), (0, 1), (1, 1)])
+
+# HOLDOFF 1: the flush falls 257 to 321 cycles after the close, widened by
+# 8 each side and, after a wait of two accesses, by their 80 cycles of slack.
+engine = small_engine(63, 1)
+close = small_record(engine, 0)
+check('timer window', engine._flush_window(), (close + 249, close + 329))
+engine.axi_read(bce.CTRL)
+engine.axi_read(bce.CTRL)
+engine.wait_axi()
+check('timer window after slack', engine._flush_window(), (close + 169, close + 329))
+for k in range(100):
+    engine.cycle(1, 0, 0)
+check('before the window', status(engine), (0, bce.MASK32))
+engine.wait_axi()
+for k in range(100):
+    engine.cycle(1, 0, 0)
+check('inside the window', status(engine), (0, bce.MASK32 & ~bce.IRQ_RECORD))
+raises('exact read inside the window', lambda: engine.axi_read(bce.IRQ_STATUS, True))
+raises('RECORD clear inside the window',
+       lambda: engine.axi_write(bce.IRQ_STATUS, bce.IRQ_RECORD))
+engine.wait_axi()
+engine.idle(130)
+check('after the window', (engine.pending_records, status(engine)), (0, (1, bce.MASK32)))
+
+# Whatever the completion time after the close, the flush lies in the window.
+for offset in range(65):
+    flushes = rule_flushes(63, 1, {offset}, 600)[0]
+    if not 249 <= flushes[0] < 329:
+        failures.append('flush at %d misses the window' % flushes[0])
+
+# HOLDOFF written to 0 with two records counted flushes once the write is in.
+engine = small_engine(8, 0x10)
+small_record(engine)
+small_record(engine)
+engine.axi_write(bce.IRQ_COALESCE, 0, 0xC)
+check('flush after a write', engine.write_flush, (engine.t_lo, engine.t_lo + 49))
+engine.wait_axi()
+raises('exact read before the write settles', lambda: engine.axi_read(bce.IRQ_STATUS, True))
+engine.wait_axi()
+engine.idle(8)
+check('HOLDOFF 0 flush', (engine.pending_records, status(engine)[0]), (0, 1))
+
+# A record completing while a flush is open stops the model.
+engine = small_engine(63, 1)
+small_record(engine, 200)
+raises('record inside a flush window', lambda: small_record(engine))
+
+# A drop is not counted. The host takes nothing, so 32 records fill the
+# store at LEVEL 5 and leave a count of 2.
+engine = small_engine(5, 0x100)
+engine.ready_pattern('0')
+for number in range(33):
+    small_record(engine, 50)
+check('drop not counted', (engine.drop_cnt, engine.pending_records, engine.irq_status), (1, 2, 3))
+
+# A core reset clears the count and the register, an AXI reset keeps them.
+engine = small_engine(4, 0x10)
+small_record(engine)
+engine.reset_axi(20)
+check('AXI reset', (engine.pending_records, engine.axi_read(bce.IRQ_COALESCE).value),
+      (1, 0x00100004))
+engine.wait_axi()
+engine.reset_core(16)
+check('core reset', (engine.pending_records, engine.axi_read(bce.IRQ_COALESCE).value), (0, 1))
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 for line in failures:

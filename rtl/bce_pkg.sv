@@ -23,7 +23,7 @@ package bce_pkg;
   // Identification
   // --------------------------------------------------------------------------
   localparam logic [15:0] BCE_PART    = 16'h0BCE;
-  localparam logic [7:0]  BCE_VERSION = 8'd1;
+  localparam logic [7:0]  BCE_VERSION = 8'd2;
 
   // --------------------------------------------------------------------------
   // AXI responses

@@ -98,6 +98,7 @@ module bce_regs
   localparam logic [4:0] REG_BURST_CNT  = 5'h0F;
   localparam logic [4:0] REG_DROP_CNT   = 5'h10;
   localparam logic [4:0] REG_BLOCK_CNT  = 5'h11;
+  localparam logic [4:0] REG_IRQ_COALESCE = 5'h12;
 
   // sixteen rule words per template
   localparam int TABLE_WORDS = NUM_TEMPLATES * 16;
@@ -112,6 +113,7 @@ module bce_regs
   localparam logic [19:0] BURST_MAX_RESET = 20'hFFFFF;
   localparam logic [15:0] BW_THRESH_RESET = 16'h0800;
   localparam logic [11:0] MATCH_THR_RESET = 12'd256;
+  localparam logic [5:0]  LEVEL_RESET     = 6'd1;
 
   // --------------------------------------------------------------------------
   // Software registers
@@ -130,6 +132,8 @@ module bce_regs
   logic [7:0]                     ts_hi_copy;
   logic [15:0]                    drop_count;
   logic [15:0]                    block_count;
+  logic [5:0]                     coalesce_level;
+  logic [15:0]                    coalesce_holdoff;
 
   // --------------------------------------------------------------------------
   // Gated clocks
@@ -155,6 +159,9 @@ module bce_regs
   logic                           block_count_clk;
   logic                           table_clk;
   logic                           read_data_clk;
+  logic                           coalesce_clk;
+  logic                           pending_clk;
+  logic                           holdoff_clk;
 
   assign in_reset = !rst_n;
 
@@ -169,12 +176,13 @@ module bce_regs
   logic                           irq_next;
   logic                           unit_busy;
   logic                           unit_clk;
+  logic                           holdoff_running;
 
   assign copy_stale = (bst_thr_off != thr_off) | (bst_hang != hang) | (bst_burst_max != burst_max);
   assign irq_next   = (irq_status & irq_enable) != 4'b0000;
   assign unit_busy  = req_valid | ack | table_busy | tbl_req | ts_load
                     | open_pulse | close | record_pulse | drop_pulse | blocked_pulse | long_pulse
-                    | (copy_stale & !burst_open) | (irq_next ^ irq_core);
+                    | (copy_stale & !burst_open) | (irq_next ^ irq_core) | holdoff_running;
 
   bce_clock_gate u_unit_gate (
     .clk         (clk),
@@ -216,7 +224,7 @@ module bce_regs
   assign in_result = req_addr[11:6] == 6'b000111;
   assign in_table  = req_addr[11:10] == 2'b01;
 
-  assign mapped    = (in_low & word <= REG_BLOCK_CNT)
+  assign mapped    = (in_low & word <= REG_IRQ_COALESCE)
                    | (in_lag & 32'(word) < NUM_LAGS)
                    | in_track
                    | (in_result & 32'(req_addr[5:2]) < NUM_TRACKS)
@@ -248,13 +256,13 @@ module bce_regs
   // decode, which a writable address never raises. The selects of the
   // read-only registers are left unused.
   logic                           write_start;
-  logic                           write_low [18];
+  logic                           write_low [19];
   logic [NUM_LAGS-1:0]            write_lag;
 
   assign write_start = start & req_write & aligned;
 
   always_comb begin
-    for (int r = 0; r < 18; r++) begin
+    for (int r = 0; r < 19; r++) begin
       write_low[r] = write_start & in_low & word == 5'(r);
     end
     for (int k = 0; k < NUM_LAGS; k++) begin
@@ -599,12 +607,94 @@ module bce_regs
   end
 
   // --------------------------------------------------------------------------
+  // Record interrupt coalescing
+  // --------------------------------------------------------------------------
+  // A write of 0 to LEVEL stores 1, as for LAG[k].
+  logic [5:0]  level_written;
+
+  assign level_written = (coalesce_level & ~strobe_mask[5:0]) | (req_wdata[5:0] & strobe_mask[5:0]);
+
+  bce_clock_gate u_coalesce_gate (
+    .clk         (unit_clk),
+    .enable      (in_reset | write_low[REG_IRQ_COALESCE]),
+    .test_enable (scan_en),
+    .gated_clk   (coalesce_clk)
+  );
+
+  always_ff @(posedge coalesce_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coalesce_level   <= LEVEL_RESET;
+      coalesce_holdoff <= '0;
+    end else begin
+      coalesce_level   <= level_written == 6'd0 ? 6'd1 : level_written;
+      coalesce_holdoff <= (coalesce_holdoff & ~strobe_mask[31:16]) | (req_wdata[31:16] & strobe_mask[31:16]);
+    end
+  end
+
+  // Completed records not yet announced, and the cycles since the first of
+  // them. The count never passes LEVEL, which is at most 63, and the timer
+  // stops at HOLDOFF x 256, which is below 2^24.
+  logic [5:0]  pending_records;
+  logic [23:0] holdoff_timer;
+  logic        holdoff_carry;
+  logic [5:0]  pending_next;
+  logic        pending_flush;
+
+  assign pending_next    = pending_records + 6'(record_pulse);
+  assign holdoff_running = (pending_records != 6'd0) & (coalesce_holdoff != 16'd0);
+  assign pending_flush   = (pending_next != 6'd0)
+                         & ((pending_next >= coalesce_level)
+                            | (coalesce_holdoff == 16'd0)
+                            | (holdoff_timer[23:8] >= coalesce_holdoff));
+
+  bce_clock_gate u_pending_gate (
+    .clk         (unit_clk),
+    .enable      (in_reset | record_pulse | pending_flush),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_records <= '0;
+    end else if (pending_flush) begin
+      pending_records <= '0;
+    end else begin
+      pending_records <= pending_next;
+    end
+  end
+
+  bce_clock_gate u_holdoff_gate (
+    .clk         (unit_clk),
+    .enable      (in_reset | pending_flush | holdoff_running),
+    .test_enable (scan_en),
+    .gated_clk   (holdoff_clk)
+  );
+
+  // The upper 16 bits step on a carry taken one edge early, when the lower
+  // byte reaches 254, so that no adder spans all 24 bits in one cycle. The
+  // carry is 1 exactly while the lower byte is 255.
+  always_ff @(posedge holdoff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff_timer <= '0;
+      holdoff_carry <= 1'b0;
+    end else if (pending_flush) begin
+      holdoff_timer <= '0;
+      holdoff_carry <= 1'b0;
+    end else begin
+      holdoff_timer[7:0]  <= holdoff_timer[7:0] + 8'd1;
+      holdoff_timer[23:8] <= holdoff_timer[23:8] + 16'(holdoff_carry);
+      holdoff_carry       <= holdoff_timer[7:0] == 8'hFE;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Interrupt status
   // --------------------------------------------------------------------------
   logic [3:0] irq_events;
   logic [3:0] irq_clear;
 
-  assign irq_events = {long_pulse, blocked_pulse, drop_pulse, record_pulse};
+  assign irq_events = {long_pulse, blocked_pulse, drop_pulse, pending_flush};
   assign irq_clear  = write_low[REG_IRQ_STATUS] & req_wstrb[0] ? req_wdata[3:0] : 4'b0000;
 
   // A new event wins over a clear of its bit.
@@ -654,6 +744,7 @@ module bce_regs
       REG_BURST_CNT:  low_data = {16'd0, burst_count};
       REG_DROP_CNT:   low_data = {16'd0, drop_count};
       REG_BLOCK_CNT:  low_data = {16'd0, block_count};
+      REG_IRQ_COALESCE: low_data = {coalesce_holdoff, 10'd0, coalesce_level};
       default:        low_data = 32'd0;
     endcase
   end

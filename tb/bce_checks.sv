@@ -153,6 +153,84 @@ module bce_regs_checks (
 endmodule
 
 // ============================================================================
+// Record interrupt coalescing
+// ============================================================================
+module bce_coalesce_checks (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        record_pulse,
+  input logic [5:0]  level,
+  input logic [15:0] holdoff,
+  input logic [5:0]  pending,
+  input logic [23:0] timer,
+  input logic        record_bit
+);
+
+  bit started = 1'b0;
+  int run_length;
+  int run_holdoff;
+  int count;
+  int elapsed;
+  int total;
+  bit flush;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) started <= 1'b1;
+  end
+
+  // Cycles of the present run of a non-zero count. A HOLDOFF raised while
+  // counting extends the run, so the bound takes the largest HOLDOFF in it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_length  <= 0;
+      run_holdoff <= 0;
+    end else if (pending == 6'd0) begin
+      run_length  <= 0;
+      run_holdoff <= 0;
+    end else begin
+      run_length  <= run_length + 1;
+      run_holdoff <= (int'(holdoff) > run_holdoff) ? int'(holdoff) : run_holdoff;
+    end
+  end
+
+  pending_bound: assert property (@(posedge clk) disable iff (!started || rst_n !== 1'b1)
+                                  run_length <= run_holdoff * 256 + 1)
+    else bce_tb.fail($sformatf("white-box %m: count not 0 for %0d cycles with HOLDOFF at most %0d",
+                               $sampled(run_length), $sampled(run_holdoff)));
+
+  // flush rule
+  assign total = count + int'(record_pulse);
+  assign flush = total != 0 && (total >= int'(level) || holdoff == 16'd0 || elapsed >= int'(holdoff) * 256);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count   <= 0;
+      elapsed <= 0;
+    end else if (flush) begin
+      count   <= 0;
+      elapsed <= 0;
+    end else begin
+      count   <= total;
+      elapsed <= elapsed + int'(count != 0 && holdoff != 16'd0);
+    end
+  end
+
+  count_and_timer: assert property (@(posedge clk) disable iff (!started || rst_n !== 1'b1)
+                                    int'(pending) == count && int'(timer) == elapsed)
+    else bce_tb.fail($sformatf("white-box %m: count %0d timer %0d, the rule gives %0d and %0d",
+                               $sampled(pending), $sampled(timer), $sampled(count), $sampled(elapsed)));
+
+  flush_sets_record: assert property (@(posedge clk) disable iff (!started || rst_n !== 1'b1)
+                                      flush |=> record_bit)
+    else bce_tb.fail($sformatf("white-box %m: RECORD clear after a flush"));
+
+  record_from_flush: assert property (@(posedge clk) disable iff (!started || rst_n !== 1'b1)
+                                      $rose(record_bit) |-> $past(flush))
+    else bce_tb.fail($sformatf("white-box %m: RECORD set without a flush"));
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 bind bce_assoc bce_assoc_checks u_assoc_checks (
@@ -199,4 +277,15 @@ bind bce_regs bce_regs_checks u_regs_checks (
   .rst_n         (rst_n),
   .table_busy    (table_busy),
   .table_dropped (table_dropped)
+);
+
+bind bce_regs bce_coalesce_checks u_coalesce_checks (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .record_pulse (record_pulse),
+  .level        (coalesce_level),
+  .holdoff      (coalesce_holdoff),
+  .pending      (pending_records),
+  .timer        (holdoff_timer),
+  .record_bit   (irq_status[0])
 );

@@ -20,13 +20,33 @@ module bce_tb;
   localparam int PrintLimit       = 40;
   localparam int IrqHistory       = 4096;
 
-  localparam logic [11:0] AddrId        = 12'h000;
-  localparam logic [11:0] AddrIrqStatus = 12'h00C;
-  localparam logic [11:0] AddrIrqEnable = 12'h010;
-  localparam logic [11:0] AddrTsLo      = 12'h034;
+  localparam logic [11:0] AddrId          = 12'h000;
+  localparam logic [11:0] AddrCtrl        = 12'h004;
+  localparam logic [11:0] AddrIrqStatus   = 12'h00C;
+  localparam logic [11:0] AddrIrqEnable   = 12'h010;
+  localparam logic [11:0] AddrAlpha       = 12'h014;
+  localparam logic [11:0] AddrHang        = 12'h020;
+  localparam logic [11:0] AddrTsLo        = 12'h034;
+  localparam logic [11:0] AddrDropCount   = 12'h040;
+  localparam logic [11:0] AddrIrqCoalesce = 12'h048;
+  localparam logic [11:0] AddrUnmapped    = 12'h04C;
 
   localparam logic [1:0] RespOkay   = 2'd0;
   localparam logic [1:0] RespSlverr = 2'd2;
+
+  // Bursts of the coalescing runs, with ALPHA 0 and HANG 1: four samples of power 20,000
+  // against THR_ON 4,096, closed by the fifth, which is n1.
+  localparam int         BurstHigh      = 4;
+  localparam logic [9:0] BurstAmplitude = 10'd100;
+  localparam int         BurstPeriod    = 64;
+  localparam int         FinishWindow   = 40;
+
+  // Release 1.0 timing, in clk_core edges from the edge that takes word 0 of a record with the
+  // stream idle and rec_ready high: the irq rise when that record sets RECORD (word 0 on an even
+  // or an odd edge), and the latest W1C handshake whose clear lands in the record's completion
+  // cycle. A flush in a record's completion cycle must keep both.
+  localparam int RecordIrqLag [2] = '{2, 1};
+  localparam int ClearInCompletion = -6;
 
   // ==========================================================================
   // Types
@@ -230,6 +250,51 @@ module bce_tb;
   int         irq_low_from [$];
   int         irq_low_to [$];
   int         irq_low_line [$];
+  int         irq_rises [$];
+  int         irq_rise_count = 0;
+  bit         irq_before     = 1'b0;
+
+  // Coalescing runs: records are counted, not compared
+  bit          directed         = 1'b0;
+  string       run_names [$];
+  string       scenario         = "";
+  int          burst_starts [$];
+  int          burst_closes [$];
+  int          last_close       = -1000;
+  int          word0_latency    = -1;
+  int          word0_edge       = 0;
+  int          records_streamed = 0;
+  int          sequence_next    = 0;
+  int          sequence_gaps    = 0;
+  int          write_edge       = 0;
+  logic [31:0] read_value       = '0;
+  bit          isr_on           = 1'b0;
+  int          rises_served     = 0;
+
+  // Flush rule in record time: a completion counts at the edge of its word 0, and a write lands at its
+  // handshake less ClearInCompletion. Only valid with the stream idle and rec_ready high.
+  typedef struct {
+    int          at;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } landing_t;
+
+  bit       model_on        = 1'b0;
+  int       model_pending   = 0;
+  int       model_timer     = 0;
+  int       model_level     = 1;
+  int       model_holdoff   = 0;
+  bit       model_record    = 1'b0;
+  int       model_flushes   = 0;
+  int       model_completions [$];
+  landing_t model_landings [$];
+  int       predicted_rises [$];
+  int       rises_matched   = 0;
+  int       ignore_from     = 0;
+  int       ignore_to       = -1;
+  int       unannounced [$];
+  int       holdoff_bound   = 0;
 
   // ==========================================================================
   // Messages
@@ -277,14 +342,29 @@ module bce_tb;
   // ==========================================================================
   task automatic read_settings();
     string name;
+    string first;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if ($value$plusargs("cases=%s", name)) case_dir = name;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.3333;
     if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 3000000;
     trace = $test$plusargs("trace");
+
+    // A run list such as axi_errors,irq_timer is split at the commas.
+    name = "";
+    foreach (test_name[k]) begin
+      if (test_name[k] == ",") begin
+        run_names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test_name.substr(k, k)};
+      end
+    end
+    run_names.push_back(name);
+    first = run_names[0];
+
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 7;
-      foreach (test_name[k]) seed = seed * 31 + int'(test_name[k]);
+      foreach (first[k]) seed = seed * 31 + int'(first[k]);
     end
     random_state = (seed == 0) ? 32'h1234567 : seed;
     settings_ready = 1'b1;
@@ -325,6 +405,34 @@ module bce_tb;
     end
     $fclose(file);
     return 1'b1;
+  endfunction
+
+  task automatic open_case(string name);
+    case_file = $fopen({case_dir, "/", name, ".case"}, "r");
+    if (case_file == 0) begin
+      fail($sformatf("cannot open %s/%s.case", case_dir, name));
+      finish_run();
+    end
+    if (!load_records({case_dir, "/", name, ".rec"})) finish_run();
+  endtask
+
+  // Case state of a later run of a list
+  function automatic void next_case();
+    directed         = 1'b0;
+    model_on         = 1'b0;
+    isr_on           = 1'b0;
+    draining         = 1'b0;
+    ready_mode       = "1";
+    case_line        = 0;
+    sample_count     = 0;
+    last_valid_cycle = 0;
+    irq_expect       = -1;
+    word             = 0;
+    held             = 1'b0;
+    sample_wanted.delete();
+    sample_cycle.delete();
+    burst_starts.delete();
+    burst_closes.delete();
   endfunction
 
   // Next event of the case file; comment and blank lines are skipped.
@@ -373,6 +481,11 @@ module bce_tb;
     adc_q     = value[25:16];
   endtask
 
+  task automatic drive_gap();
+    if (directed) drive_sample();
+    else drive_idle(1'b0);
+  endtask
+
   function automatic void add_reset(bit core, bit startup, int assert_edge, int release_edge);
     reset_t r;
     r.core           = core;
@@ -408,6 +521,40 @@ module bce_tb;
     advance();
   endtask
 
+  // A later case run of a list starts from both resets again, released as at start-up, so that its
+  // cycles and samples count from the same point as those of a first run.
+  task automatic restart_reset();
+    int assert_edge;
+    int release_edge;
+    while (!is_axi_edge(edge_index)) begin
+      drive_idle(1'b0);
+      advance();
+    end
+    assert_edge     = edge_index;
+    release_edge    = assert_edge + 2 * StartupAxiCycles;
+    base_edge       = release_edge + 2;
+    add_reset(1'b1, 1'b1, assert_edge, release_edge);
+    add_reset(1'b0, 1'b1, assert_edge, release_edge);
+    startup_accept  = resets[$].accept_edge;
+    irq_enable      = 4'h0;
+    irq_enable_sure = 1'b1;
+    irq_one         = 1'b0;
+    irq_zero_from   = release_edge + 3 + IrqLag;
+    rst_core_n      = 1'b0;
+    rst_axi_n       = 1'b0;
+    repeat (2 * StartupAxiCycles) begin
+      drive_idle(1'b0);
+      advance();
+    end
+    if (edge_index != release_edge) fail($sformatf("restart release at edge %0d", edge_index));
+    rst_core_n    = 1'b1;
+    rst_axi_n     = 1'b1;
+    probe_request = 1'b1;
+
+    @(posedge clk_core);
+    advance();
+  endtask
+
   task automatic core_reset(int cycles);
     core_resets++;
     add_reset(1'b1, 1'b0, edge_index, edge_index + cycles);
@@ -416,7 +563,7 @@ module bce_tb;
     irq_one       = 1'b0;
     rst_core_n    = 1'b0;
     repeat (cycles) begin
-      drive_idle(1'b0);
+      drive_gap();
       advance();
     end
     rst_core_n    = 1'b1;
@@ -429,7 +576,7 @@ module bce_tb;
     irq_one   = 1'b0;
     rst_axi_n = 1'b0;
     repeat (2 * cycles) begin
-      drive_idle(1'b0);
+      drive_gap();
       advance();
     end
     rst_axi_n     = 1'b1;
@@ -618,7 +765,8 @@ module bce_tb;
     // Probe after a reset: an ID write (SLVERR) and an ID read on whichever lane is free
     if (probe_request) begin
       probe = '{kind: AccProbeWrite, addr: AddrId, data: 32'hFFFF_FFFF, mask: 32'hFFFF_FF00,
-                strobe: 4'hF, resp: RespSlverr, read_data: 32'h0BCE_0100, read_resp: RespOkay, gap: 0, line: 0};
+                strobe: 4'hF, resp: RespSlverr, read_data: {16'h0BCE, bce_pkg::BCE_VERSION, 8'h00},
+                read_resp: RespOkay, gap: 0, line: 0};
       if (!write_busy) start_write(probe);
       probe.kind = AccProbeRead;
       if (!read_busy) start_read(probe);
@@ -662,6 +810,8 @@ module bce_tb;
   // AXI responses
   // ==========================================================================
   function automatic string access_name(access_t item);
+    if (directed && item.kind != AccProbeWrite && item.kind != AccProbeRead)
+      return $sformatf("%s: access of %03h", scenario, item.addr);
     case (item.kind)
       AccProbeWrite: return "probe write of ID";
       AccProbeRead:  return "probe read of ID";
@@ -690,6 +840,7 @@ module bce_tb;
     bit          matched;
     name = access_name(read_item);
     data = s_axi_rdata;
+    read_value = data;
     if (s_axi_rresp !== read_item.read_resp)
       fail($sformatf("%s: rresp %0d, expected %0d", name, s_axi_rresp, read_item.read_resp));
     matched = (data & read_item.mask) === (read_item.read_data & read_item.mask) && s_axi_rresp === read_item.read_resp;
@@ -720,6 +871,7 @@ module bce_tb;
 
   // Called at the sampling point before clk_axi edge e
   function automatic void sample_axi(int e);
+    bit write_open;
     if (trace && (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
       $display("%s: edge %0d: aw %b%b w %b%b b %b%b/%0d ar %b%b r %b%b/%0d %08h", test_name, e - base_edge,
                s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_bresp,
@@ -732,11 +884,13 @@ module bce_tb;
       if (!read_busy || read_ar) fail("R response without a read");
       else finish_read(e);
     end
+    write_open = write_busy && (write_aw || write_w);
     if (s_axi_awvalid && s_axi_awready === 1'b1) begin
       write_aw = 1'b0;
       if (write_item.kind == AccSplitWrite) write_w_edge = e + write_item.gap;
     end
     if (s_axi_wvalid && s_axi_wready === 1'b1) write_w = 1'b0;
+    if (write_open && !write_aw && !write_w) write_taken(e);
     if (s_axi_arvalid && s_axi_arready === 1'b1) begin
       read_ar      = 1'b0;
       read_ar_edge = e;
@@ -757,6 +911,11 @@ module bce_tb;
   // ==========================================================================
   function automatic void drop_until_reset();
     int dropped = 0;
+    if (directed) begin
+      resets_taken++;
+      drop_bursts();
+      return;
+    end
     resets_taken++;
     if (word != 0) dropped++;
     word = 0;
@@ -834,6 +993,12 @@ module bce_tb;
     foreach (resets[k])
       if (!resets[k].core && e >= ready_low_from(resets[k]) && e <= resets[k].accept_edge) axi_held = 1'b1;
     irq_seen[e % IrqHistory] = (irq === 1'b1);
+    if (directed && irq === 1'b1 && !irq_before) begin
+      irq_rises.push_back(e);
+      irq_rise_count++;
+      if (holdoff_bound > 0) announce(e);
+    end
+    irq_before = (irq === 1'b1);
     if (irq_expect >= 0) begin
       if (irq !== irq_expect[0]) fail($sformatf("irq %b, case expects %0d", irq, irq_expect));
       irq_checks++;
@@ -861,6 +1026,10 @@ module bce_tb;
   // Stream checks
   // ==========================================================================
   function automatic void take_word();
+    if (directed) begin
+      take_free_word();
+      return;
+    end
     if (expected.size() == 0 || expected[0].reset) begin
       fail($sformatf("unexpected record word %016h (last %b)", rec_data, rec_last));
       return;
@@ -957,6 +1126,7 @@ module bce_tb;
       end
       check_resets(e, core_held);
       check_stream(cycle_now(), core_held);
+      if (directed) step_coalescing(e);
       if (is_axi_edge(e)) begin
         if (e > startup_accept && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
           fail("AXI handshake output unknown");
@@ -965,6 +1135,816 @@ module bce_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Coalescing runs: records and samples
+  // ==========================================================================
+  function automatic bit is_directed(string name);
+    case (name)
+      "irq_register", "irq_level", "irq_timer", "irq_edges",
+      "irq_resets", "irq_traffic": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic int edge_cycle(int e);
+    return e - 1 - base_edge;
+  endfunction
+
+  // Word 0 marks the completion in record time. Its sequence number counts closed bursts, so a
+  // dropped record shows as a gap.
+  function automatic void take_free_word();
+    if (word == 0) begin
+      int number;
+      number     = int'(rec_data[15:0]);
+      word0_edge = edge_index + 1;
+      if (number < sequence_next) begin
+        fail($sformatf("%s: record sequence number %0d after %0d", scenario, number, sequence_next - 1));
+      end else begin
+        sequence_gaps += number - sequence_next;
+        repeat (number - sequence_next) if (burst_closes.size() > 0) void'(burst_closes.pop_front());
+      end
+      sequence_next = number + 1;
+      record_arrived(word0_edge);
+    end
+    word++;
+    if (word == 16) begin
+      word = 0;
+      records_streamed++;
+    end
+  endfunction
+
+  function automatic void record_arrived(int e);
+    int latency;
+    if (burst_closes.size() == 0) begin
+      fail($sformatf("%s: record without a burst", scenario));
+      return;
+    end
+    latency = e - burst_closes.pop_front();
+    if (!model_on) return;
+
+    // Record time is only exact while word 0 keeps one distance from n1.
+    if (latency > BurstEndBound)
+      fail($sformatf("%s: word 0 %0d cycles after n1, above %0d", scenario, latency, BurstEndBound));
+    if (word0_latency < 0) word0_latency = latency;
+    else if (latency != word0_latency)
+      fail($sformatf("%s: word 0 %0d cycles after n1, %0d before", scenario, latency, word0_latency));
+    model_completions.push_back(e);
+    if (holdoff_bound > 0) unannounced.push_back(e);
+  endfunction
+
+  // Records not yet streamed are lost in a core reset, and the registers take their reset values.
+  function automatic void drop_bursts();
+    if (word != 0) records_lost++;
+    word = 0;
+    held = 1'b0;
+    records_lost += burst_closes.size();
+    burst_closes.delete();
+    burst_starts.delete();
+    sequence_next = 0;
+    model_on = 1'b0;
+    model_resync(1, 0);
+  endfunction
+
+  task automatic drive_sample();
+    bit high;
+    int next;
+    next = edge_index + 1;
+    while (burst_starts.size() > 0 && burst_starts[0] + BurstHigh <= next) void'(burst_starts.pop_front());
+    high      = burst_starts.size() > 0 && burst_starts[0] <= next;
+    adc_valid = 1'b1;
+    adc_i     = high ? BurstAmplitude : 10'd0;
+    adc_q     = high ? BurstAmplitude : 10'd0;
+  endtask
+
+  // The first high sample is taken at edge start, and n1 at start + BurstHigh.
+  function automatic void burst_at(int start);
+    if (start <= edge_index + 1)
+      fail($sformatf("%s: burst start %0d already passed", scenario, edge_cycle(start)));
+    if (start <= last_close + FinishWindow)
+      fail($sformatf("%s: burst start %0d inside the finish window", scenario, edge_cycle(start)));
+    burst_starts.push_back(start);
+    burst_closes.push_back(start + BurstHigh);
+    last_close = start + BurstHigh;
+  endfunction
+
+  function automatic int next_start();
+    int start;
+    start = edge_index + 8;
+    if (start <= last_close + FinishWindow) start = last_close + FinishWindow + 1;
+    return start;
+  endfunction
+
+  // ==========================================================================
+  // Coalescing runs: time and register access
+  // ==========================================================================
+  task automatic serve_irq();
+    if (isr_on && rises_served < irq_rise_count) begin
+      rises_served = irq_rise_count;
+      queue.push_back(register_access(AccWrite, AddrIrqStatus, 32'h1, 4'h1, RespOkay, '0));
+    end
+  endtask
+
+  task automatic tick();
+    drive_sample();
+    serve_irq();
+    advance();
+  endtask
+
+  task automatic wait_until(int e);
+    while (edge_index < e) tick();
+  endtask
+
+  task automatic wait_axi();
+    while (!axi_idle()) tick();
+  endtask
+
+  task automatic wait_records(int count);
+    int start;
+    start = edge_index;
+    while (records_streamed < count) begin
+      if (edge_index - start > 20000 + (count - records_streamed) * 2000) begin
+        fail($sformatf("%s: %0d records streamed, %0d expected", scenario, records_streamed, count));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  task automatic send_bursts(int count, int period = BurstPeriod);
+    int start;
+    start = next_start();
+    for (int k = 0; k < count; k++) burst_at(start + k * period);
+    wait_records(records_streamed + count);
+  endtask
+
+  function automatic access_t register_access(access_kind_t kind, logic [11:0] address, logic [31:0] data,
+                                              logic [3:0] strobe, logic [1:0] response, logic [31:0] mask);
+    access_t item;
+    item = '{kind: kind, addr: address, data: data, mask: mask, strobe: strobe, resp: response,
+             read_data: data, read_resp: response, gap: 0, line: 0};
+    return item;
+  endfunction
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                logic [1:0] response = RespOkay);
+    queue.push_back(register_access(AccWrite, address, data, strobe, response, '0));
+    wait_axi();
+  endtask
+
+  task automatic read_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
+                               logic [1:0] response = RespOkay);
+    queue.push_back(register_access(AccRead, address, expected, 4'h0, response, response == RespOkay ? mask : '0));
+    wait_axi();
+  endtask
+
+  task automatic set_coalesce(int level, int holdoff);
+    write_register(AddrIrqCoalesce, {16'(holdoff), 10'd0, 6'(level)});
+  endtask
+
+  // The write is presented just after edge at - 2 and must be taken at edge at.
+  task automatic write_at(int at, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    wait_axi();
+    if (!is_axi_edge(at) || at < edge_index + 2)
+      fail($sformatf("%s: cannot present a write for edge %0d", scenario, edge_cycle(at)));
+    wait_until(at - 2);
+    queue.push_back(register_access(AccWrite, address, data, strobe, RespOkay, '0));
+    wait_axi();
+    if (write_edge != at)
+      fail($sformatf("%s: write taken at cycle %0d, not %0d", scenario, edge_cycle(write_edge), edge_cycle(at)));
+  endtask
+
+  function automatic void write_taken(int e);
+    write_edge = e;
+    if (!directed || !model_on) return;
+    if (write_item.addr == AddrIrqStatus || write_item.addr == AddrIrqCoalesce)
+      model_landings.push_back('{at: e - ClearInCompletion, addr: write_item.addr, data: write_item.data,
+                                 strobe: write_item.strobe});
+  endfunction
+
+  // ==========================================================================
+  // Coalescing runs: flush rule
+  // ==========================================================================
+  function automatic void model_resync(int level, int holdoff);
+    model_pending = 0;
+    model_timer   = 0;
+    model_level   = level;
+    model_holdoff = holdoff;
+    model_record  = 1'b0;
+    model_completions.delete();
+    model_landings.delete();
+    predicted_rises.delete();
+    irq_rises.delete();
+    unannounced.delete();
+  endfunction
+
+  function automatic void step_model(int e);
+    bit completion;
+    bit flush;
+    int total;
+    completion = model_completions.size() > 0;
+    model_completions.delete();
+
+    total = model_pending + int'(completion);
+    flush = total != 0 && (total >= model_level || model_holdoff == 0 || model_timer >= model_holdoff * 256);
+    if (flush) begin
+      if (!model_record) predicted_rises.push_back(e + RecordIrqLag[e % 2]);
+      model_record  = 1'b1;
+      model_flushes++;
+      model_pending = 0;
+      model_timer   = 0;
+    end else begin
+      if (model_pending != 0 && model_holdoff != 0) model_timer++;
+      model_pending = total;
+    end
+
+    // Writes land after the rule has judged the cycle, and a flush wins over a clear.
+    while (model_landings.size() > 0 && model_landings[0].at <= e) begin
+      landing_t landing;
+      landing = model_landings.pop_front();
+      if (landing.at < e) fail($sformatf("%s: write landing at %0d passed unjudged", scenario, edge_cycle(landing.at)));
+      if (landing.addr == AddrIrqStatus) begin
+        if (landing.strobe[0] && landing.data[0] && !flush) model_record = 1'b0;
+      end else begin
+        logic [15:0] holdoff;
+        holdoff = 16'(model_holdoff);
+        if (landing.strobe[0]) model_level = (landing.data[5:0] == 6'd0) ? 1 : int'(landing.data[5:0]);
+        if (landing.strobe[2]) holdoff[7:0] = landing.data[23:16];
+        if (landing.strobe[3]) holdoff[15:8] = landing.data[31:24];
+        model_holdoff = int'(holdoff);
+      end
+    end
+  endfunction
+
+  // A record is announced by the first irq rise that a flush in or after its completion cycle can
+  // give, and that flush is due within HOLDOFF x 256 + 1 cycles. This leaves the flush rule out.
+  function automatic int announce_limit(int completion);
+    int lag;
+    lag = RecordIrqLag[0] > RecordIrqLag[1] ? RecordIrqLag[0] : RecordIrqLag[1];
+    return completion + holdoff_bound * 256 + 1 + lag;
+  endfunction
+
+  function automatic void announce(int rise);
+    while (unannounced.size() > 0 && unannounced[0] + RecordIrqLag[unannounced[0] % 2] <= rise) begin
+      if (rise > announce_limit(unannounced[0]))
+        fail($sformatf("%s: record of cycle %0d announced by the irq rise at cycle %0d, over %0d cycles",
+                       scenario, edge_cycle(unannounced[0]), edge_cycle(rise), holdoff_bound * 256 + 1));
+      void'(unannounced.pop_front());
+    end
+  endfunction
+
+  // Each flush that finds RECORD clear must raise irq at its release 1.0 distance, and no other
+  // rise may happen. Rises inside an AXI reset are not judged.
+  function automatic void match_rises(int e);
+    forever begin
+      int predicted;
+      int observed;
+      int first;
+      predicted = predicted_rises.size() > 0 ? predicted_rises[0] : 1 << 30;
+      observed  = irq_rises.size() > 0 ? irq_rises[0] : 1 << 30;
+      first     = predicted < observed ? predicted : observed;
+      if (first > e - 2) break;
+      if (first >= ignore_from && first <= ignore_to) begin
+        if (predicted == first) void'(predicted_rises.pop_front());
+        if (observed == first) void'(irq_rises.pop_front());
+      end else if (predicted == observed) begin
+        void'(predicted_rises.pop_front());
+        void'(irq_rises.pop_front());
+        rises_matched++;
+      end else if (predicted < observed) begin
+        fail($sformatf("%s: no irq rise at cycle %0d", scenario, edge_cycle(predicted)));
+        void'(predicted_rises.pop_front());
+      end else begin
+        fail($sformatf("%s: irq rose at cycle %0d with no flush due", scenario, edge_cycle(observed)));
+        void'(irq_rises.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void step_coalescing(int e);
+    if (!model_on) begin
+      irq_rises.delete();
+      return;
+    end
+    step_model(e);
+    match_rises(e);
+    if (holdoff_bound > 0 && unannounced.size() > 0 && e > announce_limit(unannounced[0]) + 2) begin
+      fail($sformatf("%s: record of cycle %0d not announced within %0d cycles", scenario,
+                     edge_cycle(unannounced[0]), holdoff_bound * 256 + 1));
+      void'(unannounced.pop_front());
+    end
+  endfunction
+
+  // ==========================================================================
+  // Coalescing runs: scenarios
+  // ==========================================================================
+  int scenario_flushes = 0;
+
+  task automatic begin_scenario(string name);
+    scenario         = name;
+    scenario_flushes = model_flushes;
+  endtask
+
+  // Waits until no record is pending and every due irq rise is judged.
+  task automatic settle();
+    int start;
+    start = edge_index;
+    wait_axi();
+    while (model_on && (model_pending != 0 || model_landings.size() > 0 || predicted_rises.size() > 0)) begin
+      if (edge_index - start > 100000) begin
+        fail($sformatf("%s: %0d records still pending", scenario, model_pending));
+        return;
+      end
+      tick();
+    end
+    repeat (16) tick();
+    wait_axi();
+    repeat (16) tick();
+  endtask
+
+  task automatic end_scenario(int flushes);
+    settle();
+    if (model_flushes - scenario_flushes != flushes)
+      fail($sformatf("%s: %0d announcements, the scenario makes %0d", scenario,
+                     model_flushes - scenario_flushes, flushes));
+  endtask
+
+  // ALPHA 0 makes the level the power itself, and HANG 1 closes a burst at its first quiet sample.
+  task automatic setup_bursts();
+    write_register(AddrAlpha, 32'h0);
+    write_register(AddrHang, 32'h1);
+    write_register(AddrCtrl, 32'h1);
+    write_register(AddrIrqEnable, 32'h1);
+    repeat (64) tick();
+    model_resync(1, 0);
+    model_on     = 1'b1;
+    isr_on       = 1'b1;
+    rises_served = irq_rise_count;
+  endtask
+
+  task automatic release_edge_check();
+    begin_scenario("release 1.0 edge");
+    send_bursts(4, BurstPeriod + 1);
+    end_scenario(4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register
+  // --------------------------------------------------------------------------
+  task automatic irq_register();
+    begin_scenario("reset value");
+    read_register(AddrIrqCoalesce, 32'h0000_0001);
+    read_register(AddrId, {16'h0BCE, 8'd2, 8'h00}, 32'hFFFF_FF00);
+
+    begin_scenario("write and read");
+    write_register(AddrIrqCoalesce, 32'hABCD_0025);
+    read_register(AddrIrqCoalesce, 32'hABCD_0025);
+    write_register(AddrIrqCoalesce, 32'hFFFF_FFFF);
+    read_register(AddrIrqCoalesce, 32'hFFFF_003F);
+    queue.push_back(register_access(AccWriteRead, AddrIrqCoalesce, 32'h1234_0007, 4'hF, RespOkay, 32'hFFFF_FFFF));
+    wait_axi();
+
+    begin_scenario("LEVEL write of 0");
+    write_register(AddrIrqCoalesce, 32'h0000_0000, 4'h1);
+    read_register(AddrIrqCoalesce, 32'h1234_0001);
+    write_register(AddrIrqCoalesce, 32'h0000_00C0, 4'h1);
+    read_register(AddrIrqCoalesce, 32'h1234_0001);
+    write_register(AddrIrqCoalesce, 32'h0000_00C5, 4'h1);
+    read_register(AddrIrqCoalesce, 32'h1234_0005);
+
+    begin_scenario("byte strobes");
+    write_register(AddrIrqCoalesce, 32'hFFFF_FF3F, 4'h2);
+    read_register(AddrIrqCoalesce, 32'h1234_0005);
+    write_register(AddrIrqCoalesce, 32'h0012_0000, 4'h4);
+    read_register(AddrIrqCoalesce, 32'h1212_0005);
+    write_register(AddrIrqCoalesce, 32'h5600_0000, 4'h8);
+    read_register(AddrIrqCoalesce, 32'h5612_0005);
+    write_register(AddrIrqCoalesce, 32'hFFFF_FFFF, 4'h0);
+    read_register(AddrIrqCoalesce, 32'h5612_0005);
+    write_register(AddrIrqCoalesce, 32'h0000_003F, 4'h1);
+    read_register(AddrIrqCoalesce, 32'h5612_003F);
+    write_register(AddrIrqCoalesce, 32'h0000_0000, 4'hC);
+    read_register(AddrIrqCoalesce, 32'h0000_003F);
+
+    begin_scenario("neighbours");
+    write_register(AddrIrqCoalesce + 12'h1, 32'h0, 4'hF, RespSlverr);
+    read_register(AddrIrqCoalesce + 12'h2, 32'h0, 32'h0, RespSlverr);
+    write_register(AddrUnmapped, 32'h0, 4'hF, RespSlverr);
+    read_register(AddrUnmapped, 32'h0, 32'h0, RespSlverr);
+    read_register(AddrIrqCoalesce, 32'h0000_003F);
+
+    begin_scenario("core reset");
+    write_register(AddrIrqCoalesce, 32'h0102_0304);
+    core_reset_reads(32'h0000_0001, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Count against LEVEL
+  // --------------------------------------------------------------------------
+  task automatic irq_level();
+    int first;
+    int gaps;
+    int start;
+
+    setup_bursts();
+    release_edge_check();
+
+    begin_scenario("LEVEL 4, HOLDOFF 0");
+    set_coalesce(4, 0);
+    send_bursts(3);
+    end_scenario(3);
+
+    begin_scenario("LEVEL 2");
+    set_coalesce(2, 16'hFFFF);
+    send_bursts(6);
+    end_scenario(3);
+
+    begin_scenario("LEVEL 63");
+    set_coalesce(63, 16'hFFFF);
+    send_bursts(64);
+    set_coalesce(63, 0);
+    end_scenario(2);
+
+    begin_scenario("LEVEL raised while counting");
+    set_coalesce(3, 16'hFFFF);
+    send_bursts(2);
+    set_coalesce(5, 16'hFFFF);
+    send_bursts(3);
+    end_scenario(1);
+
+    begin_scenario("LEVEL lowered to the count");
+    set_coalesce(8, 16'hFFFF);
+    send_bursts(5);
+    set_coalesce(5, 16'hFFFF);
+    end_scenario(1);
+
+    begin_scenario("LEVEL lowered from 8 to 2 with a count of 5");
+    set_coalesce(8, 16'hFFFF);
+    send_bursts(5);
+    set_coalesce(2, 16'hFFFF);
+    end_scenario(1);
+
+    begin_scenario("LEVEL lowered above the count");
+    set_coalesce(8, 16'hFFFF);
+    send_bursts(3);
+    set_coalesce(6, 16'hFFFF);
+    send_bursts(3);
+    end_scenario(1);
+
+    // With the host stalled the store fills at 32 records and the 33rd is dropped. Record time
+    // does not hold while stalled, so the count is read back instead.
+    begin_scenario("drop");
+    set_coalesce(34, 16'hFFFF);
+    model_on = 1'b0;
+    isr_on   = 1'b0;
+    write_register(AddrIrqStatus, 32'hF, 4'h1);
+    write_register(AddrDropCount, 32'h0);
+    ready_mode = "0";
+    first = records_streamed;
+    gaps  = sequence_gaps;
+    start = next_start();
+    for (int k = 0; k < 33; k++) burst_at(start + k * BurstPeriod);
+    wait_until(last_close + 80);
+    read_register(AddrIrqStatus, 32'h2, 32'h3);
+    read_register(AddrDropCount, 32'h1);
+    ready_mode = "1";
+    wait_records(first + 32);
+    send_bursts(1);
+    read_register(AddrIrqStatus, 32'h0, 32'h1);
+    send_bursts(1);
+    read_register(AddrIrqStatus, 32'h1, 32'h1);
+    if (sequence_gaps != gaps + 1)
+      fail($sformatf("%s: %0d records missing from the stream, 1 expected", scenario, sequence_gaps - gaps));
+    write_register(AddrIrqStatus, 32'hF, 4'h1);
+    repeat (16) tick();
+    model_resync(34, 16'hFFFF);
+    model_on     = 1'b1;
+    isr_on       = 1'b1;
+    rises_served = irq_rise_count;
+    end_scenario(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Timer against HOLDOFF
+  // --------------------------------------------------------------------------
+  task automatic irq_timer();
+    int start;
+
+    setup_bursts();
+    release_edge_check();
+
+    begin_scenario("timer at its end");
+    set_coalesce(63, 1);
+    send_bursts(2, 357);
+    settle();
+    set_coalesce(63, 2);
+    send_bursts(2, 613);
+    end_scenario(4);
+
+    // Completions one cycle before, at and one cycle after the timer end
+    begin_scenario("completion at the timer end");
+    set_coalesce(63, 1);
+    for (int offset = 256; offset <= 258; offset++) begin
+      start = next_start();
+      burst_at(start);
+      burst_at(start + offset);
+      wait_records(records_streamed + 2);
+      settle();
+    end
+    end_scenario(4);
+
+    begin_scenario("HOLDOFF 0 with a count of 3");
+    set_coalesce(4, 16'hFFFF);
+    send_bursts(3);
+    set_coalesce(4, 0);
+    end_scenario(1);
+
+    begin_scenario("LEVEL 4, HOLDOFF 2, three records");
+    set_coalesce(4, 2);
+    send_bursts(3);
+    end_scenario(1);
+
+    // The level flush comes with the timer at 1,023, one below its end.
+    begin_scenario("timer cleared by a level flush");
+    set_coalesce(2, 4);
+    start = next_start();
+    burst_at(start);
+    burst_at(start + 1024);
+    wait_records(records_streamed + 2);
+    settle();
+    send_bursts(1);
+    end_scenario(2);
+
+    begin_scenario("HOLDOFF raised while counting");
+    set_coalesce(63, 2);
+    send_bursts(1);
+    wait_until(word0_edge + 300);
+    set_coalesce(63, 4);
+    end_scenario(1);
+
+    begin_scenario("HOLDOFF lowered above the timer");
+    set_coalesce(63, 4);
+    send_bursts(1);
+    wait_until(word0_edge + 300);
+    set_coalesce(63, 3);
+    end_scenario(1);
+
+    begin_scenario("HOLDOFF lowered below the timer");
+    set_coalesce(63, 4);
+    send_bursts(1);
+    wait_until(word0_edge + 600);
+    set_coalesce(63, 2);
+    end_scenario(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Coincidences
+  // --------------------------------------------------------------------------
+  // Each point shifts one record's completion against a write taken at a fixed edge. A clear of
+  // RECORD must leave it set up to and including the completion cycle of a record that flushes,
+  // and a write of LEVEL must let a completion be judged with the old value up to and including the
+  // cycle in which it lands. The two ranges therefore share exactly one offset.
+  localparam int SweepHalf = 5;
+
+  task automatic sweep_point(int offset, bit level_write, output int taken, output bit set);
+    int at;
+    int start;
+    int lead;
+    lead  = word0_latency + BurstHigh + ClearInCompletion + offset;
+    start = next_start();
+    at    = start + lead;
+    if (at < edge_index + 8) at = edge_index + 8;
+    if (!is_axi_edge(at)) at++;
+    start = at - lead;
+    burst_at(start);
+    if (level_write) write_at(at, AddrIrqCoalesce, {16'hFFFF, 10'd0, 6'd63}, 4'hF);
+    else write_at(at, AddrIrqStatus, 32'h1, 4'h1);
+    wait_records(records_streamed + 1);
+    taken = write_edge - word0_edge;
+    read_register(AddrIrqStatus, 32'h0, 32'h0);
+    set = read_value[0];
+  endtask
+
+  function automatic int sweep_edge(string name, int taken [], bit set [], bit set_below);
+    int border;
+    int found;
+    string points;
+    border = 1 << 30;
+    found  = 0;
+    points = "";
+    foreach (taken[k]) points = {points, $sformatf(" %0d:%0d", taken[k], set[k])};
+    for (int k = 1; k < taken.size(); k++) begin
+      if (taken[k] != taken[k - 1] + 1) fail($sformatf("%s: offsets not consecutive:%s", name, points));
+      if (set[k] != set[k - 1]) begin
+        found++;
+        border = set_below ? taken[k - 1] : taken[k];
+        if (set[k - 1] != set_below) fail($sformatf("%s: RECORD the wrong way round:%s", name, points));
+      end
+    end
+    if (found != 1) fail($sformatf("%s: %0d changes of RECORD in the sweep, 1 expected:%s", name, found, points));
+    $display("%s: %s: offset of the coincidence %0d, offsets and RECORD%s", test_name, name, border, points);
+    return border;
+  endfunction
+
+  task automatic irq_edges();
+    int taken [];
+    bit set [];
+    int clear_edge;
+    int level_edge;
+
+    setup_bursts();
+    release_edge_check();
+    model_on = 1'b0;
+    isr_on   = 1'b0;
+    taken    = new[2 * SweepHalf + 1];
+    set      = new[2 * SweepHalf + 1];
+
+    begin_scenario("clear and flush");
+    for (int k = 0; k < taken.size(); k++) sweep_point(k - SweepHalf, 1'b0, taken[k], set[k]);
+    clear_edge = sweep_edge(scenario, taken, set, 1'b1);
+    if (clear_edge != ClearInCompletion)
+      fail($sformatf("%s: RECORD set at offset %0d, release 1.0 sets it at %0d", scenario, clear_edge,
+                     ClearInCompletion));
+
+    begin_scenario("completion and IRQ_COALESCE write");
+    set_coalesce(2, 16'hFFFF);
+    for (int k = 0; k < taken.size(); k++) begin
+      write_register(AddrIrqStatus, 32'h1, 4'h1);
+      send_bursts(1);
+      read_register(AddrIrqStatus, 32'h0, 32'h1);
+      sweep_point(k - SweepHalf, 1'b1, taken[k], set[k]);
+      set_coalesce(2, 0);
+      set_coalesce(2, 16'hFFFF);
+    end
+    level_edge = sweep_edge(scenario, taken, set, 1'b0);
+    if (level_edge != clear_edge)
+      fail($sformatf("%s: old LEVEL judged up to offset %0d, a clear lands in the completion cycle at %0d",
+                     scenario, level_edge, clear_edge));
+
+    // RECORD is set by a flush first, and each completion then counts without a flush.
+    begin_scenario("clear and completion without a flush");
+    send_bursts(2);
+    for (int k = 0; k < taken.size(); k++) begin
+      sweep_point(k - SweepHalf, 1'b0, taken[k], set[k]);
+      if (set[k]) fail($sformatf("%s: RECORD set after a clear at offset %0d", scenario, taken[k]));
+      set_coalesce(2, 0);
+      set_coalesce(2, 16'hFFFF);
+    end
+    if (taken[0] > clear_edge || taken[taken.size() - 1] < clear_edge)
+      fail($sformatf("%s: offsets %0d to %0d miss the completion cycle", scenario, taken[0], taken[taken.size() - 1]));
+    write_register(AddrIrqStatus, 32'hF, 4'h1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // The reads wait in the front end for the first accepting edge, so the first one is the first access.
+  task automatic core_reset_reads(logic [31:0] coalesce, logic [31:0] status);
+    wait_axi();
+    fork
+      core_reset(16);
+      begin
+        repeat (8) @(posedge clk_core);
+        #(period_ns / 10.0);
+        queue.push_back(register_access(AccRead, AddrIrqCoalesce, coalesce, 4'h0, RespOkay, 32'hFFFF_FFFF));
+        queue.push_back(register_access(AccRead, AddrIrqStatus, status, 4'h0, RespOkay, 32'hFFFF_FFFF));
+      end
+    join
+    wait_axi();
+  endtask
+
+  // The read takes the read lane before the probe, so it is the first read after the reset.
+  task automatic axi_reset_read(int cycles, logic [31:0] coalesce);
+    wait_axi();
+    ignore_from = edge_index;
+    ignore_to   = edge_index + 2 * cycles + 16;
+    axi_reset(cycles);
+    start_read(register_access(AccRead, AddrIrqCoalesce, coalesce, 4'h0, RespOkay, 32'hFFFF_FFFF));
+    ignore_to = resets[$].accept_edge + IrqLag + 4;
+  endtask
+
+  task automatic irq_resets();
+    int start;
+
+    setup_bursts();
+
+    begin_scenario("core reset while counting");
+    set_coalesce(4, 2);
+    send_bursts(2);
+    isr_on = 1'b0;
+    core_reset_reads(32'h0000_0001, 32'h0);
+    setup_bursts();
+    repeat (600) tick();
+    set_coalesce(4, 2);
+    send_bursts(3);
+    end_scenario(1);
+
+    begin_scenario("AXI reset while counting");
+    set_coalesce(4, 2);
+    send_bursts(2);
+    burst_at(next_start());
+    isr_on = 1'b0;
+    axi_reset_read(40, 32'h0002_0004);
+    wait_axi();
+    rises_served = irq_rise_count;
+    isr_on = 1'b1;
+    end_scenario(1);
+
+    begin_scenario("AXI reset over the flush");
+    set_coalesce(63, 1);
+    send_bursts(1);
+    wait_until(word0_edge + 150);
+    isr_on = 1'b0;
+    axi_reset_read(100, 32'h0001_003F);
+    wait_until(resets[$].accept_edge + IrqLag + 1);
+    if (irq !== 1'b1) fail($sformatf("%s: irq %b after the AXI reset with RECORD set", scenario, irq));
+    wait_axi();
+    read_register(AddrIrqStatus, 32'h1, 32'hF);
+    write_register(AddrIrqStatus, 32'h1, 4'h1);
+    rises_served = irq_rise_count;
+    isr_on = 1'b1;
+    end_scenario(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sustained traffic
+  // --------------------------------------------------------------------------
+  localparam int TrafficRecords = 120;
+  localparam int TrafficHoldoff = 3;
+
+  task automatic irq_traffic();
+    int start;
+    int first;
+    int rises;
+    int level_flushes;
+
+    setup_bursts();
+    set_coalesce(8, TrafficHoldoff);
+    settle();
+    begin_scenario("traffic");
+    holdoff_bound = TrafficHoldoff;
+    first = records_streamed;
+    rises = rises_matched;
+
+    // Mostly short gaps, so that LEVEL flushes, and one in eight long enough for the timer
+    start = next_start();
+    for (int k = 0; k < TrafficRecords; k++) begin
+      bit [31:0] draw;
+      draw = next_random();
+      burst_at(start);
+      start += (draw[2:0] == 3'd0) ? 300 + int'(draw[12:3] % 700) : BurstHigh + FinishWindow + 1 + int'(draw[20:13] % 100);
+    end
+    wait_records(first + TrafficRecords);
+    settle();
+    if (unannounced.size() > 0) fail($sformatf("%s: %0d records not announced", scenario, unannounced.size()));
+    $display("%s: %s: %0d records streamed, %0d irq rises, %0d announcements due, LEVEL 8, HOLDOFF %0d",
+             test_name, scenario, records_streamed - first, rises_matched - rises, model_flushes - scenario_flushes,
+             TrafficHoldoff);
+    if (rises_matched - rises < TrafficRecords / 16)
+      fail($sformatf("%s: only %0d irq rises", scenario, rises_matched - rises));
+    holdoff_bound = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+  task automatic run_directed(string name, bit after_run);
+    int records;
+    int rises;
+    int flushes;
+    int start;
+    directed   = 1'b1;
+    scenario   = name;
+    draining   = 1'b0;
+    ready_mode = "1";
+    if (after_run) begin
+      wait_axi();
+      core_reset(8);
+      repeat (8) tick();
+    end
+    records = records_streamed;
+    rises   = rises_matched;
+    flushes = model_flushes;
+    start   = edge_index;
+    case (name)
+      "irq_register": irq_register();
+      "irq_level":    irq_level();
+      "irq_timer":    irq_timer();
+      "irq_edges":    irq_edges();
+      "irq_resets":   irq_resets();
+      default:        irq_traffic();
+    endcase
+
+    scenario = name;
+    settle();
+    wait_records(records_streamed + burst_closes.size());
+    repeat (64) tick();
+    if (burst_closes.size() > 0 || word != 0) fail($sformatf("%s: %0d bursts without a record", name, burst_closes.size()));
+    $display("%s: %s: %0d cycles, %0d records, %0d irq rises matched, %0d announcements", test_name, name,
+             edge_index - start, records_streamed - records, rises_matched - rises, model_flushes - flushes);
+    model_on = 1'b0;
+    isr_on   = 1'b0;
+  endtask
 
   // ==========================================================================
   // End of run
@@ -1006,17 +1986,24 @@ module bce_tb;
       fail("no +test=NAME");
       finish_run();
     end
-    case_file = $fopen({case_dir, "/", test_name, ".case"}, "r");
-    if (case_file == 0) begin
-      fail($sformatf("cannot open %s/%s.case", case_dir, test_name));
-      finish_run();
-    end
-    if (!load_records({case_dir, "/", test_name, ".rec"})) finish_run();
 
+    if (!is_directed(run_names[0])) open_case(run_names[0]);
     startup_reset();
-    run_case();
-    drain();
-    $fclose(case_file);
+    foreach (run_names[k]) begin
+      if (is_directed(run_names[k])) begin
+        run_directed(run_names[k], k > 0);
+      end else begin
+        if (k > 0) begin
+          wait_axi();
+          next_case();
+          open_case(run_names[k]);
+          restart_reset();
+        end
+        run_case();
+        drain();
+        $fclose(case_file);
+      end
+    end
     finish_run();
   end
 
