@@ -31,6 +31,15 @@ module bce_tb;
   localparam logic [11:0] AddrIrqCoalesce = 12'h048;
   localparam logic [11:0] AddrUnmapped    = 12'h04C;
 
+  // Scorer run
+  localparam logic [11:0] AddrStatus         = 12'h008;
+  localparam logic [11:0] AddrThrOn          = 12'h018;
+  localparam logic [11:0] AddrThrOff         = 12'h01C;
+  localparam logic [11:0] AddrMatchThreshold = 12'h030;
+  localparam logic [11:0] AddrTrackInfo      = 12'h100;
+  localparam logic [11:0] AddrResult         = 12'h1C0;
+  localparam logic [11:0] AddrTable          = 12'h400;
+
   localparam logic [1:0] RespOkay   = 2'd0;
   localparam logic [1:0] RespSlverr = 2'd2;
 
@@ -40,6 +49,23 @@ module bce_tb;
   localparam logic [9:0] BurstAmplitude = 10'd100;
   localparam int         BurstPeriod    = 64;
   localparam int         FinishWindow   = 40;
+
+  // Scorer run: tones of amplitude 300 (power 90,000 against THR_ON and THR_OFF of 1,000), each
+  // replacing the next track. Twelve lie 4,000 samples apart, so every track is scored, and then a
+  // train at the shortest spacing that the finish window allows outruns the scorer.
+  localparam int          ScorerTracks   = 12;
+  localparam logic [9:0]  ToneAmplitude  = 10'd300;
+  localparam int          ToneThreshold  = 1000;
+  localparam int          ToneGap        = 4000;
+  localparam int          TrainPeriod    = 42;
+  localparam int          TrainBursts    = 30;
+  localparam int          ScoreWait      = 1000;
+  localparam int          RecordWait     = 100;
+  localparam logic [31:0] ResultScored   = 32'h0000_0FE1;
+
+  // The track write comes 31 cycles after n1 and a scoring reads 256 table words, so no scoring of
+  // the new track ends before n1 + 287. A RESULT read answered by n1 + ResultWindow must read 0.
+  localparam int          ResultWindow   = 200;
 
   // Release 1.0 timing, in clk_core edges from the edge that takes word 0 of a record with the
   // stream idle and rec_ready high: the irq rise when that record sets RECORD (word 0 on an even
@@ -253,6 +279,11 @@ module bce_tb;
   int         irq_rises [$];
   int         irq_rise_count = 0;
   bit         irq_before     = 1'b0;
+
+  // Scorer run: tone bursts, and fields 12 and 13 of each record by sequence number
+  int          tone_starts [$];
+  int          tone_ends [$];
+  logic [31:0] track_fields [int];
 
   // Coalescing runs: records are counted, not compared
   bit          directed         = 1'b0;
@@ -1027,6 +1058,7 @@ module bce_tb;
   // ==========================================================================
   function automatic void take_word();
     if (directed) begin
+      if (word == 3) track_fields[sequence_next - 1] = rec_data[31:0];
       take_free_word();
       return;
     end
@@ -1198,6 +1230,8 @@ module bce_tb;
     if (word != 0) records_lost++;
     word = 0;
     held = 1'b0;
+    tone_starts.delete();
+    tone_ends.delete();
     records_lost += burst_closes.size();
     burst_closes.delete();
     burst_starts.delete();
@@ -1208,12 +1242,18 @@ module bce_tb;
 
   task automatic drive_sample();
     bit high;
+    bit tone;
     int next;
     next = edge_index + 1;
     while (burst_starts.size() > 0 && burst_starts[0] + BurstHigh <= next) void'(burst_starts.pop_front());
+    while (tone_ends.size() > 0 && tone_ends[0] <= next) begin
+      void'(tone_starts.pop_front());
+      void'(tone_ends.pop_front());
+    end
     high      = burst_starts.size() > 0 && burst_starts[0] <= next;
+    tone      = tone_starts.size() > 0 && tone_starts[0] <= next;
     adc_valid = 1'b1;
-    adc_i     = high ? BurstAmplitude : 10'd0;
+    adc_i     = high ? BurstAmplitude : tone ? ToneAmplitude : 10'd0;
     adc_q     = high ? BurstAmplitude : 10'd0;
   endtask
 
@@ -1927,6 +1967,7 @@ module bce_tb;
     flushes = model_flushes;
     start   = edge_index;
     case (name)
+      "scorer_replaced": scorer_replaced();
       "irq_register": irq_register();
       "irq_level":    irq_level();
       "irq_timer":    irq_timer();
@@ -1944,6 +1985,144 @@ module bce_tb;
              edge_index - start, records_streamed - records, rises_matched - rises, model_flushes - flushes);
     model_on = 1'b0;
     isr_on   = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Scorer run
+  // ==========================================================================
+  // The scorer run drives its own bursts, as the coalescing runs do, and has no case file either.
+  function automatic bit has_case_file(string name);
+    return !is_directed(name) && name != "scorer_replaced";
+  endfunction
+
+  // The first high sample is taken at edge start, and n1 at start + length.
+  function automatic void tone_at(int start, int length);
+    if (start <= edge_index + 1)
+      fail($sformatf("%s: burst start %0d already passed", scenario, edge_cycle(start)));
+    if (start <= last_close + FinishWindow)
+      fail($sformatf("%s: burst start %0d inside the finish window", scenario, edge_cycle(start)));
+    tone_starts.push_back(start);
+    tone_ends.push_back(start + length);
+    burst_closes.push_back(start + length);
+    last_close = start + length;
+  endfunction
+
+  // Word 3 of the record of the burst closed by n1 holds fields 12 and 13.
+  task automatic wait_track_fields(int number, int n1, output bit found, output logic [31:0] fields);
+    found  = 1'b0;
+    fields = 'x;
+    while (!track_fields.exists(number)) begin
+      if (edge_index > n1 + RecordWait) begin
+        fail($sformatf("%s: word 3 of record %0d not streamed within %0d cycles of n1", scenario, number,
+                       RecordWait));
+        return;
+      end
+      tick();
+    end
+    found  = 1'b1;
+    fields = track_fields[number];
+  endtask
+
+  // Word 3 is written after the track write, before a scoring of the new track can end, so the
+  // record of a replaced track is never scored.
+  function automatic void check_replaced(int number, int track, bit track_gen, logic [31:0] fields);
+    logic [15:0] expected;
+    expected = 16'h0020 | 16'(track_gen) << 4 | 16'(track);
+    if (fields[15:0] !== expected)
+      fail($sformatf("%s: record %0d (track %0d, new track): field 12 %04h, expected %04h", scenario, number,
+                     track, fields[15:0], expected));
+    if (fields[31:16] !== 16'h0000)
+      fail($sformatf("%s: record %0d (track %0d, new track): field 13 %04h, expected 0000", scenario, number,
+                     track, fields[31:16]));
+  endfunction
+
+  task automatic check_result(int track, logic [31:0] expected, string what);
+    read_register(AddrResult + 12'(4 * track), 32'h0, 32'h0);
+    if (read_value !== expected)
+      fail($sformatf("%s: %s: RESULT[%0d] %08h, expected %08h", scenario, what, track, read_value, expected));
+  endtask
+
+  // MATCH_THR 0 lets no score match, so burst k replaces track k mod 12. Records 14 and 26 replace
+  // track 2 while the scorer stays on tracks 0 and 1, which brings its generation back to the value
+  // that its result from the first round was scored with.
+  task automatic scorer_replaced();
+    bit          track_gen [ScorerTracks];
+    bit          scored_gen [ScorerTracks];
+    logic [31:0] fields;
+    bit          found;
+    int          first;
+    int          start;
+    int          number;
+    int          track;
+    int          n1;
+    int          latest;
+
+    begin_scenario("settings");
+    write_register(AddrAlpha, 32'h0);
+    write_register(AddrHang, 32'h1);
+    write_register(AddrThrOn, ToneThreshold);
+    write_register(AddrThrOff, ToneThreshold);
+    write_register(AddrMatchThreshold, 32'h0);
+
+    // Word 0 of template j hits every track with weight 1 + j mod 15, so template 14 wins with 15.
+    begin_scenario("table");
+    for (int address = 0; address < 256; address++)
+      write_register(AddrTable + 12'(4 * address),
+                     (address % 16 == 0) ? {4'(1 + address / 16 % 15), 3'd7, 13'd0, 12'hFFF} : 32'h0);
+    write_register(AddrCtrl, 32'h3);
+    repeat (64) tick();
+    track_fields.delete();
+    first = sequence_next;
+
+    begin_scenario("first round");
+    start = next_start();
+    for (int k = 0; k < ScorerTracks; k++) begin
+      tone_at(start, 1 + k % 4);
+      track_gen[k] = !track_gen[k];
+      wait_track_fields(first + k, last_close, found, fields);
+      if (found) check_replaced(first + k, k, track_gen[k], fields);
+      wait_until(last_close + ScoreWait);
+      check_result(k, ResultScored, "scored");
+      read_register(AddrTrackInfo + 12'(16 * k), 32'h1, 32'h1);
+      scored_gen[k] = read_value[1];
+      if (scored_gen[k] != track_gen[k])
+        fail($sformatf("%s: TRK_INFO[%0d] generation %b, record %0d gives %b", scenario, k, scored_gen[k],
+                       first + k, track_gen[k]));
+      start = last_close + ToneGap;
+    end
+
+    begin_scenario("train");
+    for (int k = 0; k < TrainBursts; k++) tone_at(start + k * TrainPeriod, 1);
+    for (int k = 0; k < TrainBursts; k++) begin
+      number = first + ScorerTracks + k;
+      track  = k % ScorerTracks;
+      n1     = start + k * TrainPeriod + 1;
+      track_gen[track] = !track_gen[track];
+      wait_track_fields(number, n1, found, fields);
+      if (!found) continue;
+      if (number - first == 14 || number - first == 26) begin
+        if (fields[3:0] !== 4'd2 || fields[5] !== 1'b1)
+          fail($sformatf("%s: precondition: record %0d is track %0d with new track %b, not a replacement of track 2",
+                         scenario, number, fields[3:0], fields[5]));
+        if (fields[4] !== (scored_gen[2] ^ (number - first == 14)))
+          fail($sformatf("%s: precondition: record %0d has generation %b, track 2 was scored with %b", scenario,
+                         number, fields[4], scored_gen[2]));
+      end
+      check_replaced(number, track, track_gen[track], fields);
+      check_result(track, 32'h0, $sformatf("record %0d", number));
+      if (edge_index > n1 + ResultWindow)
+        fail($sformatf("%s: RESULT[%0d] after record %0d answered %0d cycles after n1, above %0d", scenario, track,
+                       number, edge_index - n1, ResultWindow));
+      if (edge_index - n1 > latest) latest = edge_index - n1;
+    end
+
+    // Once the train has passed, the scorer catches up and every track reads as scored again.
+    begin_scenario("scored again");
+    wait_until(last_close + ToneGap);
+    read_register(AddrStatus, 32'h0, 32'h4);
+    for (int t = 0; t < ScorerTracks; t++) check_result(t, ResultScored, "after the train");
+    $display("%s: %0d records of replaced tracks, %0d RESULT reads of replaced tracks, the latest %0d cycles after n1",
+             test_name, ScorerTracks + TrainBursts, TrainBursts, latest);
   endtask
 
   // ==========================================================================
@@ -1987,10 +2166,10 @@ module bce_tb;
       finish_run();
     end
 
-    if (!is_directed(run_names[0])) open_case(run_names[0]);
+    if (has_case_file(run_names[0])) open_case(run_names[0]);
     startup_reset();
     foreach (run_names[k]) begin
-      if (is_directed(run_names[k])) begin
+      if (!has_case_file(run_names[k])) begin
         run_directed(run_names[k], k > 0);
       end else begin
         if (k > 0) begin
