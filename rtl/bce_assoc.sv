@@ -32,6 +32,7 @@ module bce_assoc
 
   output logic                         trk_write,
   output logic [3:0]                   trk_write_index,
+  output logic                         trk_replace,
 
   output logic                         assoc_done,
   output logic [3:0]                   assoc_track,
@@ -450,6 +451,8 @@ module bce_assoc
       trk_write_index = trk_write_index | ({4{winner[t]}} & 4'(t));
     end
   end
+
+  assign trk_replace = select_pulse & !any_match;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin

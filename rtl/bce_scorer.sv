@@ -25,6 +25,7 @@ module bce_scorer
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                         trk_write,
   input  logic [3:0]                   trk_write_index,
+  input  logic                         trk_replace,
 
   input  logic                         tbl_req,
   input  logic                         tbl_write,
@@ -445,17 +446,27 @@ module bce_scorer
   // Results
   // --------------------------------------------------------------------------
   logic [NUM_TRACKS-1:0]        result_valid;
+  logic [NUM_TRACKS-1:0]        result_set;
+  logic [NUM_TRACKS-1:0]        result_clear;
   logic [NUM_TRACKS-1:0]        result_gen;
   logic [NUM_TRACKS-1:0][3:0]   result_tech;
   logic [NUM_TRACKS-1:0][7:0]   result_score;
 
+  always_comb begin
+    for (int t = 0; t < NUM_TRACKS; t++) begin
+      result_set[t]   = finish && snap_index == 4'(t);
+      result_clear[t] = trk_replace && trk_write_index == 4'(t);
+    end
+  end
+
+  // a replacement wins over a finish of the same track
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= '0;
     end else if (!scorer_en) begin
       result_valid <= '0;
-    end else if (finish) begin
-      result_valid[snap_index] <= 1'b1;
+    end else begin
+      result_valid <= (result_valid | result_set) & ~result_clear;
     end
   end
 
@@ -489,7 +500,9 @@ module bce_scorer
     assign result_score[t] = score_q;
   end
 
-  // a replaced track reads as unscored at once
+  // A scoring whose snapshot was taken before a replacement ends after the
+  // clear and sets the valid bit again, with the old generation. The compare
+  // keeps that result out.
   always_comb begin
     for (int t = 0; t < NUM_TRACKS; t++) begin
       res_scored[t] = result_valid[t] & (result_gen[t] == trk_gen[t]) & trk_valid[t];

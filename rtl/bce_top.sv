@@ -131,6 +131,7 @@ module bce_top
   logic [NUM_TRACKS-1:0][7:0]       trk_count;
   logic                             trk_write;
   logic [3:0]                       trk_write_index;
+  logic                             trk_replace;
   logic                             assoc_done;
   logic [3:0]                       assoc_track;
   logic                             assoc_gen;
@@ -315,6 +316,7 @@ module bce_top
     .trk_count       (trk_count),
     .trk_write       (trk_write),
     .trk_write_index (trk_write_index),
+    .trk_replace     (trk_replace),
     .assoc_done      (assoc_done),
     .assoc_track     (assoc_track),
     .assoc_gen       (assoc_gen),
@@ -339,6 +341,7 @@ module bce_top
     .trk_duty        (trk_duty),
     .trk_write       (trk_write),
     .trk_write_index (trk_write_index),
+    .trk_replace     (trk_replace),
     .tbl_req         (tbl_req),
     .tbl_write       (tbl_write),
     .tbl_addr        (tbl_addr),

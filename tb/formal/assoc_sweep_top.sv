@@ -88,6 +88,7 @@ module assoc_sweep_top (
     .trk_count       (),
     .trk_write       (),
     .trk_write_index (),
+    .trk_replace     (),
     .assoc_done      (),
     .assoc_track     (),
     .assoc_gen       (),
