@@ -720,8 +720,12 @@ class Engine:
             track.age = 0
             return index, 0, dt
 
+        # A replacement ends the stored result, before the new scoring is
+        # queued, so no number of replacements brings an old result back.
         index = self.replace_index
         self.replace_index = (index + 1) % TRACKS
+        self.results[index] = Result()
+        self.result_before[index] = Result()
         track = self.tracks[index]
         track.valid = 1
         track.gen ^= 1

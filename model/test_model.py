@@ -122,6 +122,20 @@ check('lag 0 by hand', (real, imag), (-1, 386))
 check('lag 0 field', fields[48:50], [0, 97])
 
 # ----------------------------------------------------------------------------
+# Result of a replaced track
+# ----------------------------------------------------------------------------
+# Track 2 holds generation 1 and a result of generation 0. Replacing it
+# brings the generation back to 0, and the result must read as not scored.
+engine = bce.Engine(3)
+engine.tracks[2].valid = 1
+engine.tracks[2].gen = 1
+engine.results[2] = bce.Result(1, 0, 14, 15)
+engine.result_before[2] = bce.Result(1, 0, 14, 15)
+engine.replace_index = 2
+check('replacement', engine._associate(0, 2, 0, 1, 0), (2, 1, 0))
+check('RESULT of the replaced track', engine.axi_read(bce.RESULT_BASE + 8).value, 0)
+
+# ----------------------------------------------------------------------------
 # Coalescing rule, one cycle at a time
 # ----------------------------------------------------------------------------
 def rule_flushes(level, holdoff, completions, cycles, writes=None):
