@@ -69,10 +69,11 @@ The cases of the second review are listed in the following table.
 ===  ===========================================  ========  ==================================================  ======================================
 No.  Failing case                                 Severity  Fix                                                 Covered by
 ===  ===========================================  ========  ==================================================  ======================================
-1    With one generation bit, two replacements    serious   each result has a valid bit, cleared at reset and   ``scorer``: two replacements with the
-     while the scorer is disabled bring the                 while the scorer is disabled; the generation        scorer disabled
-     old generation back, and a stale result                check stays for replacements while it runs
-     looks current
+1    With one generation bit, two replacements    serious   each result has a valid bit, cleared at reset,      ``scorer``: two replacements with the
+     while the scorer is disabled bring the                 while the scorer is disabled and when the           scorer disabled, ``scorer_replaced``:
+     old generation back, and a stale result                association replaces its track, and the             two replacements while the scorer runs
+     looks current                                          generation check stays for a scoring that ends
+                                                            after a replacement of its track
 2    The two clock pins may arrive apart on the   serious   0.5 ns of permitted pin skew is stated for the      the inter-clock uncertainty in the
      chip, and crossing paths repaired with                 chip top and added to the setup and hold            flow and sign-off constraints
      0.05 ns of hold margin then fail                       uncertainty between the clocks

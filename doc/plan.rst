@@ -418,11 +418,20 @@ snapshot taken in the cycle of a track write sees the track as it was before
 the write, and the write sets the pending bit again.
 
 A result is scored when its valid bit is set and its generation equals the
-track's. Valid bits clear at reset and while the scorer is disabled.
-Disabling the scorer abandons the track being scored. A replaced track
-therefore reads as unscored until it is scored again, in AXI reads and in
-records, and two replacements while the scorer is disabled cannot make an old
-result look current.
+track's. The valid bit is set when a scoring of the track ends. It is cleared
+at reset, while the scorer is disabled, and at the edge at which the
+association replaces the track, where the clear wins over a scoring of the
+same track that ends at that edge. Disabling the scorer abandons the track
+being scored. The generation check is kept for a scoring whose snapshot was
+taken before a replacement and that ends after it, because that scoring sets
+the valid bit again with the old generation. One scoring never spans two
+replacements of its track. The replacement index steps through all 12
+tracks, and bursts close at least 42 cycles apart, because ``n1`` follows
+``n0`` and the next ``n0`` lies after the finish window of 40 samples
+(section 4.2). Two replacements of one track therefore lie at least 504
+cycles apart, and one scoring takes at most 300 cycles. A replaced track
+reads as unscored until it is scored again, in AXI reads and in records,
+however many replacements come before that scoring.
 
 A record carries the result that stands when its track word is written. For
 a matched track this is the result of the track's previous scoring, because
