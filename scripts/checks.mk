@@ -231,6 +231,41 @@ test-prove-assoc:
 	@echo "sweep proof rejects the early readout and the short window, as it should"
 
 # ----------------------------------------------------------------------------
+# Coalescing holdoff timer, by proof
+# ----------------------------------------------------------------------------
+# The register unit with the properties of tb/formal/coalesce_timer_props.sv
+# bound into it: the split timer equals a plain 24-bit one, its carry is 1
+# exactly at 255, and it stays at 0 while no record is counted. TIMER_REGS
+# names the unit's source.
+TIMER_SBY  := tb/formal/coalesce_timer.sby
+TIMER_REGS ?= rtl/bce_regs.sv
+
+.PHONY: prove-timer test-prove-timer
+prove-timer:
+	@mkdir -p $(FORMAL)
+	sed 's|^rtl/bce_regs.sv$$|$(TIMER_REGS)|' $(TIMER_SBY) > $(FORMAL)/coalesce_timer.sby
+	@$(call prove,prove-timer: $(TIMER_REGS),$(FORMAL)/timer,$(FORMAL)/coalesce_timer.sby)
+
+# A carry taken at 253 and a timer that runs without a counted record must
+# each fail their own property. The timer fault fails from reset (a trace of
+# 4 steps); the carry fault fails the induction step, since a trace from
+# reset would need 253 cycles, beyond the proof's depth.
+test-prove-timer:
+	@mkdir -p $(FORMAL)/timer_bad
+	@for fault in carry_early:carry_at_255 timer_free:timer_idle_without_records; do \
+	    name=$${fault%%:*}; property=$${fault##*:}; \
+	    mkdir -p $(FORMAL)/timer_bad/$$name; \
+	    sed -f tests/cases/$$name.sed rtl/bce_regs.sv > $(FORMAL)/timer_bad/$$name/bce_regs.sv; \
+	    ! cmp -s rtl/bce_regs.sv $(FORMAL)/timer_bad/$$name/bce_regs.sv || { echo "$$name.sed changed nothing"; exit 1; }; \
+	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory prove-timer \
+	        TIMER_REGS=$(CURDIR)/$(FORMAL)/timer_bad/$$name/bce_regs.sv FORMAL=$(FORMAL)/timer_bad/$$name > $(FORMAL)/timer_bad/$$name.log 2>&1; then \
+	        echo "timer proof passed $$name"; exit 1; fi; \
+	    grep -q "failed assertion .*u_timer_props.$$property" $(FORMAL)/timer_bad/$$name.log || \
+	        { cat $(FORMAL)/timer_bad/$$name.log; echo "timer proof failed $$name for another reason"; exit 1; }; \
+	    echo "timer proof rejects $$name at $$property, as it should"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Share of flops behind clock gates
 # ----------------------------------------------------------------------------
 GATED_NETLIST ?= $(BUILD)/finish/bce_top.v
@@ -256,6 +291,40 @@ test-check-gated-share:
 	@grep -q "^gated_share: FAIL, 0.0% of flops behind clock gates" $(CHECKS)/gated_tied_open.log || \
 	    { cat $(CHECKS)/gated_tied_open.log; echo "gated share failed for another reason"; exit 1; }
 	@echo "gated share rejects the clock gates tied open, as it should"
+
+# ----------------------------------------------------------------------------
+# Second bench on the netlists
+# ----------------------------------------------------------------------------
+# Sign-off simulates the second bench's runs on the RTL alone, so they are
+# run here on the synthesized and the final netlist.
+GATES     := $(CHECKS)/gates
+GATE_LOGS := $(foreach stage,synth finish,$(foreach run,$(EXTRA_RUNS),$(GATES)/$(stage)_$(run).log))
+
+.PHONY: gate-runs test-gate-runs
+gate-runs: $(GATE_LOGS)
+	@status=0; for log in $(GATE_LOGS); do \
+	    tail -1 $$log | grep -q "^BENCH PASS" || { echo "$$log: FAIL"; status=1; }; \
+	done; exit $$status
+	@echo "gate runs: PASS, $(words $(EXTRA_RUNS)) runs on the synthesized and the final netlist"
+
+$(GATES)/%.log: $(CHECKS)/cells.v FORCE
+	@mkdir -p $(GATES)
+	@stage=$$(echo $* | cut -d_ -f1); run=$$(echo $* | cut -d_ -f2-); \
+	test -f $(BUILD)/$$stage/bce_top.v || { echo "gate runs: no netlist $(BUILD)/$$stage/bce_top.v"; exit 1; }; \
+	$(call netlist_sim,bce_tb,tb/bce_tb.sv $(BUILD)/$$stage/bce_top.v +test=$$run,$@) || true
+	@echo "$*: $$(tail -1 $@)"
+
+# bce4's final netlist has four lags, and the coalescing run must find the
+# records of the three-lag cases wrong there.
+test-gate-runs: $(CHECKS)/cells.v
+	@mkdir -p $(GATES)
+	@test -f $(BUILD)/bce4/finish/bce_top.v || { echo "gate runs: no four-lag netlist $(BUILD)/bce4/finish/bce_top.v"; exit 1; }
+	$(call netlist_sim,bce_tb,tb/bce_tb.sv $(BUILD)/bce4/finish/bce_top.v +test=coalesce,$(GATES)/four_lags_coalesce.log) || true
+	@! tail -1 $(GATES)/four_lags_coalesce.log | grep -q "^BENCH PASS" || \
+	    { echo "gate runs passed bce4's four-lag netlist"; exit 1; }
+	@grep -q "record [0-9]* (rec line [0-9]*) word [0-9]*: expected" $(GATES)/four_lags_coalesce.log || \
+	    { tail -5 $(GATES)/four_lags_coalesce.log; echo "gate runs failed for another reason"; exit 1; }
+	@echo "gate runs reject bce4's four-lag netlist, as they should"
 
 # ----------------------------------------------------------------------------
 # All own checks and their bad inputs

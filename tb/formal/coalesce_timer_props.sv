@@ -1,9 +1,9 @@
 // ============================================================================
 // coalesce_timer_props.sv  Properties of the coalescing count and timer
 // ============================================================================
-// Bound into bce_regs of release 1.1 by coalesce_timer.sby. The register
-// unit steps the holdoff timer as a lower byte and an upper 16-bit part
-// that takes a carry registered one edge early. The reference here is the
+// Bound into bce_regs by coalesce_timer.sby. The register unit steps the
+// holdoff timer as a lower byte and an upper 16-bit part that takes a carry
+// registered one edge early. The reference here is the
 // plain 24-bit timer of the Eleuthera-BCE interface specification, section
 // 6.2, clocked by the same gated clock and cleared by the same flush.
 
