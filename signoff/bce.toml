@@ -28,6 +28,90 @@ def   = "build/eco/bce_top.def"
 gds   = "build/eco/bce_top.gds"
 
 # ----------------------------------------------------------------------------
+# Second bench
+# ----------------------------------------------------------------------------
+# The design's bench holds the twelve runs that it may hold. The coalescing
+# runs and the scorer's replacement run are a second bench of the same
+# testbench.
+[[extra_bench]]
+top      = "bce_tb"
+files    = ["rtl/bce_pkg.sv", "tb/bce_tb.sv"]
+plusargs = ["+test=coalesce", "+test=coalesce_reset",
+            "+test=irq_register", "+test=irq_level", "+test=irq_timer",
+            "+test=irq_edges", "+test=irq_resets", "+test=irq_traffic",
+            "+test=scorer_replaced"]
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# A replacement that leaves the track's result valid must fail the
+# replacement run, and each fault of the coalescing logic a coalescing run.
+[[fault]]
+patch   = "tests/faults/scorer/01_replace_keeps_result.patch"
+command = "make sim-scorer"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/01_flush_level_strict.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/02_flush_holdoff_inverted.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/03_flush_guard_count.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/04_timer_end_late.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/05_level_zero_stored.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/06_count_gate_completion.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/07_timer_gate_running.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/08_unit_gate_timer.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/09_decode_word18.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/10_read_level.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/11_id_version.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/coalescing/12_level_reset.patch"
+command = "make sim-coalescing"
+says    = ": FAIL"
+
+# ----------------------------------------------------------------------------
 # Released views
 # ----------------------------------------------------------------------------
 # The abstract and the timing models in views/ are those of the release

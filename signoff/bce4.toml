@@ -29,18 +29,97 @@ def   = "build/bce4/eco/bce_top.def"
 gds   = "build/bce4/eco/bce_top.gds"
 
 # ----------------------------------------------------------------------------
-# Coalescing runs
+# Second bench
 # ----------------------------------------------------------------------------
-# The design's bench keeps release 1.0's twelve runs, the most that it may
-# hold. Release 1.1's coalescing runs are a second bench of the same
-# testbench, on the four-lag cases of the copy's model.
+# The design's bench keeps the release's twelve runs, the most that it may
+# hold. The coalescing runs, the scorer's replacement run and the runs of the
+# TRACK bit are a second bench of the same testbench, on the four-lag cases
+# of the copy's model.
 [[extra_bench]]
 top      = "bce_tb"
 files    = ["build/bce4/src/rtl/bce_pkg.sv", "build/bce4/src/tb/bce_tb.sv"]
 plusargs = ["+test=coalesce +cases=build/bce4/src/tests/cases",
             "+test=coalesce_reset +cases=build/bce4/src/tests/cases",
             "+test=irq_register", "+test=irq_level", "+test=irq_timer",
-            "+test=irq_edges", "+test=irq_resets", "+test=irq_traffic"]
+            "+test=irq_edges", "+test=irq_resets", "+test=irq_traffic",
+            "+test=scorer_replaced",
+            "+test=track_register", "+test=track_edges", "+test=track_irq",
+            "+test=track_drop", "+test=track_coalesce", "+test=track_reset"]
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# A replacement that leaves the track's result valid must fail the
+# replacement run on the copy, and each fault of the TRACK bit a TRACK run.
+[[fault]]
+patch   = "tests/faults/scorer/bce4_replace_keeps_result.patch"
+command = "make bce4-sim-scorer"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/01_drop_masks_track.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/02_coalescing_gates_track.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/03_clear_wins.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/04_irq_next_track.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/05_unit_gate_track.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/06_read_enable_track.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/07_read_status_track.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/08_id_version.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/09_reset_keeps_track.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/10_track_late.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/11_track_every_write.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/12_clear_bits_3_0.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
+
+[[fault]]
+patch   = "tests/faults/track/13_enable_write_bits_3_0.patch"
+command = "make bce4-sim-track"
+says    = ": FAIL"
 
 # ----------------------------------------------------------------------------
 # Released views
