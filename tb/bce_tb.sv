@@ -35,7 +35,7 @@ module bce_tb;
   localparam logic [11:0] AddrStatus         = 12'h008;
   localparam logic [11:0] AddrThrOn          = 12'h018;
   localparam logic [11:0] AddrThrOff         = 12'h01C;
-  localparam logic [11:0] AddrMatchThreshold = 12'h030;
+  localparam logic [11:0] AddrMatchThr       = 12'h030;
   localparam logic [11:0] AddrTrackInfo      = 12'h100;
   localparam logic [11:0] AddrResult         = 12'h1C0;
   localparam logic [11:0] AddrTable          = 12'h400;
@@ -2062,7 +2062,7 @@ module bce_tb;
     write_register(AddrHang, 32'h1);
     write_register(AddrThrOn, ToneThreshold);
     write_register(AddrThrOff, ToneThreshold);
-    write_register(AddrMatchThreshold, 32'h0);
+    write_register(AddrMatchThr, 32'h0);
 
     // Word 0 of template j hits every track with weight 1 + j mod 15, so template 14 wins with 15.
     begin_scenario("table");
