@@ -11,7 +11,6 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/views.mk
-include scripts/eco11.mk
 include scripts/bce4.mk
 include scripts/bce4_survivors.mk
 
@@ -98,11 +97,11 @@ gds: finish
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 
-# The parasitics that the views are written from and handed with. Release
-# 1.0 hands the repair stage's one extraction; a level with a SPEF for each
-# corner names it with % for the corner (scripts/eco11.mk).
-VIEW_SPEF       ?= $(BUILD)/eco/bce_top.spef
-VIEW_SPEF_FILES ?= $(BUILD)/eco/bce_top.spef
+# The parasitics that the views are written from and handed with, one SPEF
+# for each corner, named with % for the corner. The release rules extract
+# them from the final layout (scripts/checks.mk).
+VIEW_SPEF       ?= $(BUILD)/extract/bce_top_%.spef
+VIEW_SPEF_FILES ?= $(foreach corner,$(VIEW_CORNERS),$(BUILD)/extract/bce_top_$(corner).spef)
 VIEW_SPEF_ALL   := $(sort $(foreach corner,$(VIEW_CORNERS),$(subst %,$(corner),$(VIEW_SPEF))))
 
 $(BUILD)/views/bce_top_%.sdc: $(BUILD)/finish/bce_top.odb $(VIEW_SPEF_ALL) flow/handoff_sdc.tcl flow/kit.tcl constraints/bce_%.sdc
@@ -203,6 +202,13 @@ signoff-early: $(BUILD)/place/bce_top.odb
 # ----------------------------------------------------------------------------
 TEST_RUNS := workload idle partial reset_core reset_axi stall lags config scorer axi_errors ties long
 
+# The design's bench holds at most twelve runs, which the runs above take.
+# The coalescing runs and the scorer's replacement run are a second bench in
+# the sign-off configuration, and run here with the others.
+COALESCE_RUNS := coalesce coalesce_reset irq_register irq_level irq_timer irq_edges irq_resets irq_traffic
+EXTRA_RUNS    := $(COALESCE_RUNS) scorer_replaced
+SIM_RUNS      ?= $(TEST_RUNS) $(EXTRA_RUNS)
+
 model-test:
 	python3 model/test_model.py
 
@@ -221,11 +227,19 @@ check-cases:
 # Every run in the team simulator, four-state
 sim:
 	@mkdir -p $(BUILD)/sim
-	@for run in $(TEST_RUNS); do \
+	@for run in $(SIM_RUNS); do \
 	    $(call SIM,tb/bce_tb.f,bce_tb,1) +test=$$run > $(BUILD)/sim/$$run.log 2>&1; \
 	    tail -1 $(BUILD)/sim/$$run.log | grep -q "^BENCH PASS" || { echo "$$run: FAIL"; exit 1; }; \
 	    echo "$$run: PASS"; \
 	done
+
+# The runs that the planted faults must fail
+.PHONY: sim-scorer sim-coalescing
+sim-scorer:
+	$(MAKE) --no-print-directory sim SIM_RUNS=scorer_replaced
+
+sim-coalescing:
+	$(MAKE) --no-print-directory sim SIM_RUNS="$(COALESCE_RUNS)"
 
 signoff-function:
 	signoff run signoff/bce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
@@ -259,97 +273,66 @@ test-check-docs:
 # ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
-ci: check-docs test-check-docs model-test check-cases sim signoff-function place check-floorplan test-check-floorplan lec signoff-early eco11-ci bce4-ci \
-    check-bce4-layout test-check-bce4-layout bce4-a1-ci test-bce4-a1-changes-faults bce4-a1-trial test-bce4-a1-change
+ci: check-docs test-check-docs model-test check-cases sim prove-timer test-prove-timer signoff-function \
+    place check-floorplan test-check-floorplan lec signoff-early bce4-ci check-bce4-layout test-check-bce4-layout
 
 # ----------------------------------------------------------------------------
 # Full rebuild and sign-off
 # ----------------------------------------------------------------------------
-# Outside CI. The build folder is emptied first. Release 1.0 is rebuilt to
-# GDS on a fixed thread count, with release 1.1 as the ECO on its final
-# layout, and bce4 beside them. Both layouts must match their checksums
-# before bce4_a1, the metal fix, is made on bce4's. The views of each level
-# come before the sign-off runs, which compare them with the released ones
-# in views/, views/1.1/, views/bce4/ and views/bce4_a1/. Three sign-off runs
-# go side by side, bce4_a1's after bce4's, then each level's own checks.
-# Each step stops the target when it fails.
+# Outside CI. The build folder is emptied first. The release and bce4 are
+# rebuilt to GDS side by side on a fixed thread count, and both layouts must
+# match their checksums. The views of each level come before the sign-off
+# runs, which compare them with the released ones in views/ and views/bce4/.
+# The two sign-off runs go side by side, then each level's own checks. Each
+# step stops the target when it fails.
 SIGNOFF_THREADS := 8
 SIGNOFF_JOBS    := 5
 SIGNOFF_FLAGS   ?=
 
-.PHONY: signoff-release signoff-eco11 signoff-build-release signoff-build-bce4 signoff-checks-release signoff-checks-bce4 \
-        signoff-build-bce4-a1 signoff-bce4-levels signoff-checks-bce4-a1
+.PHONY: signoff-release signoff-build-release signoff-build-bce4 signoff-checks-release signoff-checks-bce4
 
 signoff:
 	rm -rf $(BUILD)/*
 	$(MAKE) --no-print-directory -j 2 signoff-build-release signoff-build-bce4
 	$(MAKE) --no-print-directory check-release-layout
 	$(MAKE) --no-print-directory check-bce4-layout
-	$(MAKE) --no-print-directory signoff-build-bce4-a1
-	$(MAKE) --no-print-directory -j 3 signoff-release signoff-eco11 signoff-bce4-levels
+	$(MAKE) --no-print-directory -j 2 signoff-release bce4-signoff
 	$(MAKE) --no-print-directory -j 2 signoff-checks-release signoff-checks-bce4
-	$(MAKE) --no-print-directory signoff-checks-bce4-a1
-	@echo "release 1.0 GDS, DEF:  $(BUILD)/eco/bce_top.gds, $(BUILD)/eco/bce_top.def"
-	@echo "release 1.1 GDS, DEF:  $(BUILD)/eco11/eco/bce_top.gds, $(BUILD)/eco11/eco/bce_top.def"
-	@echo "bce4 GDS, DEF:         $(BUILD)/bce4/eco/bce_top.gds, $(BUILD)/bce4/eco/bce_top.def"
-	@echo "bce4_a1 GDS, DEF:      $(BUILD)/bce4_a1/eco/bce_top.gds, $(BUILD)/bce4_a1/eco/bce_top.def"
-	@echo "sign-off reports:      $(BUILD)/signoff, $(BUILD)/signoff_eco11, $(BUILD)/signoff_bce4, $(BUILD)/signoff_bce4_a1"
-	@echo "own checks:            $(BUILD)/checks, $(BUILD)/eco11/checks, $(BUILD)/bce4/checks, $(BUILD)/bce4_a1/checks"
-	@echo "hand-off views:        $(BUILD)/views, $(BUILD)/eco11/views, $(BUILD)/bce4/views, $(BUILD)/bce4_a1/views"
+	@echo "release GDS, DEF:   $(BUILD)/eco/bce_top.gds, $(BUILD)/eco/bce_top.def"
+	@echo "bce4 GDS, DEF:      $(BUILD)/bce4/eco/bce_top.gds, $(BUILD)/bce4/eco/bce_top.def"
+	@echo "sign-off reports:   $(BUILD)/signoff, $(BUILD)/signoff_bce4"
+	@echo "own checks:         $(BUILD)/checks, $(BUILD)/bce4/checks"
+	@echo "hand-off views:     $(BUILD)/views, $(BUILD)/bce4/views"
 
 signoff-build-release:
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) finish
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) views
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) eco11
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) eco11-views
 
 signoff-build-bce4:
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) bce4
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) bce4-views
 
-# The metal fix starts from bce4's layout once its checksums have passed.
-signoff-build-bce4-a1:
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) bce4-a1 bce4-a1-synth
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) bce4-a1-views
-
-# bce4_a1's sign-off follows bce4's, so that no more than three run at once.
-signoff-bce4-levels:
-	$(MAKE) --no-print-directory bce4-signoff
-	$(MAKE) --no-print-directory bce4-a1-signoff
-
+# The release's gate runs and its failing case read bce4's final netlist, and
+# bce4's failing case the release's.
 signoff-checks-release:
 	$(MAKE) --no-print-directory THREADS=4 own-checks
+	$(MAKE) --no-print-directory THREADS=4 gate-runs test-gate-runs
 	$(MAKE) --no-print-directory THREADS=4 check-views check-handoff-sdc
-	$(MAKE) --no-print-directory THREADS=4 eco11-own-checks
-	$(MAKE) --no-print-directory THREADS=4 eco11-check-views
 
 signoff-checks-bce4:
 	$(MAKE) --no-print-directory THREADS=4 bce4-own-checks
 	$(MAKE) --no-print-directory THREADS=4 bce4-power
-	$(MAKE) --no-print-directory THREADS=4 bce4-gate-runs
+	$(MAKE) --no-print-directory THREADS=4 bce4-gate-runs test-bce4-gate-runs
 	$(MAKE) --no-print-directory THREADS=4 bce4-check-views
 	$(MAKE) --no-print-directory THREADS=4 bce4-check-pins bce4-check-floorplan bce4-route-regions
 	$(MAKE) --no-print-directory THREADS=4 bce4-slack-table
 
-signoff-checks-bce4-a1:
-	$(MAKE) --no-print-directory THREADS=4 bce4-a1-own-checks
-	$(MAKE) --no-print-directory THREADS=4 bce4-a1-gate-runs
-	$(MAKE) --no-print-directory THREADS=4 bce4-a1-check-views
-	$(MAKE) --no-print-directory THREADS=4 bce4-a1-timing bce4-a1-masks
-
 # The runs write their figures into one record file, each under its own
 # name. They end at about the same time, so --record is given to one level
-# at a time: ECO11_SIGNOFF_FLAGS=--record records release 1.1 alone, and
-# BCE4_SIGNOFF_FLAGS=--record bce4 alone.
-ECO11_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-
+# at a time: BCE4_SIGNOFF_FLAGS=--record records bce4 alone.
 signoff-release:
 	signoff run signoff/bce.toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD)/signoff.log; exit $$status
-
-signoff-eco11:
-	signoff run signoff/bce_eco11.toml --out $(ECO11_SIGNOFF) -j $(SIGNOFF_JOBS) $(ECO11_SIGNOFF_FLAGS) > $(BUILD)/signoff_eco11.log 2>&1; \
-	    status=$$?; tail -3 $(BUILD)/signoff_eco11.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \

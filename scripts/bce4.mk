@@ -14,20 +14,24 @@ BCE4_SIGNOFF := $(BUILD)/signoff_bce4
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-# Release 1.0's sources with the release 1.1 patch, and NUM_LAGS set in the
-# package of the copy. The copy's model reads the lag count from that package
-# and writes the four-lag cases over the patched ones.
+# The release sources with NUM_LAGS set in the package of the copy, and the
+# TRACK interrupt of eco/a1.patch. The copy's model reads the lag count from
+# that package and writes the four-lag cases, which the patch then edits.
+SOURCE_TREE := rtl tb model tests design.json
+BCE4_PATCH  := eco/a1.patch
+
 $(BCE4_SRC)/inputs.sha256: FORCE
-	$(call stamp,$@,$(shell find $(ECO11_TREE) -type f | sort) $(ECO11_PATCH) scripts/eco11_design.py,NUM_LAGS $(BCE4_LAGS))
+	$(call stamp,$@,$(shell find $(SOURCE_TREE) -type f | sort) $(BCE4_PATCH) scripts/eco11_design.py,NUM_LAGS $(BCE4_LAGS))
 
 $(BCE4_SRC)/applied: $(BCE4_SRC)/inputs.sha256
-	rm -rf $(addprefix $(BCE4_SRC)/,$(ECO11_TREE)) $@
-	cp -r $(ECO11_TREE) $(BCE4_SRC)/
-	cd $(BCE4_SRC) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(ECO11_PATCH) > patch.log
+	rm -rf $(addprefix $(BCE4_SRC)/,$(SOURCE_TREE)) $@
+	cp -r $(SOURCE_TREE) $(BCE4_SRC)/
 	sed -i 's/^\(  parameter int NUM_LAGS *= \)3;$$/\1$(BCE4_LAGS);/' $(BCE4_SRC)/rtl/bce_pkg.sv
 	@grep -q "^  parameter int NUM_LAGS *= $(BCE4_LAGS);$$" $(BCE4_SRC)/rtl/bce_pkg.sv || \
 	    { echo "bce4: NUM_LAGS was not set in the package copy"; false; }
 	python3 $(BCE4_SRC)/model/gen_cases.py --out $(BCE4_SRC)/tests/cases > $(BCE4_SRC)/cases.log
+	cd $(BCE4_SRC) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(BCE4_PATCH) > patch.log
+	@! find $(BCE4_SRC) -name '*.rej' -o -name '*.orig' | grep . || { echo "bce4: the patch left rejects"; false; }
 	python3 scripts/eco11_design.py $(BCE4_SRC)
 	touch $@
 
@@ -176,7 +180,7 @@ bce4-signoff:
 	    status=$$?; tail -3 $(BUILD)/signoff_bce4.log; exit $$status
 
 # ----------------------------------------------------------------------------
-# Pin edges and order against release 1.0
+# Pin edges and order against the release
 # ----------------------------------------------------------------------------
 .PHONY: bce4-check-pins test-bce4-check-pins
 bce4-check-pins:
@@ -203,4 +207,3 @@ $(BCE4)/eco/bce_top.png: $(BCE4)/eco/bce_top.odb flow/image.tcl
 doc/bce4_routed.png: $(BCE4)/eco/bce_top.png
 	convert $< -resize 480x -colors 32 $@
 include scripts/bce4_route.mk
-include scripts/bce4_a1.mk

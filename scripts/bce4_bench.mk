@@ -2,11 +2,12 @@
 # bce4_bench.mk  Testbench, early sign-off and power runs of bce4
 # ============================================================================
 
-.PHONY: bce4-signoff-bench bce4-sim-coalescing bce4-gate-runs bce4-gate-logs test-bce4-gate-runs bce4-power test-bce4-power test-bce4-power-write
+.PHONY: bce4-signoff-bench bce4-check-cases bce4-sim-coalescing bce4-sim-track bce4-sim-scorer bce4-faults bce4-gate-runs bce4-gate-logs test-bce4-gate-runs bce4-power test-bce4-power
 
-# Release 1.0's twelve runs and release 1.1's coalescing runs, on the
-# four-lag cases of the copy
-BCE4_RUNS    = $(TEST_RUNS) $(ECO11_NEW_RUNS)
+# The release's runs on the four-lag cases of the copy, and the directed
+# runs of the TRACK bit
+TRACK_RUNS  := track_register track_edges track_irq track_drop track_coalesce track_reset
+BCE4_RUNS    = $(TEST_RUNS) $(EXTRA_RUNS) $(TRACK_RUNS)
 BCE4_CASES  := $(BCE4_SRC)/tests/cases
 BCE4_CHECKS := $(BCE4)/checks
 
@@ -26,8 +27,60 @@ bce4-sim: $(BCE4_SRC)/bce_tb.f
 	    else echo "$$run: FAIL"; status=1; fi; \
 	done; exit $$status
 
+bce4-check-cases: $(BCE4_SRC)/applied
+	rm -rf $(BCE4)/cases
+	python3 $(BCE4_SRC)/model/gen_cases.py --out $(BCE4)/cases > $(BCE4)/cases.log
+	@for file in $(BCE4)/cases/*; do \
+	    cmp -s $$file $(BCE4_CASES)/$$(basename $$file) || { echo "bce4 case $$(basename $$file) is stale"; exit 1; }; \
+	done
+	@echo "the copy's cases equal its model's output, $$(ls $(BCE4)/cases | wc -l) files"
+
+# The runs that the planted faults must fail
 bce4-sim-coalescing:
-	$(MAKE) --no-print-directory bce4-sim BCE4_RUNS="$(ECO11_NEW_RUNS)"
+	$(MAKE) --no-print-directory bce4-sim BCE4_RUNS="$(COALESCE_RUNS)"
+
+bce4-sim-track:
+	$(MAKE) --no-print-directory bce4-sim BCE4_RUNS="$(TRACK_RUNS)"
+
+bce4-sim-scorer:
+	$(MAKE) --no-print-directory bce4-sim BCE4_RUNS=scorer_replaced
+
+# ----------------------------------------------------------------------------
+# Faults of the TRACK bit
+# ----------------------------------------------------------------------------
+# Each patch is applied to a copy of the copy's RTL and bench of its own, and
+# every run is tried on it. The unpatched copy must pass all runs first, and
+# each fault must fail at least one. The failing runs of each fault are
+# written to faults.txt.
+BCE4_FAULTS := $(sort $(wildcard tests/faults/track/*.patch))
+
+# $(call bce4_runs,FILE_LIST,LOG_DIR,RUNS)
+bce4_runs = mkdir -p $(2); status=0; for run in $(3); do \
+        log=$(2)/$$run.log; \
+        $(call SIM,$(1),bce_tb,1) +test=$$run +cases=$(BCE4_CASES) > $$log 2>&1; \
+        if tail -1 $$log | grep -q "^BENCH PASS"; then echo "$$run: PASS"; \
+        else echo "$$run: FAIL"; status=1; fi; \
+    done; exit $$status
+
+bce4-faults: $(BCE4_SRC)/bce_tb.f
+	@test -n "$(BCE4_FAULTS)" || { echo "bce4: no fault patches"; false; }
+	@( $(call bce4_runs,$(BCE4_SRC)/bce_tb.f,$(BCE4)/faults/control,$(BCE4_RUNS)) ) > $(BCE4)/faults_control.log 2>&1 || \
+	    { cat $(BCE4)/faults_control.log; echo "control: the unpatched copy fails"; false; }
+	@echo "control: $$(grep -c ': PASS$$' $(BCE4)/faults_control.log) of $(words $(BCE4_RUNS)) runs pass on the unpatched copy"
+	@rm -f $(BCE4)/faults.txt; status=0; \
+	for fault in $(BCE4_FAULTS); do \
+	    name=$$(basename $$fault .patch); folder=$(BCE4)/faults/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder; \
+	    cp -r $(BCE4_SRC)/rtl $(BCE4_SRC)/tb $$folder/; \
+	    patch -p4 -d $$folder --batch --forward --fuzz=0 --no-backup-if-mismatch < $$fault > $$folder/patch.log || \
+	        { cat $$folder/patch.log; status=1; continue; }; \
+	    sed -e "s|^rtl/|$$folder/rtl/|" -e "s|^tb/|$$folder/tb/|" $$folder/tb/bce_tb.f > $$folder/bce_tb.f; \
+	    ( $(call bce4_runs,$$folder/bce_tb.f,$$folder/sim,$(TRACK_RUNS) $(TEST_RUNS) $(EXTRA_RUNS)) ) > $$folder/runs.log 2>&1; \
+	    failed=$$(sed -n 's/: FAIL$$//p' $$folder/runs.log | tr '\n' ' '); \
+	    if [ -z "$$failed" ]; then echo "$$name: SURVIVED"; status=1; \
+	    else echo "$$name: caught by $$failed"; fi; \
+	    echo "$$name: $${failed:-none}" >> $(BCE4)/faults.txt; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off without the layout
@@ -35,7 +88,7 @@ bce4-sim-coalescing:
 bce4-signoff-function: $(BCE4_SRC)/applied
 	signoff run signoff/bce4.toml --only lock,design,bench,coverage,mutants --out $(BCE4)/signoff-function -j $(THREADS)
 
-# The early check runs on the placed layout, as release 1.0's does.
+# The early check runs on the placed layout, as the release's does.
 bce4-signoff-early: bce4-place
 	signoff run signoff/bce4.toml --early $(BCE4)/place/bce_top.def --out $(BCE4)/signoff-early
 
@@ -45,7 +98,7 @@ bce4-signoff-early: bce4-place
 bce4-signoff-bench: $(BCE4_SRC)/applied
 	signoff run signoff/bce4.toml --only lock,design,bench --out $(BCE4)/signoff-bench -j $(THREADS)
 
-bce4-ci: bce4-model-test bce4-sim bce4-signoff-bench bce4-check-floorplan bce4-lec bce4-signoff-early
+bce4-ci: bce4-model-test bce4-check-cases bce4-sim bce4-faults bce4-signoff-bench bce4-check-floorplan bce4-lec bce4-signoff-early
 
 # ----------------------------------------------------------------------------
 # Netlist runs
@@ -80,22 +133,22 @@ $(BCE4_GATES)/$(1)_%.log: $(BCE4)/$(1)/bce_top.v $(BCE4_SRC)/gate_sim.f $(CHECKS
 endef
 $(foreach stage,$(sort $(BCE4_GATE_STAGES)),$(eval $(call bce4_gate_stage,$(stage))))
 
-# Release 1.1's final netlist has three lags, and the four-lag lags run must
+# The release's final netlist has three lags, and the four-lag lags run must
 # find its records wrong.
 test-bce4-gate-runs: $(BCE4_SRC)/gate_sim.f $(CHECKS)/cells.v
 	@mkdir -p $(BCE4_GATES)
-	$(call SIM,$(BCE4_SRC)/gate_sim.f,bce_tb,1) $(BCE4_SRC)/tb/bce_tb.sv $(ECO11)/finish/bce_top.v $(CHECKS)/cells.v \
+	$(call SIM,$(BCE4_SRC)/gate_sim.f,bce_tb,1) $(BCE4_SRC)/tb/bce_tb.sv $(BUILD)/finish/bce_top.v $(CHECKS)/cells.v \
 	    +test=lags +cases=$(BCE4_CASES) > $(BCE4_GATES)/three_lags_lags.log 2>&1 || true
 	@! tail -1 $(BCE4_GATES)/three_lags_lags.log | grep -q "^BENCH PASS" || \
-	    { echo "gate runs passed release 1.1's three-lag netlist"; exit 1; }
+	    { echo "gate runs passed the release's three-lag netlist"; exit 1; }
 	@grep -q "record [0-9]* (rec line [0-9]*) word [0-9]*: expected" $(BCE4_GATES)/three_lags_lags.log || \
 	    { tail -5 $(BCE4_GATES)/three_lags_lags.log; echo "gate runs failed for another reason"; exit 1; }
-	@echo "gate runs reject release 1.1's three-lag netlist, as they should"
+	@echo "gate runs reject the release's three-lag netlist, as they should"
 
 # ----------------------------------------------------------------------------
 # Power with coalescing
 # ----------------------------------------------------------------------------
-# Release 1.0's runs go through the own check's rules in the sub-make, and
+# The release's power runs go through the own check's rules in the sub-make, and
 # the partial run once more with IRQ_COALESCE at LEVEL 8 and HOLDOFF 3, so
 # that the holdoff timer's clock shows. The second pass keeps its own copy
 # of the netlist and layout, and both copies must be equal. Both passes write
@@ -150,16 +203,3 @@ test-bce4-power: $(BCE4_POWER)/activity.txt
 	@grep -q "FAIL: partial_coalesced at 100.0% of the workload" $(BCE4_POWER)/ratio_bad.log || \
 	    { tail -5 $(BCE4_POWER)/ratio_bad.log; echo "power check failed for another reason"; exit 1; }
 	@echo "power check rejects the workload as the coalescing run, as it should"
-
-# Release 1.0's synthesized netlist has no IRQ_COALESCE, and the coalescing
-# run must stop at its write.
-test-bce4-power-write: $(CHECKS)/cells.v
-	@mkdir -p $(BCE4_CHECKS)/power_bad
-	$(call SIM,tb/gate_sim.f,power_tb,1) tb/bce_tb.sv tb/power_tb.sv $(BUILD)/synth/bce_top.v $(CHECKS)/cells.v \
-	    +test=idle $(BCE4_COALESCE_ARGS) +dump=$(BCE4_CHECKS)/power_bad/idle.vcd > $(BCE4_CHECKS)/power_bad/idle.log 2>&1 || true
-	@! grep -q "^BENCH PASS" $(BCE4_CHECKS)/power_bad/idle.log || \
-	    { echo "the coalescing run passed a netlist without IRQ_COALESCE"; exit 1; }
-	@grep -q "access of case line 0 (address 048): bresp 2, expected 0" $(BCE4_CHECKS)/power_bad/idle.log || \
-	    { tail -5 $(BCE4_CHECKS)/power_bad/idle.log; echo "the coalescing run failed for another reason"; exit 1; }
-	@rm -f $(BCE4_CHECKS)/power_bad/idle.vcd
-	@echo "the coalescing run rejects release 1.0's netlist, as it should"

@@ -15,7 +15,7 @@ SIGNOFF_REPORT  ?= $(BUILD)/signoff/report.json
 SIGNOFF_RECORD  ?= runs/signoff.csv
 SIGNOFF_NAME    ?= bce
 # The handed parasitics, with % for the corner where each has its own
-HANDOFF_SPEF    ?= $(HANDOFF_VIEWS)/bce_top.spef
+HANDOFF_SPEF    ?= $(HANDOFF_VIEWS)/bce_top_%.spef
 
 # ----------------------------------------------------------------------------
 # Worst slacks of each mode and corner

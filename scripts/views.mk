@@ -11,7 +11,7 @@ VIEWS_LEF     ?= $(VIEWS)/bce_top.lef
 VIEWS_LIBERTY ?= $(VIEWS)
 VIEWS_LOG     ?= $(VIEWS_CHECKS)/check.log
 # The handed parasitics, with % for the corner where each has its own
-VIEWS_SPEF    ?= $(VIEWS)/bce_top.spef
+VIEWS_SPEF    ?= $(VIEWS)/bce_top_%.spef
 
 # $(call views_session,TOOL,STEP,LOG,EXTRA_ENVIRONMENT)
 views_session = BCE_VIEWS=$(VIEWS) BCE_VIEWS_OUT=$(VIEWS_CHECKS) BCE_VIEWS_STEP=$(2) $(4) \
