@@ -129,7 +129,9 @@ LEF's resistance, and gave 2.078 and 2.031 ns at the slow corner.
 ``rst_core_n`` and ``rst_axi_n`` are asynchronous and active low. Each pin
 passes through a two-flop synchronizer clocked by its domain, for
 assertion as well as release, so the domain reset changes only on a clock
-edge. Both clocks must therefore run while either reset is held. In test
+edge. Both clocks must therefore run while either reset is held.
+``rst_core_n`` must be held low for at least three ``clk_core`` periods, so
+that at least two ``clk_core`` edges sample it. In test
 mode the synchronizers are bypassed and the reset pins act directly. The
 behaviour of each reset alone, and the first accepting edge of each port
 after its release, are given in the Eleuthera-BCE interface specification,

@@ -130,7 +130,8 @@ An access gets SLVERR, with no effect, in these cases:
 * the core domain was in reset when the access was to be carried out.
 
 Write strobes select bytes. A byte with its strobe low keeps its value. A
-write with no strobe set has no effect and is answered OKAY.
+write with no strobe set has no effect and is answered OKAY, unless one of
+the cases above applies.
 
 4.2 Interrupt
 -------------
@@ -146,7 +147,9 @@ the release 1.0 behaviour while ``IRQ_COALESCE.HOLDOFF`` is 0.
 5. Resets
 =========
 
-Both clocks must run while either reset is held. Let E1 be the first edge of
+Both clocks must run while either reset is held. ``rst_core_n`` must be held
+low for at least three ``clk_core`` periods, so that at least two
+``clk_core`` edges sample it. Let E1 be the first edge of
 the domain's clock at which its reset pin is sampled high, and E2 and E3 the
 next two edges of that clock. The outcome of each reset alone is given in the
 following table.
@@ -159,8 +162,10 @@ Reset             Outcome
                   Records not yet streamed are lost. The AXI front end accepts
                   no new address (all ``s_axi_*ready`` low), and an access held
                   or in progress is answered SLVERR. Where only one half of a
-                  write was taken, the other half is still taken and the write
-                  is answered SLVERR. ``irq`` falls.
+                  write was taken, the other half is still taken. The write is
+                  answered SLVERR, with no effect, if that half is taken before
+                  ``clk_core`` E1, and is carried out after the reset otherwise.
+                  ``irq`` falls.
 ``rst_axi_n``     The AXI outputs are 0: no ready, no response, ``irq`` is 0.
                   An access in progress is abandoned. The core runs on, records
                   queue and stream, and the registers keep their values.
@@ -176,8 +181,8 @@ ready outputs have only 7.5 ns after a ``clk_axi`` edge and a path from a
 Reset            First accepting edge
 ===============  =======================================================================
 ``rst_core_n``   sample input: ``clk_core`` E3, whose sample is sample 0
-``rst_core_n``   AXI address and data: the second ``clk_axi`` edge after ``clk_core`` E2,
-                 when ``rst_axi_n`` is high
+``rst_core_n``   AXI address, data and read address: the second ``clk_axi`` edge after
+                 ``clk_core`` E2, when ``rst_axi_n`` is high
 ``rst_axi_n``    AXI address, data and read address: ``clk_axi`` E3
 ===============  =======================================================================
 
@@ -191,7 +196,8 @@ unmapped (SLVERR). Bits marked A1 exist in the metal fix ``bce4_a1`` only
 access types are RW, RO (read only, a write gets SLVERR), W1C (a 1 clears
 the bit) and RC (any strobed write clears the register). Settings of kind
 "burst" are latched at a burst's first sample, and settings of kind
-"detector" act on the next sample after the write lands.
+"detector" act on the next sample after the write lands. Bits that a row
+does not list read 0, and the values written to them have no effect.
 
 =============  ============  ======  ==========  ========  ==========================================
 Offset         Name          Access  Reset       Kind      Content
@@ -201,8 +207,9 @@ Offset         Name          Access  Reset       Kind      Content
                                                            3 in ``bce4_a1``), 7..0 ``NUM_LAGS``
 0x004          CTRL          RW      0                     bit 0 ``DET_EN``, bit 1 ``SCORER_EN``
 0x008          STATUS        RO      0                     bit 0 burst open, bit 1 in finish window,
-                                                           bit 2 scorer busy, bits 13..8 records
-                                                           held in the store (0 to 32)
+                                                           bit 2 scorer busy (enabled, with a track
+                                                           pending or being scored), bits 13..8
+                                                           records held in the store (0 to 32)
 0x00C          IRQ_STATUS    W1C     0                     bit 0 RECORD, 1 DROP, 2 BLOCKED, 3 LONG,
                                                            A1: bit 4 TRACK
 0x010          IRQ_ENABLE    RW      0                     bits 3..0, as ``IRQ_STATUS``, A1: bit 4
@@ -224,11 +231,12 @@ Offset         Name          Access  Reset       Kind      Content
 0x040          DROP_CNT      RC      0                     bits 15..0 records dropped, saturating
 0x044          BLOCK_CNT     RC      0                     bits 15..0 blocked samples, saturating
 0x048          IRQ_COALESCE  RW      0x00000001            1.1: bits 5..0 ``LEVEL`` (1 to 63, a write
-                                                           of 0 stores 1), bits 31..16 ``HOLDOFF``
-                                                           in units of 256 ``clk_core`` cycles,
-                                                           other bits read 0
+                                                           that leaves ``LEVEL`` at 0 stores 1),
+                                                           bits 31..16 ``HOLDOFF`` in units of 256
+                                                           ``clk_core`` cycles
 0x080 + 4k     LAG[k]        RW      k + 1       burst     bits 8..0, for k below ``NUM_LAGS``;
-                                                           a write of 0 stores 1
+                                                           a write that leaves bits 8..0 at 0
+                                                           stores 1
 0x100 + 16t    TRK_INFO      RO      0                     track t below 12: bit 0 valid, 1 gen,
                                                            3..2 age, 4 hop valid, 12..8 freq,
                                                            21..16 bw, 31..24 count
@@ -352,6 +360,13 @@ AXI reset while P is not 0            1.1: P and T run on and the fields keep th
                                       values; the first access after the reset reads
                                       them, and ``irq`` follows ``IRQ_STATUS`` again
 ====================================  =====================================================
+
+A write lands at an edge after both of its handshakes and before its
+response, and a burst's record is complete and its track written by cycle 40
+after its close (Eleuthera-BCE specification, section 6.1). Within these
+bounds the edge is free unless a section gives it, and a blocked sample steps
+``BLOCK_CNT`` and sets ``IRQ_STATUS.BLOCKED`` at the fifth ``clk_core`` edge
+after its capture.
 
 8. Four-lag derivative bce4
 ===========================

@@ -74,7 +74,8 @@ Operator             Meaning
 ``sat16s(a)``        ``a`` limited to -32768 .. 32767
 ``lg(a)``            for ``a >= 1``, ``m + bit(a, m-1)`` where ``m = floor(log2 a)``
                      and ``bit(a, -1) = 0``: ``a`` rounded to the nearest power of two,
-                     as an exponent (``lg(3) = 2``, ``lg(5) = 2``, ``lg(6) = 3``)
+                     as an exponent (``lg(3) = 2``, ``lg(5) = 2``, ``lg(6) = 3``),
+                     and ``lg(0) = 0``
 ===================  ===========================================================
 
 A record field keeps the upper 16 bits of its source, rounded half up and
@@ -269,9 +270,13 @@ read and write one address in one cycle.
 ------------
 
 A burst ends in the cycle in which the framer registers its close decision,
-cycle 0, which is 4 cycles after the port register captured sample ``n1``.
-The record is complete in the store and the track is written by cycle 40.
-The planned schedule is given in the following table.
+cycle 0, which begins at the fourth ``clk_core`` edge after the edge at which
+the port register captures sample ``n1``. The record is complete in the store
+and the track is written by cycle 40. The schedule is the same for every
+burst. A kept record completes in cycle 30, which ends at the 35th
+``clk_core`` edge after the edge that captures ``n1``. That edge sets
+``IRQ_STATUS.RECORD`` in release 1.0, and in release 1.1 while ``HOLDOFF``
+is 0. The planned schedule is given in the following table.
 
 ========  ===================================================================
 Cycle     Event
@@ -414,6 +419,8 @@ all valid tracks. While enabled and idle, the scorer takes the lowest pending
 track, copies it into a snapshot register in one cycle (clearing its pending
 bit), reads the table one word a cycle, and writes the track's result with
 the snapshot's generation. Scoring one track takes at most 300 cycles. A
+pending track waits while a lower track is pending, so while lower tracks are
+written more often than one scoring takes, its wait has no bound. A
 snapshot taken in the cycle of a track write sees the track as it was before
 the write, and the write sets the pending bit again.
 
