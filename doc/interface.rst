@@ -140,8 +140,8 @@ the cases above applies.
 register on ``clk_axi`` and follows the status within 4 cycles of
 ``clk_core``.
 
-In release 1.0 ``IRQ_STATUS.RECORD`` is set by every completed record. In
-release 1.1 it is set by the coalescing rule of section 6.2, which gives
+In release 1.0 ``IRQ_STATUS.RECORD`` is set by every completed record. From
+release 1.1 on it is set by the coalescing rule of section 6.2, which gives
 the release 1.0 behaviour while ``IRQ_COALESCE.HOLDOFF`` is 0.
 
 5. Resets
@@ -190,10 +190,10 @@ Reset            First accepting edge
 ============
 
 The registers are listed in the following table. Offsets are bytes. Rows
-marked 1.1 exist in release 1.1 only, and in release 1.0 their offsets are
-unmapped (SLVERR). Bits marked A1 exist in the metal fix ``bce4_a1`` only
-(section 9) and read 0 in the other levels. The
-access types are RW, RO (read only, a write gets SLVERR), W1C (a 1 clears
+marked 1.1 exist from release 1.1 on, and in release 1.0 their offsets are
+unmapped (SLVERR). Bits marked ``bce4`` exist in ``bce4`` from revision A1
+on (section 9) and read 0 in the releases and in revision A0. The access
+types are RW, RO (read only, a write gets SLVERR), W1C (a 1 clears
 the bit) and RC (any strobed write clears the register). Settings of kind
 "burst" are latched at a burst's first sample, and settings of kind
 "detector" act on the next sample after the write lands. Bits that a row
@@ -203,16 +203,16 @@ does not list read 0, and the values written to them have no effect.
 Offset         Name          Access  Reset       Kind      Content
 =============  ============  ======  ==========  ========  ==========================================
 0x000          ID            RO      see text              bits 31..16 0x0BCE, 15..8 version
-                                                           (1 in release 1.0, 2 in release 1.1,
-                                                           3 in ``bce4_a1``), 7..0 ``NUM_LAGS``
+                                                           (see text), 7..0 ``NUM_LAGS``
 0x004          CTRL          RW      0                     bit 0 ``DET_EN``, bit 1 ``SCORER_EN``
 0x008          STATUS        RO      0                     bit 0 burst open, bit 1 in finish window,
                                                            bit 2 scorer busy (enabled, with a track
                                                            pending or being scored), bits 13..8
                                                            records held in the store (0 to 32)
 0x00C          IRQ_STATUS    W1C     0                     bit 0 RECORD, 1 DROP, 2 BLOCKED, 3 LONG,
-                                                           A1: bit 4 TRACK
-0x010          IRQ_ENABLE    RW      0                     bits 3..0, as ``IRQ_STATUS``, A1: bit 4
+                                                           ``bce4``: bit 4 TRACK
+0x010          IRQ_ENABLE    RW      0                     bits 3..0, as ``IRQ_STATUS``, ``bce4``:
+                                                           bit 4
 0x014          ALPHA         RW      4           detector  bits 3..0
 0x018          THR_ON        RW      0x01000     detector  bits 19..0
 0x01C          THR_OFF       RW      0x00800     burst     bits 19..0
@@ -250,10 +250,16 @@ Offset         Name          Access  Reset       Kind      Content
 0x400 + 4a     TABLE         RW      undefined             template table word a (0 to 255)
 =============  ============  ======  ==========  ========  ==========================================
 
-The ID register reads 0x0BCE0100 plus ``NUM_LAGS`` in release 1.0 and
-0x0BCE0200 plus ``NUM_LAGS`` in release 1.1. A timestamp read reads
-``TS_LO`` first and then ``TS_HI``, which returns the upper bits captured
-with the low half.
+The version in ``ID`` is 1 in release 1.0, 2 in releases 1.1 and 1.2 and in
+``bce4`` revision A0, and 3 in ``bce4`` revisions A1 and B0. Release 1.2
+and ``bce4`` B0 clear the result of a track when the track is replaced
+(Eleuthera-BCE specification, section 7.4). Releases 1.0 and 1.1 and
+``bce4`` A0 and A1 read a track that is replaced twice before it is scored
+again as scored, with an earlier transmitter's result, and ``ID`` does not
+tell release 1.1 from 1.2, nor A1 from B0.
+
+A timestamp read reads ``TS_LO`` first and then ``TS_HI``, which returns the
+upper bits captured with the low half.
 
 The timestamp read value is the timestamp that the next sample will carry.
 ``STATUS`` and the timestamp change while the block runs, and a read returns
@@ -274,13 +280,13 @@ Bits     Name      Meaning
 11..0    hi        highest feature value that hits
 =======  ========  ==========================================================
 
-6.2 Record interrupt coalescing (release 1.1)
----------------------------------------------
+6.2 Record interrupt coalescing (from release 1.1)
+--------------------------------------------------
 
 A record completes in the ``clk_core`` cycle in which the record writer
 stores it, which is the cycle whose edge sets ``IRQ_STATUS.RECORD`` in
 release 1.0. A record that is dropped sets ``DROP`` and is not counted.
-Release 1.1 keeps a count P of completed records not yet announced (0 to
+The block keeps a count P of completed records not yet announced (0 to
 63) and a 24-bit timer T. Both are 0 after a core reset.
 
 In every ``clk_core`` cycle let C be 1 if a record completes in that cycle
@@ -371,22 +377,22 @@ after its capture.
 8. Four-lag derivative bce4
 ===========================
 
-The four-lag derivative ``bce4`` is release 1.1 with ``NUM_LAGS`` = 4. It
-keeps the ports, register map and record layout of release 1.1, so the rows
-and rules marked 1.1 in this document hold for it too. It differs from
-release 1.1 only in the points listed in the following table.
+The four-lag derivative ``bce4`` is release 1.2 with ``NUM_LAGS`` = 4 and
+the ``TRACK`` bit of section 9. It keeps the ports, register map and record
+layout of release 1.2, so the rows and rules marked 1.1 in this document
+hold for it too. It differs from release 1.2 only in the points listed in
+the following table.
 
 ======================  ===========================  ===========================
-Item                    Release 1.1                  ``bce4``
+Item                    Release 1.2                  ``bce4``
 ======================  ===========================  ===========================
-``ID``                  0x0BCE0203                   0x0BCE0204
+``ID``                  0x0BCE0203                   0x0BCE0304
 ``LAG[k]`` mapped       k = 0 to 2, 0x080 to 0x088   k = 0 to 3, 0x080 to 0x08C
 ``LAG`` words unmapped  0x08C to 0x0FC               0x090 to 0x0FC
 Record fields 54, 55    0                            lag 3
+``IRQ_STATUS`` and      reads 0                      ``TRACK`` and its enable
+``IRQ_ENABLE`` bit 4                                 (section 9)
 ======================  ===========================  ===========================
-
-``ID`` keeps the version of release 1.1, so software tells ``bce4`` apart by
-bits 7..0 alone, and ``bce4_a1`` by bits 15..8 (section 9).
 
 The lag range holds 32 words, 0x080 to 0x0FC, and word k is mapped only for
 k below ``NUM_LAGS``. A read or write of an unmapped word is answered SLVERR
@@ -408,23 +414,13 @@ Word  Field     ``NUM_LAGS`` = 3             ``NUM_LAGS`` = 4 (``bce4``)
 15    60 .. 63  reserved, 0                  reserved, 0
 ====  ========  ===========================  ===========================
 
-9. Metal fix bce4_a1
-====================
+9. TRACK interrupt of bce4
+==========================
 
-Revision A1 of ``bce4`` (``bce4_a1``) adds an interrupt for every burst that
-takes a new track. It is made on spare cells and metal alone, and it keeps
-the ports, register map, record layout and timing of ``bce4``, cycle for
-cycle, except for the points listed in the following table.
-
-======================  ===========================  =====================================
-Item                    ``bce4``                     ``bce4_a1``
-======================  ===========================  =====================================
-``ID``                  0x0BCE0204                   0x0BCE0304 (version 3)
-``IRQ_STATUS``          bits 3..0                    bit 4 ``TRACK`` added, W1C
-``IRQ_ENABLE``          bits 3..0                    bit 4 added, enables ``TRACK``
-``irq``                 bits 3..0 of the status      bits 4..0 of the status and enable
-                        and enable
-======================  ===========================  =====================================
+``bce4`` raises an interrupt for every burst that takes a new track, with
+``IRQ_STATUS.TRACK`` (bit 4, W1C) and its enable, bit 4 of ``IRQ_ENABLE``.
+Revision A1 brought it first, as a metal-only fix on the spare cells of
+revision A0, and revision B0 carries it in its RTL.
 
 ``TRACK`` is set by every burst that the association writes into a track
 that no match score selected, which is every record with bit 5 of field 12
@@ -455,6 +451,5 @@ A core reset clears ``TRACK`` and bit 4 of ``IRQ_ENABLE``, and the records
 and events of the bursts in progress are lost as in section 5. An AXI reset
 keeps both bits, and ``irq`` follows them again after the reset.
 
-Software tells ``bce4_a1`` from ``bce4`` by the version in bits 15..8 of
-``ID``, which reads 0x0BCE0304. In ``bce4`` and both releases bit 4 of
-``IRQ_STATUS`` and of ``IRQ_ENABLE`` reads 0 and a write to it has no effect.
+In the releases and in ``bce4`` revision A0 bit 4 of ``IRQ_STATUS`` and of
+``IRQ_ENABLE`` reads 0 and a write to it has no effect.

@@ -260,8 +260,8 @@ out of bursts, at address ``n mod 512``. The raw sample reaches the write
 port delayed by the rotation latency, and the read of ``n - tau`` is issued
 in the same cycle as the write of ``n``. A lag of 511 then reads the oldest
 entry, one ahead of the write address, and no entry is overwritten before it
-is read. A lag register written with 0 holds 1, because a lag of 0 would
-read and write one address in one cycle.
+is read. A write that leaves bits 8 to 0 of a lag register at 0 stores 1,
+because a lag of 0 would read and write one address in one cycle.
 
 6. Burst end
 ============
@@ -275,8 +275,8 @@ the port register captures sample ``n1``. The record is complete in the store
 and the track is written by cycle 40. The schedule is the same for every
 burst. A kept record completes in cycle 30, which ends at the 35th
 ``clk_core`` edge after the edge that captures ``n1``. That edge sets
-``IRQ_STATUS.RECORD`` in release 1.0, and in release 1.1 while ``HOLDOFF``
-is 0. The planned schedule is given in the following table.
+``IRQ_STATUS.RECORD`` in release 1.0, and from release 1.1 on while
+``HOLDOFF`` is 0. The planned schedule is given in the following table.
 
 ========  ===================================================================
 Cycle     Event
@@ -306,9 +306,10 @@ is freed only by the handshake of its ``rec_last`` word, so a record being
 streamed is never overwritten. When all 32 slots are taken at cycle 0 the
 record is dropped: ``DROP_COUNT`` steps, ``IRQ_STATUS.DROP`` is set, and the
 burst's track is still updated. A complete record sets ``IRQ_STATUS.RECORD``
-in release 1.0. In release 1.1 complete records are counted, and
+in release 1.0. From release 1.1 on complete records are counted, and
 ``IRQ_STATUS.RECORD`` is set by the coalescing rule of the Eleuthera-BCE
-interface specification, section 6.2. The writer has priority over the stream reader on the single SRAM port.
+interface specification, section 6.2. The writer has priority over the
+stream reader on the single SRAM port.
 
 Records are streamed in the order of their bursts, one word a cycle while
 ``rec_ready`` is high, word 0 first. The record layout is given in the
@@ -547,11 +548,14 @@ costs nearly as much as a clock edge.
 10. RTL freeze
 ==============
 
-The RTL is frozen at commit 8a29bbe with ``NUM_LAGS`` = 3, the lag count
-that comes nearest to the planned cell count (run r01). Its last change
-held the sample operands still between bursts, because run r06 missed the
-idle power limit (run r07 records the fix). Later changes to the
-RTL need a reason from a report, a review or a failing test. The outline is
+The RTL of release 1.0 was frozen at commit 8a29bbe with ``NUM_LAGS`` = 3,
+the lag count that comes nearest to the planned cell count (run r01). Its
+last change held the sample operands still between bursts, because run r06
+missed the idle power limit (run r07 records the fix). Later changes to the
+RTL need a reason from a report, a review or a failing test. The RTL of
+release 1.2 adds two such changes, the record interrupt coalescing of
+release 1.1 (Eleuthera-BCE interface specification, section 6.2) and the
+clear of a replaced track's result (section 7.4). The outline is
 derived in the physical plan (section 1.1) so that the standard cells of the
 first placement take 52% of the core area that the SRAMs and their 20 um
 halos leave. Its figures are listed in the following table.
@@ -570,13 +574,14 @@ Aspect ratio of the die           1.37:1
 =======================
 
 The four-lag derivative ``bce4`` is a second level with the function of
-release 1.1 and ``NUM_LAGS`` = 4. It is built from the RTL of section 10
-with the release 1.1 change applied and ``NUM_LAGS`` set to 4 in a copy of
-``bce_pkg``, so the sources of both releases stay as they are. The reference
-model and the testbench cases of that copy are written for four lags. The
-top module, clocks, modes and port names are those of ``bce``. The ``ID``
-value, the lag registers and the record fields of ``bce4`` are given in the
-Eleuthera-BCE interface specification, section 8.
+release 1.2, ``NUM_LAGS`` = 4 and the ``TRACK`` interrupt. It is built from
+a copy of the RTL of release 1.2, with ``NUM_LAGS`` set to 4 in the copy of
+``bce_pkg`` and the ``TRACK`` change applied, so the release sources stay as
+they are. The reference model and the testbench cases of that copy are
+written for four lags. The top module, clocks, modes and port names are
+those of ``bce``. The ``ID`` value, the lag registers and the record fields
+of ``bce4`` are given in the Eleuthera-BCE interface specification, section
+8, and the ``TRACK`` interrupt in section 9.
 
 The fourth lag adds a lag line and a ``bce_lag`` datapath to ``bce_cyclic``,
 with the lag value of ``LAG[3]``. Its results take the upper half of record
@@ -585,7 +590,7 @@ words as before. The SRAMs of both lag counts are listed in the following
 table.
 
 ==============  ======================  ==================  ========
-SRAM            Wrapper                 Releases 1.0, 1.1   ``bce4``
+SRAM            Wrapper                 Release 1.x         ``bce4``
 ==============  ======================  ==================  ========
 lag line        ``bce_sram_2p512x32``   3                   4
 record store    ``bce_sram_1p512x64``   1                   1
