@@ -261,13 +261,15 @@ north strip past the west end of the upper row, not through the column gap,
 which already carries lag line 0's. The channel's south opening of release
 1.x closes, and its west mouth keeps the 60 um soft blockage. Without the
 list, the script's name order would fill the lower row first and move lag
-line 1 to the lower east slot. With the list unset, the script places as
-before, and release 1.0's floorplan, placed and final DEF and final netlist
-come out byte for byte equal (``make check-release-layout``).
+line 1 to the lower east slot. With the list unset, the script places the
+release's three lag lines as in section 1.2, and the release's floorplan,
+placed and final DEF and final netlist come out byte for byte equal to their
+committed checksums (``make check-release-layout``).
 
-The pins stand exactly where release 1.0's abstract has them, the north
-pins moved up with the north edge (``pin_reference`` in ``flow/bce4.tcl``), so
-every pin keeps its edge and its order (``make bce4-check-pins``).
+The pins stand exactly where the abstract of the release's hand-off views
+has them, the north pins moved up with the north edge (``pin_reference`` in
+``flow/bce4.tcl``), so every pin keeps its edge and its order
+(``make bce4-check-pins``).
 
 3.3 Spare cells
 ---------------

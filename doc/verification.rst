@@ -500,26 +500,24 @@ proved from reset, and with the domain reset free at the start it fails at
 the first clock edge (step 1). The assertion of commit f41ac95 is proved from
 that start as well.
 
-8. Release 1.1
-==============
+8. Record interrupt coalescing
+==============================
 
-Release 1.1 adds record interrupt coalescing (Eleuthera-BCE interface
-specification, section 6.2). Its RTL, model and testbench are the release
-1.0 sources with ``eco/eco11.patch`` applied, which ``make eco11-src``
-does in ``build/eco11/src``. The testbench runs were written from the
-specification, not from the RTL.
+Record interrupt coalescing (Eleuthera-BCE interface specification, section
+6.2) is part of the RTL, model and testbench of the release. Its testbench
+runs were written from the specification, not from the RTL.
 
-8.1 Release 1.0 runs
---------------------
+8.1 Design runs
+---------------
 
-The twelve release 1.0 runs pass on release 1.1 at the reset values, where
-``HOLDOFF`` is 0 and every completion flushes. Two edits were made, and no
-other. The first is the expected ``ID`` version, which the model and the
-testbench's reset probe now take from ``BCE_VERSION`` in the package. The
-second moves the unmapped-address probe of ``axi_errors`` from 0x048 to
-0x04C. Against release 1.0's cases, the regenerated case files differ in
-six lines of three files, which are listed in the following table. All
-twelve ``.rec`` files are unchanged.
+The twelve design runs pass with coalescing at its reset values, where
+``HOLDOFF`` is 0 and every completion flushes. Coalescing made two edits to
+them, and no other. The first is the expected ``ID`` version, which the
+model and the testbench's reset probe take from ``BCE_VERSION`` in the
+package. The second moves the unmapped-address probe of ``axi_errors`` from
+0x048 to 0x04C. Against release 1.0's cases, the case files differ in six
+lines of three files, which are listed in the following table. All twelve
+``.rec`` files are unchanged.
 
 ==================  =====================================================
 File                Lines changed
@@ -532,7 +530,7 @@ File                Lines changed
 8.2 Coalescing runs
 -------------------
 
-The runs of release 1.1 are listed in the following table. The ``irq_*``
+The coalescing runs are listed in the following table. The ``irq_*``
 runs drive their own bursts of four samples and read no case file, and
 every check that decides them is made at the ports. The completion cycle is
 not visible at the ports, so these runs work in record time. With the
@@ -591,25 +589,32 @@ flush and after no other cycle. With the timer's comparison changed from
 ``>=`` to ``>`` in a scratch copy, the bound fired in ``irq_timer`` (``count
 not 0 for 258 cycles with HOLDOFF at most 1``).
 
-The sign-off's bench may hold twelve runs, which release 1.0's runs take.
-The eight coalescing runs are therefore an extra bench of the ECO level's
-sign-off, which counts them for coverage and mutants but does not simulate
-them on netlists. ``make eco11-own-checks`` runs them on the synthesized and
-the final netlist of release 1.1 in the simulator, and shows ``irq_level``
-failing on release 1.0's final netlist. ``make eco11-sim`` runs all twenty
-runs on the patched RTL with the white-box checks.
+The sign-off's bench may hold twelve runs, which the design runs take. The
+eight coalescing runs and ``scorer_replaced``, the run of a track replaced
+twice before it is scored again, are therefore a second bench of the
+release's sign-off, which counts them for coverage and mutants but does not
+simulate them on netlists. ``make gate-runs`` runs them on the synthesized
+and the final netlist in the simulator, and ``make test-gate-runs`` shows
+``coalesce`` failing on the final netlist of ``bce4``, which has four lags.
+``make sim`` runs all 21 runs on the RTL with the white-box checks, and
+``make sim-coalescing`` the eight coalescing runs alone.
 
-8.3 Faults of the new logic
----------------------------
+8.3 Planted faults
+------------------
 
-The twelve patches in ``tests/faults/eco11`` each break one term of the new
-logic in the patched RTL: each term of the flush, the ``LEVEL`` write rule,
-the three gate enables, the decode and read data of word 18, the ``ID``
-version and the reset value of ``LEVEL``. The ECO level's sign-off plants
-each one and requires the coalescing runs to fail in the simulator. Two
-more faults were tried and not kept. Removing the flush's ``HOLDOFF`` = 0
-term changes nothing, because the timer term, T >= ``HOLDOFF`` x 256,
-already holds whenever ``HOLDOFF`` is 0. A flush that leaves the timer's
+The twelve patches in ``tests/faults/coalescing`` each break one term of the
+coalescing logic in the RTL: each term of the flush, the ``LEVEL`` write
+rule, the three gate enables, the decode and read data of word 18, the
+``ID`` version and the reset value of ``LEVEL``. The release's sign-off
+plants each one and requires a coalescing run to fail in the simulator
+(``make sim-coalescing``). It also plants
+``tests/faults/scorer/01_replace_keeps_result.patch``, which takes the
+clear of a replaced track's result out of the scorer and must fail
+``scorer_replaced`` (``make sim-scorer``).
+
+Two more faults of the coalescing logic were tried and not kept. Removing
+the flush's ``HOLDOFF`` = 0 term changes nothing, because the timer term,
+T >= ``HOLDOFF`` x 256, already holds whenever ``HOLDOFF`` is 0. A flush that leaves the timer's
 carry set showed only after a flush with the timer's low byte at 255, so
 the level flush of ``irq_timer`` was moved to T = 1,023, and the run now
 fails on it.
@@ -620,15 +625,15 @@ first form, a single 24-bit adder, for 400,000 cycles of random writes of
 ``LEVEL`` and ``HOLDOFF`` and random completions, with 242 timer flushes,
 and found the timers, counts and flushes equal in every cycle. With the
 carry taken one value early it found 3,127 differences. That comparison is
-not kept in the project. In its place, ``make eco11-prove-timer`` proves
-the split by k-induction on the patched register unit with every input
-free (``eco/formal/coalesce_timer.sby``, properties in
+not kept in the project. In its place, ``make prove-timer`` proves the
+split by k-induction on the register unit with every input free
+(``tb/formal/coalesce_timer.sby``, properties in
 ``coalesce_timer_props.sv``): the timer equals a plain 24-bit timer clocked
 by the same gated clock and cleared by the same flush, its carry is 1
 exactly while the low byte is 255, the timer stays at 0 while no record is
 counted, ``LEVEL`` is never 0 and the count never reaches 63, so it cannot
 wrap. The proof assumes function mode (``scan_en`` at 0) and holds from the
-first reset on. ``make test-eco11-prove-timer`` plants a carry taken at 253,
+first reset on. ``make test-prove-timer`` plants a carry taken at 253,
 which fails the carry property at the induction step, and a timer that runs
 while no record is counted, which fails from reset in 4 steps. Both
 targets run in CI.
@@ -636,10 +641,35 @@ targets run in CI.
 8.4 Known limits
 ----------------
 
-* The power runs use ``HOLDOFF`` 0. With coalescing on, the register unit's
-  clock runs for as long as the timer runs, up to ``HOLDOFF`` x 256 cycles
-  for each batch of records, and this power is not measured.
+* The release's power runs use ``HOLDOFF`` 0. With coalescing on, the
+  register unit's clock runs for as long as the timer runs, up to
+  ``HOLDOFF`` x 256 cycles for each batch of records, and this power is
+  measured for ``bce4`` alone (``make bce4-power``, the ``partial`` run
+  again with ``LEVEL`` 8 and ``HOLDOFF`` 3).
 * ``LEVEL`` 63 is reached and flushes at the 63rd record, but no run holds
   the count at 63.
 * The flush's ``HOLDOFF`` = 0 term cannot be told apart by any test, as
   said above.
+
+9. Runs of bce4
+===============
+
+The sources of ``bce4`` are a copy of the tree (``make bce4-src``) with
+``NUM_LAGS`` set to 4, the testbench cases written by the copy's model, and
+the ``TRACK`` change of the Eleuthera-BCE interface specification, section
+9, applied. ``make bce4-check-cases`` requires the copy's cases to equal its
+model's output. ``make bce4-sim`` runs 27 runs on the copy: the twelve
+design runs on the four-lag cases, the eight coalescing runs,
+``scorer_replaced`` and the six ``track_*`` runs of the ``TRACK`` bit. The
+sign-off of ``bce4`` takes the last fifteen as its second bench, and
+``make bce4-gate-runs`` runs all 27 on the synthesized and the final
+netlist.
+
+The thirteen patches in ``tests/faults/track`` each break one term of the
+``TRACK`` logic in the copy. The sign-off of ``bce4`` plants each one and
+requires a ``track_*`` run to fail (``make bce4-sim-track``), and it plants
+``tests/faults/scorer/bce4_replace_keeps_result.patch``, the scorer fault
+made for the copy, against ``scorer_replaced`` (``make bce4-sim-scorer``).
+``make bce4-faults`` applies each ``TRACK`` fault to a copy of its own and
+runs all 27 runs on it, after the unchanged copy has passed them. Every
+fault must fail at least one run.
