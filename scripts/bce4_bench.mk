@@ -103,7 +103,7 @@ bce4-ci: bce4-model-test bce4-check-cases bce4-sim bce4-faults bce4-signoff-benc
 # ----------------------------------------------------------------------------
 # Netlist runs
 # ----------------------------------------------------------------------------
-# All twenty runs on the netlist of each stage in BCE4_GATE_STAGES. The final
+# Every run of BCE4_RUNS on the netlist of each stage in BCE4_GATE_STAGES. The final
 # netlist is written by the layout run; make bce4-gate-runs
 # BCE4_GATE_STAGES="synth place" tries the rules before it exists. A stage
 # without a netlist stops the target, and a new netlist reruns its logs.
