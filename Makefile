@@ -74,7 +74,7 @@ $(1): $(BUILD)/$(1)/bce_top.odb
 endef
 
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/bce_top.v,$(CONSTRAINTS) flow/constraints.tcl))
-$(eval $(call layout_stage,pins,$(BUILD)/floorplan/bce_top.odb,views/bce_top.lef))
+$(eval $(call layout_stage,pins,$(BUILD)/floorplan/bce_top.odb,views/1.1/bce_top.lef))
 $(eval $(call layout_stage,scan,$(BUILD)/pins/bce_top.odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan/bce_top.odb,))
 $(eval $(call layout_stage,place,$(BUILD)/pdn/bce_top.odb,$(CONSTRAINTS) flow/constraints.tcl flow/stitch.tcl $(RTL_FILES)))
@@ -163,14 +163,15 @@ test-check-floorplan:
 	@echo "check_floorplan rejects the rotated SRAM, as it should"
 
 # ----------------------------------------------------------------------------
-# Release 1.0's layout, byte for byte
+# Released layout, byte for byte
 # ----------------------------------------------------------------------------
-# The layout stages are shared with later levels, and release 1.0 must come
-# out of them as released. RELEASE_LAYOUT_SUMS holds the checksums of its
-# floorplan, placed and final DEF and final netlist, written by
-# make release-layout-sums on the build of run r13.
+# The layout stages are shared with bce4, and the release must come out of
+# them as released, so that a later metal fix starts from its layout.
+# RELEASE_LAYOUT_SUMS holds the checksums of its floorplan, placed and final
+# DEF, final netlist and GDS, written by make release-layout-sums on the
+# build of run r23.
 RELEASE_LAYOUT_SUMS  := tests/cases/release_layout.sha256
-RELEASE_LAYOUT_FILES := floorplan/bce_top.def place/bce_top.def eco/bce_top.def finish/bce_top.v
+RELEASE_LAYOUT_FILES := floorplan/bce_top.def place/bce_top.def eco/bce_top.def finish/bce_top.v eco/bce_top.gds
 
 .PHONY: check-release-layout test-check-release-layout release-layout-sums
 check-release-layout: $(BUILD)/finish/bce_top.odb

@@ -81,12 +81,6 @@ set spare_gate_kinds {
 set cts_unit_gates_together 1
 
 # ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-# Every signal pin where release 1.0's abstract has it (flow/pins.tcl)
-set pin_reference    views/bce_top.lef
-
-# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # Guides kept for the measure of the channel and the column gaps

@@ -45,6 +45,10 @@ set sync_module      bce_reset_sync
 set pin_layer_h      Metal3
 set pin_layer_v      Metal4
 
+# Every signal pin where release 1.1's abstract has it (flow/pins.tcl), so
+# that each release and bce4 keep the pins that the chip top was built for
+set pin_reference    views/1.1/bce_top.lef
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------

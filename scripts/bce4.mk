@@ -143,9 +143,9 @@ bce4-wire-table: $(BCE4_SRC)/applied
 # ----------------------------------------------------------------------------
 # Released layout, byte for byte
 # ----------------------------------------------------------------------------
-# A metal fix of bce4 starts from its released layout. BCE4_LAYOUT_SUMS holds
-# the checksums of its floorplan, placed and final DEF, final netlist and GDS,
-# written by make bce4-layout-sums on a build that equals the released one.
+# A later metal fix of bce4 starts from its released layout. BCE4_LAYOUT_SUMS
+# holds the checksums of its floorplan, placed and final DEF, final netlist
+# and GDS, written by make bce4-layout-sums on the build of run r23.
 BCE4_LAYOUT_SUMS  := tests/cases/bce4_layout.sha256
 BCE4_LAYOUT_FILES := floorplan/bce_top.def place/bce_top.def eco/bce_top.def finish/bce_top.v eco/bce_top.gds
 
