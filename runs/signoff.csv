@@ -1,32 +1,32 @@
 name,figure,value
 bce,bench_samples_per_cycle,1
-bce,cell_area_um2,990457
+bce,cell_area_um2,998121
 bce,core_area_um2,2.40119e+06
 bce,die_area_um2,2.46824e+06
-bce,excepted_endpoints,16042
+bce,excepted_endpoints,16154
 bce,exceptions,8
-bce,hold_slack_ns,0.083938
+bce,hold_slack_ns,0.083942
 bce,max_delays_ns,28
 bce,period_ns,8.3333
-bce,power_mw,54.2744
-bce,setup_slack_ns,0.613368
-bce,synth_cells,41765
-bce,timed_endpoints,47500
-bce,wire_length_um,3.2861e+06
+bce,power_mw,54.2574
+bce,setup_slack_ns,0.443974
+bce,synth_cells,42063
+bce,timed_endpoints,47824
+bce,wire_length_um,3.29093e+06
 bce4,bench_samples_per_cycle,1
-bce4,cell_area_um2,1.0785e+06
+bce4,cell_area_um2,1.06811e+06
 bce4,core_area_um2,2.76584e+06
 bce4,die_area_um2,2.83673e+06
-bce4,excepted_endpoints,16806
+bce4,excepted_endpoints,16810
 bce4,exceptions,8
-bce4,hold_slack_ns,0.073711
+bce4,hold_slack_ns,0.096883
 bce4,max_delays_ns,28
 bce4,period_ns,8.3333
-bce4,power_mw,67.3779
-bce4,setup_slack_ns,0.644092
-bce4,synth_cells,45818
-bce4,timed_endpoints,49664
-bce4,wire_length_um,3.53564e+06
+bce4,power_mw,66.625
+bce4,setup_slack_ns,0.49812
+bce4,synth_cells,45234
+bce4,timed_endpoints,49676
+bce4,wire_length_um,3.42483e+06
 bce4_a1,bench_samples_per_cycle,1
 bce4_a1,cell_area_um2,1.0785e+06
 bce4_a1,core_area_um2,2.76584e+06
