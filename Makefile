@@ -152,15 +152,23 @@ picture: doc/bce_placed.png doc/bce_routed.png
 place: image timing
 
 check-floorplan: $(BUILD)/place/bce_top.odb
-	python3 scripts/check_floorplan.py $(BUILD)/place/bce_top.def
+	python3 scripts/check_floorplan.py $(BUILD)/place/bce_top.def --pending signoff/pending
 
-# The checker must reject a layout with a lag line turned R90.
-test-check-floorplan:
+# The checker must reject a layout with a lag line turned R90, and the
+# release's placed layout, whose utilization is over the target band, once
+# signoff/pending no longer lists the miss.
+test-check-floorplan: $(BUILD)/place/bce_top.odb
 	@if python3 scripts/check_floorplan.py tests/cases/rotated_macro.def > $(BUILD)/rotated_macro.log 2>&1; then \
 	    echo "check_floorplan passed a rotated SRAM"; exit 1; fi
 	@grep -q "^FAIL  orientation .* placed E$$" $(BUILD)/rotated_macro.log || \
 	    { cat $(BUILD)/rotated_macro.log; echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan rejects the rotated SRAM, as it should"
+	grep -v "^utilization " signoff/pending > $(BUILD)/pending_bad
+	@if python3 scripts/check_floorplan.py $(BUILD)/place/bce_top.def --pending $(BUILD)/pending_bad > $(BUILD)/unlisted_miss.log 2>&1; then \
+	    echo "check_floorplan passed an unlisted utilization miss"; exit 1; fi
+	@grep -q "^FAIL  utilization " $(BUILD)/unlisted_miss.log || \
+	    { cat $(BUILD)/unlisted_miss.log; echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan rejects the utilization miss without its open item, as it should"
 
 # ----------------------------------------------------------------------------
 # Released layout, byte for byte

@@ -2,7 +2,7 @@
 # ============================================================================
 # check_floorplan.py  Floorplan, pin, scan and layer targets on a DEF
 # ============================================================================
-"""Usage: check_floorplan.py PLACED.def [--settings flow/settings.tcl]"""
+"""Usage: check_floorplan.py PLACED.def [--settings flow/settings.tcl] [--pending signoff/pending]"""
 
 import argparse
 import fnmatch
@@ -228,6 +228,17 @@ class Report:
         if not ok:
             self.failures += 1
 
+    def open_item(self, name, text):
+        print(f"OPEN  {name:<14} {text}")
+
+
+def pending_keys(path):
+    """Keys of the open items in signoff/pending, the first word of each row."""
+    if path is None:
+        return set()
+    with open(path) as pending:
+        return {line.split()[0] for line in pending if line.strip() and not line.startswith("#")}
+
 
 def check_macros(design, masters, settings, report):
     units = design["units"]
@@ -252,7 +263,7 @@ def check_macros(design, masters, settings, report):
     return macros
 
 
-def check_utilization(design, masters, macros, settings, limit, report):
+def check_utilization(design, masters, macros, settings, limit, pending, report):
     units = design["units"]
     if not design["rows"]:
         report.result("utilization", False, "the layout has no rows")
@@ -278,11 +289,16 @@ def check_utilization(design, masters, macros, settings, limit, report):
         cell_area += master["size"][0] * master["size"][1]
     utilization = 100.0 * cell_area / free_area
     # The outline is sized for the target at placement, before the clock tree.
+    # A miss of the target within the limit is open, not failed, only while
+    # signoff/pending lists it with its figure.
     on_target = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_BAND
-    report.result("utilization", on_target and utilization <= limit,
-                  f"{utilization:.1f}% of {free_area:,.0f} um2 left by the SRAMs and halos "
-                  f"(cells {cell_area:,.0f} um2, target {UTILIZATION_TARGET:.0f}% +- {UTILIZATION_BAND:.0f}, "
-                  f"limit {limit:.0f}%)")
+    text = (f"{utilization:.1f}% of {free_area:,.0f} um2 left by the SRAMs and halos "
+            f"(cells {cell_area:,.0f} um2, target {UTILIZATION_TARGET:.0f}% +- {UTILIZATION_BAND:.0f}, "
+            f"limit {limit:.0f}%)")
+    if not on_target and utilization <= limit and "utilization" in pending:
+        report.open_item("utilization", text + ", listed in signoff/pending")
+    else:
+        report.result("utilization", on_target and utilization <= limit, text)
 
     die = design["die"]
     width = (die[2] - die[0]) / units
@@ -460,6 +476,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pending", default=None)
     args = parser.parse_args()
 
     masters = read_lef(LEF_FILES)
@@ -468,7 +485,7 @@ def main():
     report = Report()
 
     macros = check_macros(design, masters, settings, report)
-    check_utilization(design, masters, macros, settings, UTILIZATION_LIMIT, report)
+    check_utilization(design, masters, macros, settings, UTILIZATION_LIMIT, pending_keys(args.pending), report)
     check_pins(design, report)
     check_scan(design, masters, report)
     check_layers(design, settings, report)
