@@ -38,6 +38,8 @@ r19    8f4a9ab  routing (bce4)                                                  
 r20    dfaa703  sign-off (bce4)  +0.644      0          +0.074        0         0      2,765,842    out of memory, record moved
 r21    dfaa703  sign-off, three  +0.644      0          +0.074        0         0      2,765,842    all PASS, bce4 released
 r22    51c17f3  sign-off (A1)    +0.644      0          +0.074        0         0      2,765,842    bce4_a1 PASS, working build
+r23    36a13c3  sign-off, two    +0.444      0          +0.084        0         0      2,401,191    release 1.2 PASS, recorded
+r23    36a13c3  sign-off (bce4)  +0.498      0          +0.097        0         0      2,765,842    bce4 B0 PASS, recorded
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
@@ -73,9 +75,14 @@ its release run of ``bce4`` failed only the record check. Run r21 repeated
 ``make signoff`` from the same commit alone, recorded ``bce4``'s figures and
 released ``bce4`` with ``--release``. Run r22 made the metal fix
 ``bce4_a1`` on ``bce4``'s layout, with the trial of the method, in a working
-build of commit 51c17f3, and signed it off and recorded its figures. ``signoff.csv`` holds the figures that sign-off's record check compares
-with, those of ``bce`` written by run r10, those of ``bce_eco11`` by run
-r12, which run r13 wrote again unchanged, those of ``bce4`` by run r21, and those of ``bce4_a1`` by run r22.
+build of commit 51c17f3, and signed it off and recorded its figures. Run
+r23 laid out release 1.2 and ``bce4`` revision B0, which carry the
+scorer's replacement clear, on a working build of the tree of commit
+36a13c3, and signed off and recorded both; its first row is the release,
+its second ``bce4``. ``signoff.csv`` holds the figures that sign-off's
+record check compares with. Those of ``bce`` and ``bce4`` were written by
+run r23, those of ``bce_eco11`` by run r12 (run r13 wrote them again
+unchanged) and those of ``bce4_a1`` by run r22.
 
 After run r13 the proof of release 1.1's holdoff timer (``make
 eco11-prove-timer``) was added. After run r17, ``make bce4-survivors`` was added, which shows the

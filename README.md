@@ -6,130 +6,121 @@ bursts by their power, measures their timing, frequency histogram and cyclic
 autocorrelation, associates each burst with one of 12 transmitter tracks,
 scores the tracks against 16 technology templates, and streams one 16-word
 record per burst to software, which controls it over AXI4-Lite. The block
-`bce_top` is built flat on IHP SG13G2 at 120 MHz. Release 1.0 (level `bce`)
-has three lags and five SRAMs. Release 1.1 (`bce_eco11`) adds record
-interrupt coalescing as a scripted ECO on release 1.0's final layout. The
-derivative `bce4` has release 1.1's function with a fourth lag and six
-SRAMs, laid out by the release stages with settings of its own. Revision
-A1 of `bce4` (`bce4_a1`) adds a new-transmitter interrupt as a metal-only
-fix on `bce4`'s released layout, with its spare cells.
+`bce_top` is built flat on IHP SG13G2 at 120 MHz, as two levels laid out
+from their own RTL. Release 1.2 (level `bce`) has three lags, five SRAMs
+and record interrupt coalescing. The derivative `bce4`, revision B0, has
+four lags, six SRAMs, the new-track interrupt `TRACK` and 600 spare cells
+for a later metal-only fix. Both carry the scorer's replacement clear
+(specification, section 7.4), and both keep the pins of release 1.1.
 
-![Routed layout](doc/bce_eco11_routed.png)
+![Routed layout](doc/bce_routed.png)
 
-The picture shows the routed block of release 1.1 (1,839 x 1,342 um die):
+The picture shows the routed block of release 1.2 (1,839 x 1,342 um die):
 three lag-line SRAMs at the east, the record store and template table on
 the north edge, and the clock and sample pins at the southwest corner.
 
 ## Status
 
-The state of each level is given in the following table, with the verdicts
-of `make signoff` over the three released levels from a clean checkout of
-commit dfaa703 (run r21), and that of `bce4_a1` from run r22, a sign-off of
-a working build of commit 51c17f3. Release 1.1 is the current release of `bce`, and `bce4`
-is released with its views in `views/bce4/`.
+The state of each level is given in the following table. The verdicts are
+those of run r23, the sign-off of each level with `--record` on a working
+build of the tree of commit 36a13c3, whose record is commit d2b1106.
+`make signoff` over both levels from a clean checkout has not yet been
+recorded for this tree.
 
-| Level | Release | Sign-off verdict | Run | Commit | Open |
-|---|---|---|---|---|---|
-| `bce` | 1.0, built in run r10 (c70382c) | `SIGNOFF PASS` | r21 | dfaa703 | clock insertion target, clock trunk |
-| `bce_eco11` | 1.1, built in run r13 (e4cf69b) | `SIGNOFF PASS` | r21 | dfaa703 | clock insertion target, clock trunk |
-| `bce4` | `bce4`, built in run r21 (dfaa703) | `SIGNOFF PASS`, also with `--release` | r21 | dfaa703 | clock insertion target, flow against sign-off at hold |
-| `bce4_a1` | not released | `SIGNOFF PASS`, also with `--release` | r22 (working build) | 51c17f3 | `make signoff` over four levels not run; clock insertion target |
+| Level | Release | Sign-off verdict | Run | Open |
+|---|---|---|---|---|
+| `bce` | 1.2, laid out in run r23 | `SIGNOFF PASS` (31 checks) | r23 | clock insertion target, clock trunk, utilization target |
+| `bce4` | revision B0, laid out in run r23 | `SIGNOFF PASS` (31 checks) | r23 | clock insertion target, flow against sign-off at hold |
 
-Both releases are signed off from main, since the lock check of the
-four-lag limits wants every locked file present. The run table and the run
-records in `runs/` hold the history of the runs.
+Release 1.2 replaces release 1.1, and `bce4` B0 replaces revisions A0 and
+A1 (`bce4_a1`, a metal-only fix of A0). Those four levels, and release 1.0,
+carry the scorer fault that release 1.2 mends: a track replaced twice
+before it is scored again reads as scored, with an earlier transmitter's
+result. Their `ID` values equal those of release 1.2 and B0 (0x0BCE0203
+and 0x0BCE0304) for release 1.1 and A1. They stay as released, with their
+views in `views/1.1/` and `views/bce4_a1/` and their records (runs r10,
+r13, r21, r22). The ECO of release 1.1 and the metal fix of A1 are no
+longer made: their make rules (`scripts/eco11.mk`, `scripts/bce4_a1.mk`,
+`scripts/bce4_a1_bench.mk`, `scripts/bce4_a1_changes.mk`), scripts
+(`flow/eco11_*`, `flow/a1_*`, `scripts/a1_netlist.py`,
+`scripts/a1_timing.tcl`, `scripts/mask_diff.py`), change list
+(`eco/a1_changes.txt`), patch `eco/eco11.patch` and sign-off
+configurations (`signoff/bce_eco11.toml`, `signoff/bce4_a1.toml`) stay in
+the tree outside the build and CI. `make signoff` at commit 43545c8
+rebuilds and signs off releases 1.0 and 1.1, `bce4` A0 and `bce4_a1`
+with them.
+
+## Targets of release 1.2
+
+The targets of release 1.2 and its results in run r23 are listed in the
+following table. Sign-off figures are from the full sign-off (both modes,
+slow and fast corners, extracted parasitics, 5% OCV), the others from the
+project's own checks.
+
+| Target | Limit | Release 1.2, run r23 | Source |
+|---|---|---|---|
+| Throughput | 1 sample per cycle | 1.000 | sign-off bench |
+| Bit-exact against the model, directed runs | all pass | 12 design runs on the RTL and both netlists; 8 coalescing runs and `scorer_replaced` on the RTL and both netlists | sign-off bench and gatesim, `make sim`, `make gate-runs` |
+| Coverage, lines and branches | 90% | 100%, 99.8% | sign-off coverage |
+| Mutants caught, all and control logic | 85%, 70% | 90%, 90% | sign-off mutants |
+| Planted faults caught | all | 13 of 13 (scorer 1, coalescing 12) | sign-off faults |
+| Setup, function mode, slow / typ / fast | 0 ns | +0.444 / +2.158 / +2.938 ns | sign-off slack |
+| Hold, function mode, slow / typ / fast | 0 ns | +0.249 / +0.178 / +0.084 ns | sign-off slack |
+| Setup and hold, shift mode | 0 ns | +7.521 ns, +0.084 ns | sign-off slack |
+| Unconstrained endpoints | none | none, 47,824 timed | sign-off constrained |
+| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.300 ns `clk_core`, 2.061 ns `clk_axi` (target missed) | `make check-clock-tree` |
+| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.341 ns, 0.048 ns | `make check-clock-tree` |
+| Clock difference at crossing registers, slow corner | 0.3 ns target | 0.168 ns | `make check-clock-tree` |
+| Clock skew at port registers | 0.5 ns | 0.118 ns | sign-off clocks |
+| Static IR drop per rail | 3% | 0.053% | sign-off ir |
+| Workload power | | 54.26 mW | sign-off power |
+| Idle and 30% occupancy power, of full load | 18%, 50% | 14.1%, 43.4% | `make check-power` |
+| Flops behind clock gates | 85% | 99.9% | `make check-gated-share` |
+| Scan chains, shift through each | 8 | 8 pass (1,092 to 1,095 x 7, 155) | `make check-scan-shift` |
+| Control outputs after reset from X | none unknown | none, synthesized and final netlist | `make check-reset` |
+| Utilization over the area left by SRAMs and halos | 52% +- 2 at placement, 60% limit | 54.1% placed (target missed), 61.3% final | `make check-floorplan`, sign-off placement |
+| Outline | die at most 2,468,240 um2 (locked) | 2,468,237 um2, 1.37:1 | sign-off goals |
+| Cells | about 33,000 | 39,541 logic cells, 51,941 placed | sign-off size, placement |
+| Router violations, DRC, LVS, antennas | none | 0, 0, clean, clean | sign-off |
+| Final netlist equal to the RTL | equivalent | equivalent | sign-off equiv and rtl |
+| Pins against release 1.1 | same edges and order | same (217 signal pins) | pin placement from release 1.1's abstract, `scripts/pin_order.py` |
+| Released views equal to the rebuilt ones | equal | `views/` equal | sign-off rebuilt |
+| Hand-off views against the routed block | 20 ps per port arc | largest 2.4 ps (slow corner, setup) | `make check-views` |
+| Hand-off SDC against sign-off, worst slacks | 0.15 ns | 0.032 ns (function mode, slow setup) | `make check-handoff-sdc` |
 
 ## Targets of bce4
 
-The targets of `bce4` and its results are listed in the following table.
+The targets of `bce4` B0 and its results in run r23 are listed in the
+following table.
 
-| Target | Limit | `bce4`, run r21 | Source |
+| Target | Limit | `bce4` B0, run r23 | Source |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.000 on the RTL and on the synthesized and final netlists | sign-off bench, `make bce4-gate-runs` |
-| Release 1.0's 12 runs and release 1.1's 8 coalescing runs | all pass | 20 of 20 on the RTL and on each netlist | `make bce4-sim`, `make bce4-gate-runs` |
+| Design, coalescing, replacement and TRACK runs | all pass | 27 of 27 on the RTL and on each netlist | `make bce4-sim`, `make bce4-gate-runs` |
 | Coverage, lines and branches | 90% | 100%, 99.8% | sign-off coverage |
 | Mutants caught, all and control logic | 85%, 70% | 90%, 90% | sign-off mutants |
-| Setup, function mode, slow / typ / fast | 0 ns | +0.644 / +2.294 / +3.033 ns | sign-off slack |
-| Hold, function mode, slow / typ / fast | 0 ns | +0.303 / +0.158 / +0.074 ns | sign-off slack |
-| Setup and hold, shift mode | 0 ns | +7.591 ns, +0.074 ns | sign-off slack |
-| Unconstrained endpoints | none | none, 49,664 timed in each mode | sign-off constrained |
-| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.450 ns, 2.319 ns (target missed) | `make bce4-own-checks` |
-| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.257 ns, 0.073 ns | `make bce4-own-checks` |
-| Clock difference at crossing registers | 0.3 ns target | 0.121 ns | `make bce4-own-checks` |
-| Clock skew at port registers | 0.5 ns | 0.080 ns | sign-off clocks |
-| Static IR drop per rail | 3% | 0.069% | sign-off ir |
-| Workload power | | 67.38 mW | sign-off power |
-| Idle and 30% occupancy power, of full load | 18%, 50% | 14.2%, 43.2% (44.6% with coalescing on) | `make bce4-own-checks`, `make bce4-power` |
+| Planted faults caught | all | 14 of 14 (scorer 1, TRACK 13) | sign-off faults, `make bce4-faults` |
+| Setup, function mode, slow / typ / fast | 0 ns | +0.498 / +2.207 / +2.977 ns | sign-off slack |
+| Hold, function mode, slow / typ / fast | 0 ns | +0.244 / +0.174 / +0.097 ns | sign-off slack |
+| Setup and hold, shift mode | 0 ns | +7.638 ns, +0.097 ns | sign-off slack |
+| Unconstrained endpoints | none | none, 49,676 timed | sign-off constrained |
+| Clock insertion per domain, slow corner | 2.0 ns target, 2.7 ns limit | 2.096 ns, 2.028 ns (target missed) | `make bce4-own-checks` |
+| Clock skew per domain, slow corner | 0.4 ns target, 0.6 ns limit | 0.271 ns, 0.099 ns | `make bce4-own-checks` |
+| Clock difference at crossing registers | 0.3 ns target | 0.139 ns | `make bce4-own-checks` |
+| Clock skew at port registers | 0.5 ns | 0.092 ns | sign-off clocks |
+| Static IR drop per rail | 3% | 0.055% | sign-off ir |
+| Workload power | | 66.63 mW | sign-off power |
+| Idle and 30% occupancy power, of full load | 18%, 50% | 13.5%, 42.7% (44.5% with coalescing on) | `make bce4-own-checks`, `make bce4-power` |
 | Flops behind clock gates | 85% | 100.0%, spare flops included | `make bce4-own-checks` |
-| Scan chains, shift through each | 8 | 8 pass, spare flops on chains 0 to 6 | `make bce4-own-checks` |
+| Scan chains, shift through each | 8 | 8 pass (1,138 to 1,140 x 7, 155), spare flops on chains 0 to 6 | `make bce4-own-checks` |
 | Control outputs after reset from X | none unknown | none | `make bce4-own-checks` |
-| Utilization at placement | 52% | 52.0% | `make bce4-check-floorplan` |
+| Utilization at placement | 52% +- 2 | 51.7% | `make bce4-check-floorplan` |
 | Outline | die at most 2,836,740 um2 (locked) | 2,836,735 um2, 1.19:1 | sign-off goals |
-| Spare cells | about 1% | 600 in 40 groups (80 flops on unit clocks, 440 gates, 80 ties) | `make bce4-spares` |
-| Hand-off views against the routed block | 20 ps per port arc | largest 8.0 ps (slow corner, hold) | `make bce4-check-views` |
-| Flow against sign-off, worst slack | 0.1 ns setup, 0.02 ns hold (own) | worst slacks 0.003 and 0.002 ns apart; endpoints within 1 ns -0.079 to +0.096 ns at setup, -0.079 to +0.010 ns at hold, 116 output ports beyond the hold target (physical plan, section 3.5) | `make bce4-slack-table`, `make bce4-wire-table` |
+| Spare cells | about 1% | 600 in 40 groups (80 flops on unit clocks, 440 gates, 80 ties), none used | `make bce4-spares` |
+| Hand-off views against the routed block | 20 ps per port arc | largest 6.8 ps (slow corner, hold) | `make bce4-check-views` |
+| Flow against sign-off, worst slack | 0.1 ns setup, 0.02 ns hold (own) | worst slacks 0.011 and 0.001 ns apart; endpoints within 1 ns -0.087 to +0.040 ns at setup, -0.066 to +0.009 ns at hold, 82 output ports beyond the hold target (physical plan, section 3.5) | `make bce4-slack-table` |
 | Router violations, DRC, LVS, antennas | none | 0, 0, clean, clean | sign-off |
 | Released views equal to the rebuilt ones | equal | `views/bce4` equal, spare list included | sign-off rebuilt |
-
-## Targets of bce4_a1
-
-`bce4_a1` keeps every target of `bce4`, and its sign-off and own-check
-figures equal those of `bce4` above in run r22. The targets of the change
-itself are listed in the following table.
-
-| Target | Limit | `bce4_a1`, run r22 | Source |
-|---|---|---|---|
-| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off frozen and goals |
-| Base layers, ports, pins, pin order, outline, Metal5 to TopMetal2 | unchanged against `bce4` | unchanged (11 of 11) | sign-off frozen |
-| Nets rerouted | those the change list names, at most 80 | 32 of 32 | sign-off goals |
-| `bce4`'s 20 runs and the 6 TRACK runs | all pass | 26 of 26 on the RTL and on the final netlist | sign-off bench, `make bce4-a1-sim`, `make bce4-a1-gate-runs` |
-| Faults of the RTL patch and of the change list caught | all | 13 of 13, 4 of 4 | sign-off faults, `make test-bce4-a1-changes-faults` |
-| Final netlist equal to the A1 RTL | equivalent | equivalent | sign-off equiv and rtl |
-| Moved flops' clock against their neighbours, fast corner | | 0.008 ns, hold +0.076 ns in both modes | `make bce4-a1-timing` |
-| Masks changed | Metal1 to Metal4, Via1 to Via3 | those seven | `make bce4-a1-masks` |
-| Hand-off views against the routed block | 20 ps per port arc | largest 8.0 ps | `make bce4-a1-check-views` |
-
-## Targets of releases 1.1 and 1.0
-
-The targets and results of the releases are listed in the following table,
-release 1.1 from run r13 (commit e4cf69b), release 1.0 from run r10 (commit
-c70382c), and the clock tree rows from run r14 on those layouts. Sign-off
-figures are from the full sign-off (both modes, slow and fast corners,
-extracted parasitics, 5% OCV), the others from the project's own checks.
-
-| Target | Limit | Release 1.1 (r13) | Release 1.0 (r10) | Source |
-|---|---|---|---|---|
-| Throughput | 1 sample per cycle | 1.000 | 1.000 | sign-off bench |
-| Record written after burst end | 40 cycles | 30 cycles | 30 cycles | testbench, all runs |
-| Bit-exact against the model | all records and reads | 12 runs on RTL and both netlists, 8 coalescing runs on RTL and both netlists | 12 runs | sign-off bench and gatesim, `make eco11-own-checks` |
-| Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | sign-off coverage |
-| Mutants caught, all and control logic | 85%, 70% | 90%, 90% | 90%, 85% | sign-off mutants |
-| Faults of the new logic caught | all | 12 of 12 | | sign-off faults |
-| Setup, function mode, slow / typ / fast | 0 ns | +0.390 / +2.037 / +2.693 ns | +0.613 / +2.040 / +2.695 ns | sign-off slack |
-| Hold, function mode, slow / typ / fast | 0 ns | +0.284 / +0.174 / +0.045 ns | +0.285 / +0.174 / +0.084 ns | sign-off slack |
-| Setup and hold, shift mode | 0 ns | +7.424 ns, +0.045 ns | +7.420 ns, +0.084 ns | sign-off slack |
-| Clock insertion per domain, slow corner, per-corner parasitics (run r14) | 2.0 ns target, 2.7 ns limit | 2.263 ns `clk_core`, 2.130 ns `clk_axi` (target missed) | 2.254 ns, 2.127 ns (target missed) | `make check-clock-tree` |
-| Clock skew per domain, slow corner (run r14) | 0.4 ns target, 0.6 ns limit | 0.319 ns, 0.072 ns | 0.310 ns, 0.072 ns | `make check-clock-tree` |
-| Clock difference at crossing registers, slow corner (run r14) | 0.3 ns target | 0.131 ns | 0.107 ns | `make check-clock-tree` |
-| Clock skew at port registers | 0.5 ns | 0.166 ns | 0.163 ns | sign-off clocks |
-| Static IR drop per rail | 3% | 0.054% | 0.054% | sign-off ir |
-| Workload power | | 54.28 mW | 54.27 mW | sign-off power |
-| Idle power, of full load | 18% | 15.2% (4.59 of 30.21 mW) | 15.1% (4.57 of 30.20 mW) | `make check-power` |
-| 30% occupancy power, of full load | 50% | 44.1% (13.32 of 30.21 mW) | 44.1% (13.32 of 30.20 mW) | `make check-power` |
-| Flops behind clock gates | 85% | 99.9% (4 of 7,805 free) | 99.9% | `make check-gated-share` |
-| Scan chains | 8, shift through each | 8 pass (1,092 to 1,093 x 7, 155) | 8 pass (1,085 to 1,087 x 7, 155) | `make check-scan-shift` |
-| Control outputs after reset from X | none unknown | none | none | `make check-reset` |
-| Utilization over the area left by SRAMs and halos | 52% at placement | 61.3% final | 52.1% placed, 60.9% final | sign-off placement |
-| Outline | die at most 2,468,240 um2 | 2,468,237 um2 | 2,468,237 um2 | sign-off goals |
-| Cells | about 33,000 | 52,022 placed | 39,256 synthesized, 51,501 placed | sign-off size, placement |
-| Router violations, DRC, LVS, antennas | none | 0, 0, clean, clean | 0, 0, clean, clean | sign-off |
-| Final netlist equal to the RTL | equivalent | equivalent to the patched RTL | equivalent | sign-off equiv and rtl |
-| Released views equal to the rebuilt ones | equal | `views/1.1` equal | `views/` equal | sign-off rebuilt |
-| Hand-off views against the routed block | 20 ps per port arc | largest 6.2 ps (slow corner, setup) | 2.5 ps | `make check-views` |
-| Hand-off SDC against sign-off, worst slacks | 0.15 ns | 0.044 ns (function mode, slow setup) | 0.113 ns | `make check-handoff-sdc` |
-
-The ECO's change targets, goals of `signoff/bce_eco11.toml` measured by
-the sign-off's `frozen` check, are listed in the record of run r13.
 
 ## Open items
 
@@ -138,9 +129,10 @@ are targets of the project's own, which sign-off does not judge.
 
 | Item | Level | What is open |
 |---|---|---|
-| `clock_insertion` | all four | Clock insertion at the slow corner misses the 2.0 ns target and meets the 2.7 ns limit: 2.254 ns on `clk_core` and 2.127 ns on `clk_axi` in release 1.0, 2.263 and 2.130 ns in release 1.1 (run r14), 2.450 and 2.319 ns in `bce4` (run r21) and `bce4_a1` (run r22; best 2.334 ns in run r18, with the former spare clock gate). Below the unit gates the depth is the release's. |
-| `clock_trunk` | 1.0, 1.1 | The planned trunk with the unit clock gates at its taps is not built (run r09). |
-| `flow_correlation` | `bce4` | The flow's slack lies within -0.079 to +0.096 ns of sign-off's at slow-corner setup, inside the 0.1 ns target, and within -0.079 to +0.010 ns at fast-corner hold, where 116 output ports miss the 0.02 ns target: at a hold check the layout tool's timer reads the clock at a port budget's reference pin late and sign-off's timer early (run r21). |
+| `clock_insertion` | both | Clock insertion at the slow corner misses the 2.0 ns target and meets the 2.7 ns limit: 2.300 ns on `clk_core` and 2.061 ns on `clk_axi` in release 1.2, 2.096 and 2.028 ns in `bce4` B0 (run r23). |
+| `clock_trunk` | both | The planned trunk with the unit clock gates at its taps is not built (run r09). |
+| `flow_correlation` | `bce4` | The flow's slack lies within -0.087 to +0.040 ns of sign-off's at slow-corner setup, inside the 0.1 ns target, and within -0.066 to +0.009 ns at fast-corner hold, where 82 output ports miss the 0.02 ns target: at a hold check the layout tool's timer reads the clock at a port budget's reference pin late and sign-off's timer early (run r23). |
+| `utilization` | 1.2 | The placed cells take 54.1% of the area left by the SRAMs and halos, over the 52% +- 2 target and within the 60% limit. The locked outline dates from release 1.0's RTL freeze, and the coalescing logic and the scorer's replacement clear add about 5,500 um2 (run r23). |
 
 ## Building and testing
 
@@ -153,55 +145,42 @@ flow's platform files under `$FLOW_HOME`. The test command is
     make ci
 
 It renders every committed document with warnings counted as errors. For
-release 1.0 it runs the model's checks, every testbench run in the
-simulator and the sign-off's function checks, builds the flow through
-placement with the floorplan check, proves the placed netlist equal to the
-RTL and runs the sign-off's early constraint checks. Release 1.1 gets the
-same checks short of the layout, on the patched sources, and the proof of
-its holdoff timer. `bce4` gets them on its four-lag copy, with the
-sign-off's bench alone of the function checks. It then builds `bce4` to
-GDS and checks its layout against the committed sums with their failing
-case, runs `bce4_a1`'s model, case, run and RTL fault checks and the faults
-of its change list, and repeats the trial of the metal-fix method with
-sign-off's frozen check and the method's failing cases.
+release 1.2 it runs the model's checks, all 21 testbench runs in the
+simulator, the proof of the coalescing holdoff timer with its failing cases
+and the sign-off's function checks, builds the flow through placement with
+the floorplan check, proves the placed netlist equal to the RTL and runs
+the sign-off's early constraint checks. `bce4` gets the model, case and run
+checks on its four-lag copy, its 13 TRACK faults, the sign-off's bench, the
+floorplan check, the equivalence proof and the early checks; CI then builds
+`bce4` to GDS and checks its layout against the committed sums with their
+failing case.
 
-`make signoff` empties the build folder, rebuilds release 1.0 to GDS on 8
-threads with release 1.1 on top of it and `bce4` beside them, writes the
-hand-off views of all three, checks release 1.0's layout against its
-checksums, runs the three full sign-offs side by side, then the own checks
-(scan shift, reset, clock tree, power, gated share), the views check and
-the hand-off SDC check of each level and `bce4`'s own further checks, stops
-at the first failure, and prints where each result lies. It runs outside
-CI; with two levels it took 126 minutes in run r13, most of it in the
-sign-off's DRC, and with three it took 72 minutes in run r17 and 92 in run
-r21. Its three sign-off runs take most of the machine's 48 GB: a fourth run
-beside them ran it out of memory in run r20. `make signoff
-ECO11_SIGNOFF_FLAGS=--record` records release 1.1's figures, and
-`BCE4_SIGNOFF_FLAGS=--record` those of `bce4`. `make finish` builds the block to GDS
-(`build/eco/bce_top.gds`), `make views` writes the hand-off views into
-`build/views/`, and `make own-checks` runs the own checks on the final
-layout. `make eco11`, `make eco11-views`, `make eco11-own-checks` and
-`make eco11-check-views` do the same for release 1.1, and `make eco11-lec`
-proves its final netlist equal to the patched RTL. `make bce4`,
+`make signoff` empties the build folder, rebuilds release 1.2 and `bce4` to
+GDS side by side on 8 threads each, writes their hand-off views, checks
+both layouts against their checksums, runs the two full sign-offs side by
+side, then the own checks of each level (scan shift, reset, clock tree,
+power, gated share, the second bench on the netlists, the views check, the
+hand-off SDC check, and `bce4`'s power with coalescing, pin order,
+floorplan, route regions and slack table), stops at the first failure, and
+prints where each result lies. It runs outside CI. `make signoff
+SIGNOFF_FLAGS=--release` gives both sign-offs the release bars, and
+`SIGNOFF_FLAGS=--record` records both levels' figures. `make finish` builds
+the release to GDS (`build/eco/bce_top.gds`), `make views` writes its
+hand-off views into `build/views/`, `make own-checks` and `make gate-runs`
+run its own checks on the final layout, and `make check-release-layout`
+compares its layout with the checksums of run r23. `make bce4`,
 `make bce4-views`, `make bce4-own-checks`, `make bce4-power`,
 `make bce4-gate-runs`, `make bce4-check-views`, `make bce4-spares`,
-`make bce4-check-pins`,
-`make bce4-route-regions`, `make bce4-slack-table`, `make bce4-wire-table`, `make bce4-survivors` and `make bce4-signoff`
-do the same for `bce4` under `build/bce4/`, and `make check-bce4-layout`
-compares its layout with the checksums of run r22. `make bce4-a1`,
-`make bce4-a1-views`, `make bce4-a1-own-checks`, `make bce4-a1-gate-runs`,
-`make bce4-a1-check-views`, `make bce4-a1-timing`, `make bce4-a1-masks`,
-`make bce4-a1-sim`, `make bce4-a1-faults`, `make test-bce4-a1-changes-faults`,
-`make bce4-a1-trial` and `make bce4-a1-signoff` do the same for `bce4_a1`
-under `build/bce4_a1/`, and `make check-release-layout`
-compares release 1.0's layout with the checksums of run r13. `make prove-assoc` runs the formal proof of the association unit's
-sweep order. Other targets: `make synth`, `make place`, `make sim`,
-`make cases`, `make lec`, `make check-floorplan`.
+`make bce4-check-pins`, `make bce4-route-regions`, `make bce4-slack-table`,
+`make bce4-wire-table`, `make bce4-faults` and `make bce4-signoff` do the
+same for `bce4` under `build/bce4/`, and `make check-bce4-layout` compares
+its layout with the checksums of run r23. `make prove-assoc` runs the
+formal proof of the association unit's sweep order and `make prove-timer`
+that of the holdoff timer. Other targets: `make synth`, `make place`,
+`make sim`, `make sim-scorer`, `make cases`, `make lec`,
+`make check-floorplan`. `make bce4-survivors` repeats the white-box checks
+against the mutants that survived `bce4` A0's sign-off, by their A0
+numbers, and was not run on B0.
 
-Only a `SIGNOFF PASS` of `signoff run signoff/bce_eco11.toml` (release
-1.1) and of `signoff run signoff/bce.toml` (release 1.0) signs the block
-off, of `signoff run signoff/bce4.toml` the derivative, and of `signoff
-run signoff/bce4_a1.toml` its metal fix. `make signoff` now covers all four
-levels, building `bce4_a1` once `bce4`'s layout has passed its checksums
-and running its sign-off after `bce4`'s, so that no more than three run at
-once; it has not yet been run over four levels.
+Only a `SIGNOFF PASS` of `signoff run signoff/bce.toml` signs release 1.2
+off, and of `signoff run signoff/bce4.toml` `bce4`.
