@@ -9,10 +9,15 @@ Eleuthera-BCE integration notes
 1. Block and views
 ==================
 
-Eleuthera-BCE is delivered as the hardened block ``bce`` (module
-``bce_top``), with a die of 1,839.36 x 1,341.90 um. ``make views`` writes
-the views listed in the following table into ``build/views/`` from a
-finished build.
+Eleuthera-BCE is delivered as two hardened levels of the module
+``bce_top``, each laid out from its own RTL. The two are never placed on
+one chip. Release 1.2 (level ``bce``) has a die of 1,839.36 x 1,341.90 um,
+and the four-lag derivative ``bce4``, revision B0, one of 1,839.36 x
+1,542.24 um (section 12). ``make views`` writes the release's views, listed
+in the following table, into ``build/views/`` from a finished build.
+``make bce4-views`` writes ``bce4``'s under the same names into
+``build/bce4/views/``, with the spare list ``bce_top_spares.txt`` beside
+them.
 
 =======  ==========================  ==========================================
 View     File in ``build/views/``    Written by
@@ -23,21 +28,17 @@ Liberty  ``bce_top_slow.lib``        ``make build/views/bce_top_slow.lib``
 Liberty  ``bce_top_typ.lib``         ``make build/views/bce_top_typ.lib``
 Liberty  ``bce_top_fast.lib``        ``make build/views/bce_top_fast.lib``
 Netlist  ``bce_top.v``               ``make finish``, copied by ``make views``
-SPEF     ``bce_top.spef``            ``make finish``, copied by ``make views``
-         (release 1.0)
-SPEF     ``bce_top_slow.spef``,      ``make eco11-extract``, copied by
-         ``bce_top_typ.spef``,       ``make eco11-views``
+SPEF     ``bce_top_slow.spef``,      ``make views``, from ``make extract``
+         ``bce_top_typ.spef``,
          ``bce_top_fast.spef``
-         (release 1.1)
 SDC      ``bce_top_func.sdc``        ``make build/views/bce_top_func.sdc``
 SDC      ``bce_top_shift.sdc``       ``make build/views/bce_top_shift.sdc``
 =======  ==========================  ==========================================
 
 The GDS holds the standard cells and the SRAMs merged. The netlist is the
-final one with the scan chains and without fill cells. Release 1.0's SPEF
-is the router's single extraction of the final layout with nominal rules,
-and it serves all three corners. Release 1.1 hands one SPEF for each corner,
-on the RC corners that sign-off times (section 11.1).
+final one with the scan chains and without fill cells. Every level hands one
+SPEF for each corner, on the RC corners that sign-off times, which ``make
+views`` writes from one extraction of the final layout (section 11.1).
 
 The Liberty views and the abstract are written by ``flow/views.tcl``, one
 corner a session, and the slow session writes the abstract as well. Each
@@ -51,18 +52,17 @@ drives the ports itself. The two SDC files are written by
 The layout stages rerun only when the checksums of their inputs change, so
 ``make views`` on a finished build writes the views again without touching
 the layout. To rebuild them, ``build/views/`` is removed and ``make views``
-is run again. ``make signoff`` empties the build folder, rebuilds the block to
-GDS, writes the views and runs the full sign-off. It then runs the project's
-own checks, the views check (section 9) and the hand-off SDC check
-(section 7). The LEF abstract and the three Liberty views of release 1.0
-are committed in ``views/``, and every full sign-off compares them with the
-rebuilt ones.
+is run again. ``make signoff`` empties the build folder, builds both levels
+to GDS, writes their views and runs the full sign-off of each. It then runs
+the project's own checks, the views check (section 9) and the hand-off SDC
+check (section 7) on each level.
 
-Release 1.1 is the same block with record interrupt coalescing, made as an
-ECO on release 1.0's final layout. ``make eco11 eco11-views`` writes its
-views, with the same names, into ``build/eco11/views/``, and its abstract
-and Liberty views are committed in ``views/1.1/``. Section 11 gives what
-changes for the chip top.
+The abstract and the three Liberty views of release 1.2 are committed in
+``views/`` and those of ``bce4`` B0 in ``views/bce4/``, with its spare list.
+Every full sign-off compares them with the rebuilt ones. ``views/1.1/``
+holds the views of release 1.1, whose abstract is also the pin reference of
+both levels. The views of the retired levels stay in ``views/1.1/`` and
+``views/bce4_a1/`` (sections 11 and 13).
 
 2. Pins
 =======
@@ -71,7 +71,9 @@ The signal pins are 0.20 um wide and 0.72 um deep, on Metal3 on the west edge
 and on Metal4 on the north and south edges. Their positions are listed by
 interface in the following table. A range covers the pin shapes along the
 edge, in um from the block origin at the lower left. The figures come from
-the released abstract (``views/bce_top.lef``), whose pins are those of run r08.
+the abstract of release 1.2 (``views/bce_top.lef``), whose pins stand exactly
+where the abstract of release 1.1 (``views/1.1/bce_top.lef``) has them. The
+pins of ``bce4`` are given in section 12.
 
 =======================  ===========================================  ====  =====  ======  ======================
 Interface                Ports                                        Pins  Edge   Layer   Range (um)
@@ -105,23 +107,21 @@ at the southwest corner.
 The Liberty views include the block's own clock insertion delay, which the
 chip top's tree must allow for. The insertion to the latest register of each
 domain is listed by corner in the following table. The figures were measured
-by ``make check-clock-tree`` on the final layout of release 1.0, extracted
-again with the technology LEF's via resistances and scaled to each corner as
-sign-off scales it, without derates (run r14, on the layout of run r13).
+by ``make check-clock-tree`` on the final layout of release 1.2, on the
+per-corner parasitics of the hand-off views and without derates (run r23).
+Those of ``bce4`` are given in section 12.
 
 ======  ============================  ============================
 Corner  ``clk_core`` insertion (ns)   ``clk_axi`` insertion (ns)
 ======  ============================  ============================
-slow    2.254                         2.127
-typ     1.464                         1.382
-fast    0.992                         0.971
+slow    2.300                         2.061
+typ     1.474                         1.323
+fast    1.004                         0.907
 ======  ============================  ============================
 
-At the slow corner the skew is 0.310 ns in the ``clk_core`` domain and
-0.072 ns in the ``clk_axi`` domain, and the mean arrivals at the crossing
-registers differ by 0.107 ns (run r14). Until run r13 the check read the
-layout stage's single extraction, whose cut layers carry a tenth of the
-LEF's resistance, and gave 2.078 and 2.031 ns at the slow corner.
+At the slow corner the skew is 0.341 ns in the ``clk_core`` domain and
+0.048 ns in the ``clk_axi`` domain, and the arrivals of two crossing
+registers differ by at most 0.168 ns (run r23).
 
 4. Clock and reset sequencing
 =============================
@@ -141,12 +141,13 @@ section 5.
 =======
 
 Full scan uses eight chains, each from ``scan_in[k]`` to ``scan_out[k]``.
-The chains are listed in the following table with their lengths in run r10.
+The chains of release 1.2 are listed in the following table with their
+lengths in run r23.
 
 =======  ============  =======================
 Chains   Clock         Flops in each chain
 =======  ============  =======================
-0 to 6   ``clk_core``  1,085 to 1,087
+0 to 6   ``clk_core``  1,092 to 1,095
 7        ``clk_axi``   155
 =======  ============  =======================
 
@@ -163,8 +164,9 @@ ports against ``clk_core``.
 ========
 
 The block has one supply at 1.2 V. The VDD and VSS pins are the TopMetal1
-straps over their full length. The straps are listed in the following table,
-from the released abstract.
+straps over their full length, and they are the same as in release 1.1.
+The straps are listed in the following table, from the abstract of release
+1.2.
 
 ===  ======  ==========  ==========  ========================
 Net  Straps  Width (um)  Pitch (um)  Centre of first strap (um)
@@ -173,14 +175,15 @@ VSS  48      2.20        37.80       x 16.86
 VDD  48      2.20        37.80       x 35.76
 ===  ======  ==========  ==========  ========================
 
-The straps run from y = 10.71 um or 11.12 um up to y = 1,330.78 um. The
+The straps run from y = 10.71 um or 11.12 um up to y = 1,330.78 um or
+1,331.19 um. The
 block uses no TopMetal2, which is left to the chip top over the whole block,
 and the chip top connects to the straps from it.
 
 The block's static drop is held to 3% of the supply on each rail,
-measured from its TopMetal1 pins. The sign-off of run r10 measured 0.054% on
-VDD and 0.047% on VSS. The chip top budgets the drop of its grid on top of
-this figure.
+measured from its TopMetal1 pins. The sign-off of run r23 measured 0.053% on
+VDD and 0.051% on VSS for release 1.2, and 0.051% and 0.055% for ``bce4``.
+The chip top budgets the drop of its grid on top of these figures.
 
 7. Timing constraints
 =====================
@@ -232,20 +235,22 @@ them in its timer.
 ``make check-handoff-sdc`` times both modes at the slow and fast corners in a
 timer session that reads only the handed netlist, the SPEF of the corner,
 the kit's Liberty and these files. The worst slacks must agree with the
-block's sign-off within 0.15 ns. For release 1.0 the largest difference in
-run r10 was 0.113 ns, for shift-mode setup at the slow corner (0.137 ns in
-run r08, on the reset bound to ``s_axi_wready``). That difference comes from
-the parasitics, because release 1.0's SPEF is the router's single
-extraction and sign-off extracts each corner with that corner's rules. For
-release 1.1, with a SPEF for each corner, the largest difference in run r13
-was 0.044 ns, for function-mode setup at the slow corner (section 11.1).
+block's sign-off within 0.15 ns. The largest differences in run r23 are
+listed in the following table.
+
+============  ==========  ===================================  ==========  ==========
+Level         Difference  Check                                Hand-off    Sign-off
+============  ==========  ===================================  ==========  ==========
+Release 1.2   0.032 ns    function-mode setup, slow corner     +0.412 ns   +0.444 ns
+``bce4``      0.010 ns    hold at the slow corner, both modes  +0.255 ns   +0.244 ns
+============  ==========  ===================================  ==========  ==========
 
 8. Antenna figures
 ==================
 
 The abstract gives antenna figures for every signal pin, on the pin's layer.
 VDD and VSS carry none. The figures are listed in the following table, with
-their ranges in the released abstract.
+their ranges in the abstract of release 1.2.
 
 =======  =====================================  ==============================================
 Pins     Figures                                Content
@@ -262,10 +267,17 @@ Either   ``ANTENNAPARTIALMETALAREA``,           metal on the pin layer and the l
 =======  =====================================  ==============================================
 
 A net that leaves its pin through a via to the layer below has no partial
-metal area listed, which is the case for 62 inputs and 21 outputs in the
-released abstract. Metal below the pin layer is not listed. That metal is under 1 um2 on
-each net, against gate areas of 0.1 um2 and more. No diodes were added at the pins. The figures
-were present in the abstract as written, so it needed no post-processing.
+metal area listed, which is the case for 63 inputs and 22 outputs in the
+abstract of release 1.2 and for 57 inputs and 20 outputs in that of
+``bce4``. Metal below the pin layer is not listed. That metal is under 1 um2
+on each net, against gate areas of 0.1 um2 and more. The figures were
+present in the abstracts as written, so they needed no post-processing.
+
+No diode stands on a pin net of release 1.2. In ``bce4`` the router placed
+one antenna diode (``sg13g2_antennanp``) on the net of ``scan_in[2]``, so
+that pin lists an ``ANTENNADIFFAREA`` of 2.015 um2 beside its gate area.
+The other ranges of ``bce4``'s abstract are those of the table, except that
+the output diffusion areas start at 0.709 um2.
 
 9. Views check
 ==============
@@ -276,16 +288,17 @@ port it checks the presence, direction and bus width in the LEF and the
 models, the edge against the port table of the interface specification and
 the antenna figures of section 8. It then compares the setup and hold slack
 of each port through the model with the flat routed block at the same
-corner, to a tolerance of 20 ps. The largest differences in run r10, model
-minus flat, are listed in the following table.
+corner, to a tolerance of 20 ps. Each level has 424 port checks at each
+corner. The largest differences in run r23, model minus flat, are listed in
+the following table.
 
-======  ==========  =========
-Corner  Setup (ps)  Hold (ps)
-======  ==========  =========
-slow    -2.2        -2.5
-typ     -1.1        -1.2
-fast    -1.2        -0.7
-======  ==========  =========
+======  ===================  ==================  ===================  ==================
+Corner  Release 1.2, setup   Release 1.2, hold   ``bce4``, setup      ``bce4``, hold
+======  ===================  ==================  ===================  ==================
+slow    -2.4 ps              -2.2 ps             -5.8 ps              -6.8 ps
+typ     -2.1 ps              +1.3 ps             -1.3 ps              -3.8 ps
+fast    -1.1 ps              -1.1 ps             -1.2 ps              -1.5 ps
+======  ===================  ==================  ===================  ==================
 
 The chip top must apply 5% late and early cell derates to the block instance,
 because the clock-to-output arcs of the models carry no derate. Without them
@@ -301,153 +314,159 @@ period and pulse width) are not compared either.
 ==============
 
 The items still open in ``signoff/pending`` are listed in the following
-table. None breaks a limit of the sign-off.
+table, with the figures of run r23. None breaks a limit of the sign-off.
 
 =======================  ====================================================================
 Item                     State
 =======================  ====================================================================
-``clock_insertion``      The 2.0 ns target is missed at the slow corner, with 2.254 ns on
-                         ``clk_core`` and 2.127 ns on ``clk_axi`` in release 1.0, and
-                         2.263 ns and 2.130 ns in release 1.1, on per-corner parasitics
-                         (run r14). All are within the 2.7 ns limit.
+``clock_insertion``      The 2.0 ns target is missed at the slow corner, with 2.300 ns on
+                         ``clk_core`` and 2.061 ns on ``clk_axi`` in release 1.2, and
+                         2.096 ns and 2.028 ns in ``bce4`` B0, on per-corner parasitics.
+                         All are within the 2.7 ns limit.
 ``clock_trunk``          The planned hand-built trunk with the unit gates at its taps is not
                          built. The router's tree builder places the trunk on Metal4 and
                          Metal5 instead.
+``flow_correlation``     On ``bce4``'s final layout the flow's worst slacks lie 0.011 ns
+                         (setup, slow corner) and 0.001 ns (hold, fast corner) from
+                         sign-off's. Over the endpoints within 1 ns of sign-off's worst,
+                         setup differs by -0.087 to +0.040 ns and meets the 0.1 ns target,
+                         and hold by -0.066 to +0.009 ns, which misses the 0.02 ns target
+                         (physical plan, section 3.5).
 =======================  ====================================================================
 
-11. Changes in release 1.1
+11. Changes in release 1.2
 ==========================
 
-Release 1.1 adds the register ``IRQ_COALESCE`` at 0x048 and reads ``ID``
-version 2 (Eleuthera-BCE interface specification, sections 6 and 6.2).
-With ``HOLDOFF`` at its reset value of 0, ``irq`` behaves exactly as in
-release 1.0, so software written for release 1.0 runs unchanged, except
-where it reads the version or expects SLVERR at 0x048. Ports, pins, clocks,
-modes and every other register are unchanged. The differences that the chip
-top sees are listed in the following table, with release 1.0's figures from
-run r10 and release 1.1's from run r13 (equal to run r12's).
+Release 1.2 is release 1.1 with one change of function, the scorer mend of
+the Eleuthera-BCE specification, section 7.4. When the association replaces
+a track, the valid bit of the track's result is cleared, so the track reads
+as unscored in ``RESULT`` and in records until it is scored again. In
+release 1.1 a track that was replaced twice before it was scored again read
+as scored, with an earlier transmitter's result. Software sees the same
+register map and the same ``ID`` (0x0BCE0203) as in release 1.1, and cannot
+tell the two releases apart (Eleuthera-BCE interface specification,
+section 6). Ports, clocks, modes and constraints are unchanged.
+
+Release 1.1 was an ECO on release 1.0's layout, and release 1.2 is laid out
+anew from its RTL. Its pins stand exactly where release 1.1's abstract has
+them, and its outline, SRAM placement and TopMetal1 straps are those of
+release 1.1, so it takes release 1.1's place in the chip top. The layout
+inside the outline is new, however, and the chip top must take a new GDS,
+abstract, Liberty views, netlist, SPEF files and hand-off SDC. The
+differences are listed in the following table, with release 1.1's figures
+from run r13 (its clock insertion from run r14, on the per-corner
+parasitics that release 1.2's figures use) and release 1.2's from run r23.
 
 ==========================================  =========================  =========================
-Item                                        Release 1.0                Release 1.1
+Item                                        Release 1.1                Release 1.2
 ==========================================  =========================  =========================
-LEF abstract                                ``views/bce_top.lef``      ``views/1.1/bce_top.lef``,
-                                                                       equal to release 1.0's
-Liberty views                               ``views/*.lib``            ``views/1.1/*.lib``, new
-                                                                       arc values, each on the
-                                                                       SPEF of its corner
-SPEF                                        one nominal extraction     one SPEF a corner
-                                            for all corners            (section 11.1)
-Hand-off SDC                                written from the release   same constraints, written
-                                            layout                     from the ECO layout
-``clk_core`` insertion, slow / typ / fast   2.078 / 1.353 / 0.921 ns   2.095 / 1.371 / 0.938 ns
-``clk_axi`` insertion, slow / typ / fast    2.031 / 1.326 / 0.922 ns   2.033 / 1.328 / 0.924 ns
-``clk_core`` skew, slow                     0.269 ns                   0.285 ns
-Scan chains 0 to 6                          1,085 to 1,087 flops       1,092 to 1,093 flops
+Layout                                      ECO on release 1.0's       laid out anew from the
+                                            layout                     RTL
+LEF abstract                                ``views/1.1/bce_top.lef``  ``views/bce_top.lef``, the
+                                                                       same pins and straps, new
+                                                                       antenna figures
+Liberty views                               ``views/1.1/*.lib``        ``views/*.lib``, new arc
+                                                                       values
+SPEF                                        one a corner               one a corner, new
+``clk_core`` insertion, slow / typ / fast   2.263 / 1.473 / 1.005 ns   2.300 / 1.474 / 1.004 ns
+``clk_axi`` insertion, slow / typ / fast    2.130 / 1.384 / 0.972 ns   2.061 / 1.323 / 0.907 ns
+``clk_core`` skew, slow                     0.319 ns                   0.341 ns
+Scan chains 0 to 6                          1,092 to 1,093 flops       1,092 to 1,095 flops
 Scan chain 7 (``clk_axi``)                  155 flops                  155 flops
-Flops                                       7,752                      7,805
-Setup, function mode, slow corner           +0.613 ns                  +0.390 ns
-Hold, function mode, fast corner            +0.084 ns                  +0.045 ns
-Workload power                              54.27 mW                   54.28 mW
-Static drop, VDD and VSS                    0.054%, 0.047%             0.054%, 0.047%
+Flops                                       7,805                      7,805
+Setup, function mode, slow corner           +0.390 ns                  +0.444 ns
+Hold, function mode, fast corner            +0.045 ns                  +0.084 ns
+Workload power                              54.28 mW                   54.26 mW
+Static drop, VDD and VSS                    0.054%, 0.047%             0.053%, 0.051%
+Hand-off SDC, largest difference            0.044 ns                   0.032 ns
+Views check, largest difference             6.2 ps                     2.4 ps
 ==========================================  =========================  =========================
 
-The chip top's clock tree must allow for the 17 ps of extra ``clk_core``
-insertion at the slow corner, which comes from the new timer's gated branch.
-The worst setup path of release 1.1 is the AXI read path into the read data
-register, and its worst hold path runs from the AXI request registers into
-the new cones, both inside the block. The port budgets are unchanged.
-A scan test needs 6 more shift cycles a pattern. The new flops sit in the
-``clk_core`` chains between the flops listed in the run record of run r11,
-so the tester's chain descriptions must be rewritten from the release 1.1
-netlist (``scripts/scan_chains.py``).
+The chip top's clock tree must be balanced again to release 1.2's views. At
+the slow corner the latest ``clk_core`` register is reached 37 ps later and
+the latest ``clk_axi`` register 69 ps earlier than in release 1.1 (the
+differences of the figures above). The worst setup path of release 1.2 runs
+from the read data of lag line 2's SRAM into its capture register, inside the
+block. Its worst hold path runs from ``scan_in[3]`` into the first flop of
+chain 3, on the function-mode budget of the scan ports (section 7). The port
+budgets are unchanged. The scan chains are stitched anew, so the tester's
+chain descriptions must be written again from the release 1.2 netlist
+(``scripts/scan_chains.py``), and a scan test needs 2 more shift cycles a
+pattern (1,095 against 1,093).
 
-11.1 Parasitics of release 1.1
-------------------------------
+11.1 Parasitics of the hand-off views
+-------------------------------------
 
-Release 1.1 hands ``bce_top_slow.spef``, ``bce_top_typ.spef`` and
-``bce_top_fast.spef`` in place of the single ``bce_top.spef``, and its
-Liberty views and hand-off SDC are written from them. Sign-off times the
-slow corner at maximum RC and the fast corner at minimum RC, with every
-capacitance 12% above or below nominal and resistance as extracted (the
-sign-off command's timing help, "corners, parasitics", gives about 11%; its
-corner SPEF files of run r12 scale capacitance by 1.12 and 0.88). The kit ships one
-calibrated set of extraction rules, at nominal. ``flow/extract.tcl``
-therefore extracts the final layout once with the kit's rules, and
-``flow/spef_corner.py`` writes the three files from that extraction with
-the capacitances multiplied by 1.12, 1 and 0.88. The factors stand in
-``flow/rc_corners.mk``, which make and the layout stages of ``bce4`` both
-read.
+Both levels hand ``bce_top_slow.spef``, ``bce_top_typ.spef`` and
+``bce_top_fast.spef``, and its Liberty views and hand-off SDC are written
+from them. Sign-off times the slow corner at maximum RC and the fast corner
+at minimum RC, with every capacitance 12% above or below nominal and
+resistance as extracted, because the kit ships one calibrated set of
+extraction rules, at nominal. ``flow/extract.tcl`` therefore extracts the
+final layout once with the kit's rules, and ``flow/spef_corner.py`` writes
+the three files from that extraction with the capacitances multiplied by
+1.12, 1 and 0.88. The factors stand in ``flow/rc_corners.mk``, which make
+and the layout stages of ``bce4`` both read.
 
-The extraction of ``flow/extract.tcl`` also sets each cut layer back to the
+The extraction of ``flow/extract.tcl`` also sets each cut layer to the
 technology LEF's resistance (20 ohm a cut from Via1 to Via4, 4 and 2.2 ohm
-for the two top vias, 22 ohm a contact). The layout stages source the
-platform's wire settings, which leave the vias at a tenth of that in the
-database, so their own extractions, and release 1.0's handed SPEF, price
-vias low. On release 1.1's layout that alone made the fast-corner hold slack
-0.044 ns better than sign-off's, through the vias of the clock tree.
+for the two top vias, 22 ohm a contact). The release's layout stages source
+the platform's wire settings, which leave the vias at a tenth of that in
+the database, so their own extractions price vias low. On release 1.1's
+layout that alone made the fast-corner hold slack 0.044 ns better than
+sign-off's, through the vias of the clock tree. The stages of ``bce4`` take
+the LEF's resistances themselves (physical plan, section 3.5).
 
-In run r13 the hand-off views of release 1.1, timed alone, agreed with the
-sign-off within 0.044 ns in all eight mode and corner pairs (function-mode
-setup at the slow corner: +0.346 against +0.390 ns), and the views check
-gave a largest difference of 6.2 ps. Over the endpoints within 3 ns of slack, a
-scratch timer session on run r12's build (not kept in the project) read
-setup at the slow corner 0.057 ns worse than sign-off on average, between
-0.127 ns worse and 0.013 ns better, and hold at the fast corner within
-0.013 ns either way. The handed SPEF is the layout tool's own extraction,
-and sign-off extracts with its own engine; the remaining spread was not
-traced further.
-
-The mean register arrivals in the comment of the hand-off SDC are now read
-on these parasitics: ``clk_core`` 2.118, 1.359 and 0.915 ns and ``clk_axi``
-2.105, 1.368 and 0.946 ns at the slow, typical and fast corners, against
-1.990, 1.289 and 0.872 ns and 2.007, 1.310 and 0.911 ns in release 1.0's
-file. The difference comes from the parasitics, not from the tree. A chip top
-that balanced its tree to release 1.0's figures must balance it again to
-release 1.1's views. From run r14 the project's own clock tree check reads
-the same per-corner parasitics as the views, for both releases: release
-1.1's latest ``clk_core`` register is reached at 2.263, 1.473 and 1.005 ns
-and its latest ``clk_axi`` register at 2.130, 1.384 and 0.972 ns at the
-slow, typical and fast corners, with a skew of 0.319 ns on ``clk_core`` at
-the slow corner.
-
+In run r23 the hand-off views of release 1.2, timed alone, agreed with the
+sign-off in all eight mode and corner pairs (section 7), and the views
+check passed at every corner (section 9). The handed SPEF is the layout
+tool's own extraction, and sign-off extracts with its own engine. The mean
+register arrivals in the comment of the hand-off SDC are read on these
+parasitics.
 
 12. Four-lag derivative bce4
 ============================
 
-``bce4`` is a second product for a chip variant that needs a fourth lag. It
-has release 1.1's function with ``NUM_LAGS`` = 4 (interface specification,
-section 8) and the same module name, ports, clocks, modes and constraints.
-The two products are never placed on one chip. ``make bce4 bce4-views``
-writes its views, with release 1.1's names, into ``build/bce4/views/``, one
-SPEF for each corner as for release 1.1, and its abstract, Liberty views
-and spare list are committed in ``views/bce4/``. ``signoff run
-signoff/bce4.toml`` and ``signoff run signoff/bce4.toml --release`` give
-SIGNOFF PASS on the layout of run r21. The differences for the chip top are
-listed in the following table.
+``bce4`` is a second product for a chip variant that needs a fourth lag.
+Revision B0 has release 1.2's function with ``NUM_LAGS`` = 4 and the
+``TRACK`` interrupt (interface specification, sections 8 and 9), and the
+same module name, ports, clocks, modes and constraints. It is laid out by
+its own flow from its RTL, with 600 spare cells. ``make bce4 bce4-views``
+writes its views, with release 1.2's names, into ``build/bce4/views/``, and
+its abstract, Liberty views and spare list are committed in ``views/bce4/``.
+``signoff run signoff/bce4.toml`` gives SIGNOFF PASS on the layout of run
+r23, with 31 checks passed. The differences for the chip top are listed in
+the following table, with the figures of run r23.
 
-==========================  =============================  ===================================
-Item                        Release 1.1                    ``bce4``
-==========================  =============================  ===================================
-Die                         1,839.36 x 1,341.90 um         1,839.36 x 1,542.24 um
-SRAMs                       5 (3 lag lines)                6 (4 lag lines)
-``ID``                      0x0BCE0203                     0x0BCE0204
-Pins                        placed in the release regions  at release 1.0's positions, the
-                                                           north pins 200.34 um higher
-Spare cells                 none                           600 (80 scan flops, 440 gates,
-                                                           80 ties) in 40 groups
-Scan chains 0 to 6          1,092 to 1,093 flops           1,137 to 1,140 flops, spares in
-Scan chain 7 (``clk_axi``)  155 flops                      155 flops
-==========================  =============================  ===================================
+==================================  =========================  ===================================
+Item                                Release 1.2                ``bce4`` B0
+==================================  =========================  ===================================
+Die                                 1,839.36 x 1,341.90 um     1,839.36 x 1,542.24 um
+SRAMs                               5 (3 lag lines)            6 (4 lag lines)
+``ID``                              0x0BCE0203                 0x0BCE0304
+``IRQ_STATUS``, ``IRQ_ENABLE``      bit 4 reads 0              bit 4 ``TRACK`` and its enable
+Pins                                as in release 1.1's        as in release 1.1's abstract, the
+                                    abstract                   north pins 200.34 um higher
+Spare cells                         none                       600 (80 scan flops, 440 gates,
+                                                               80 ties) in 40 groups, all free
+Scan chains 0 to 6                  1,092 to 1,095 flops       1,138 to 1,140 flops, spares in
+Scan chain 7 (``clk_axi``)          155 flops                  155 flops
+Setup, function mode, slow corner   +0.444 ns                  +0.498 ns
+Hold, function mode, fast corner    +0.084 ns                  +0.097 ns
+Workload power                      54.26 mW                   66.63 mW
+==================================  =========================  ===================================
 
 The pins keep their edges, layers, order and positions along the edge
 (``make bce4-check-pins`` compares the abstract with ``views/bce_top.lef``).
 On the west and south edges every pin stands exactly as in section 2, and
-on the north edge at the same x, at the new north edge.
+on the north edge at the same x, at the new north edge. The TopMetal1 straps
+are those of section 6, carried up to y = 1,531.12 um or 1,531.53 um.
 
 The SRAMs stand at the origins of the physical plan, section 3.2: lag lines
-1 and 2 and lag line 0 as in release 1.x, lag line 3 in the lower west slot,
-and the record store and template table 158.76 um higher than in release
-1.x. The power grid has the structure of section 2 of the physical plan.
+0 to 2 as in release 1.2, lag line 3 in the lower west slot, and the record
+store and template table 200.34 um higher than in release 1.2, with the
+north edge. The power grid has the structure of section 2 of the physical
+plan.
 
 The spare cells serve a later fix in the metal layers only, by the block's
 owner. Each of the 40 groups holds two scan flops (``sg13g2_sdfrbp_1``, D
@@ -458,148 +477,99 @@ each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1`` and
 and one for the gates' inputs. The spare flops are on the ``clk_core``
 chains and take the core reset. Each group's two flops take the gated clock
 of the nearest unit flop, so they are clocked in both modes and switch only
-while that unit's clock runs (physical plan, section 3.3). The groups'
-positions (lower left cell) and the clock gate behind their flops are
-listed in the following table, from ``views/bce4/bce_top_spares.txt``,
-which ``make bce4-spares`` writes from the final layout with every spare
-cell, its position and orientation, and each flop's clock net.
+while that unit's clock runs (physical plan, section 3.3). All 600 spares
+are free, and in the final layout no spare gate connects to a cell outside
+its group. The groups' positions (lower left cell) and the clock gate behind
+their flops are listed in the following table, from
+``views/bce4/bce_top_spares.txt``, which ``make bce4-spares`` writes from
+the final layout with every spare cell, its position and orientation, and
+each flop's clock net.
 
 =====  ========  ========  ===================================================
 Group  x (um)    y (um)    Clock gate of both flops
 =====  ========  ========  ===================================================
 00       919.20    797.58  ``u_energy.u_burst_gate.u_cell``
-01        19.20     18.90  ``u_freq.u_cordic.gen_gate[1].u_gate.u_cell``
-02        79.20   1360.80  ``u_scorer.u_capture_gate.u_cell``
-03      1779.36    260.82  ``u_cyclic.gen_lag[0].u_lag.u_capture_gate.u_cell``
-04      1619.52   1300.32  ``u_record.gen_capture[0].u_gate.u_cell``
-05       219.36    657.72  ``u_energy.u_start_gate.u_cell``
-06       779.52   1500.66  ``u_assoc.gen_candidate[3].u_gate.u_cell``
-07       639.36    260.82  ``u_cyclic.gen_lag[3].u_lag.u_capture_gate.u_cell``
-08       499.20   1081.08  ``u_assoc.u_s1_gate.u_cell``
-09      1219.20    400.68  ``u_cyclic.gen_lag[1].u_lag.u_term_gate.u_cell``
-10      1099.20   1220.94  ``u_record.u_writer_gate.u_cell``
-11      1399.20    918.54  ``u_cyclic.gen_lag[2].u_lag.u_acc_gate.u_cell``
-12      1779.36    797.58  ``u_cyclic.gen_lag[2].u_lag.u_term_gate.u_cell``
-13        19.20    941.22  ``u_assoc.gen_track[9].u_gate.u_cell``
-14      1559.52    498.96  ``u_cyclic.gen_lag[2].u_lag.u_copy_gate.u_cell``
+01        19.20     18.90  ``u_freq.u_cordic.gen_gate[0].u_gate.u_cell``
+02        79.20   1360.80  ``u_regs.u_table_gate.u_cell``
+03      1779.36    260.82  ``u_cyclic.gen_lag[2].u_lag.u_term_gate.u_cell``
+04      1619.52   1300.32  ``u_record.gen_capture[2].u_gate.u_cell``
+05       219.36    657.72  ``u_freq.u_cordic.gen_gate[11].u_gate.u_cell``
+06       779.52   1500.66  ``u_assoc.gen_track[11].u_gate.u_cell``
+07       639.36    260.82  ``u_cyclic.gen_entry[5].u_gate.u_cell``
+08       499.20   1081.08  ``u_regs.u_unit_gate.u_cell``
+09      1219.20    400.68  ``u_cyclic.gen_lag[3].u_lag.u_copy_gate.u_cell``
+10      1099.20   1220.94  ``u_assoc.gen_track[10].u_gate.u_cell``
+11      1399.20    918.54  ``u_cyclic.gen_lag[0].u_lag.u_scale_gate.u_cell``
+12      1779.36    797.58  ``u_cyclic.gen_lag[2].u_lag.u_acc_gate.u_cell``
+13        19.20    941.22  ``u_assoc.u_score_gate.u_cell``
+14      1559.52    498.96  ``u_cyclic.gen_lag[0].u_lag.u_acc_gate.u_cell``
 15        19.20    438.48  ``u_freq.u_cordic.gen_gate[6].u_gate.u_cell``
-16       239.52    219.24  ``u_freq.u_product_gate.u_cell``
-17       419.52    438.48  ``u_input.u_burst_gate.u_cell``
-18       799.20    498.96  ``u_regs.u_burst_copy_gate.u_cell``
-19       459.36   1421.28  ``u_scorer.u_address_gate.u_cell``
-20       799.20   1137.78  ``u_regs.u_burst_copy_gate.u_cell``
-21       959.52    298.62  ``u_cyclic.u_cordic.gen_gate[7].u_gate.u_cell``
-22       179.52   1118.88  ``u_assoc.gen_track[7].u_gate.u_cell``
-23       319.20    899.64  ``u_regs.u_ts_lo_gate.u_cell``
-24       559.20    797.58  ``u_energy.gen_buffer[2].u_low_gate.u_cell``
+16       239.52    219.24  ``u_input.gen_line[4].u_gate.u_cell``
+17       419.52    438.48  ``u_cyclic.gen_entry[12].u_gate.u_cell``
+18       799.20    498.96  ``u_cyclic.gen_lag[1].u_lag.u_read_gate.u_cell``
+19       459.36   1421.28  ``u_regs.u_table_gate.u_cell``
+20       799.20   1137.78  ``u_assoc.gen_candidate[4].u_gate.u_cell``
+21       959.52    298.62  ``u_cyclic.u_cordic.gen_gate[9].u_gate.u_cell``
+22       179.52   1118.88  ``u_assoc.gen_track[4].u_gate.u_cell``
+23       319.20    899.64  ``u_assoc.gen_track[3].u_gate.u_cell``
+24       559.20    797.58  ``u_regs.gen_lag[3].u_gate.u_cell``
 25      1419.36    260.82  ``u_cyclic.gen_lag[0].u_lag.u_capture_gate.u_cell``
-26      1639.20    997.92  ``u_freq.gen_bin[4].u_gate.u_cell``
+26      1639.20    997.92  ``u_freq.gen_bin[24].u_gate.u_cell``
 27       339.36     18.90  ``u_freq.u_product_gate.u_cell``
-28       619.20   1258.74  ``u_assoc.gen_track[7].u_gate.u_cell``
-29       919.20   1338.12  ``u_assoc.u_score_gate.u_cell``
-30       999.36   1020.60  ``u_regs.u_burst_copy_gate.u_cell``
-31      1159.20    858.06  ``u_cyclic.gen_lag[1].u_lag.u_acc_gate.u_cell``
-32      1259.52   1081.08  ``u_freq.u_word_gate.u_cell``
-33      1779.36   1160.46  ``u_freq.gen_bin[18].u_gate.u_cell``
-34       299.52   1277.64  ``u_assoc.gen_track[9].u_gate.u_cell``
-35       679.20    960.12  ``u_regs.u_thr_off_gate.u_cell``
-36      1319.52   1300.32  ``u_record.gen_capture[1].u_gate.u_cell``
-37      1459.20   1160.46  ``u_freq.gen_bin[29].u_gate.u_cell``
-38      1039.20    480.06  ``u_cyclic.gen_lag[2].u_lag.u_read_gate.u_cell``
-39        19.20    699.30  ``u_assoc.gen_candidate[10].u_gate.u_cell``
+28       619.20   1258.74  ``u_assoc.u_s1_gate.u_cell``
+29       919.20   1338.12  ``u_assoc.gen_track[4].u_gate.u_cell``
+30       999.36   1020.60  ``u_regs.u_burst_count_gate.u_cell``
+31      1159.20    858.06  ``u_cyclic.gen_lag[3].u_lag.u_acc_gate.u_cell``
+32      1259.52   1081.08  ``u_freq.u_best_gate.u_cell``
+33      1779.36   1160.46  ``u_freq.gen_bin[17].u_gate.u_cell``
+34       299.52   1277.64  ``u_assoc.gen_track[7].u_gate.u_cell``
+35       679.20    960.12  ``u_regs.u_hang_gate.u_cell``
+36      1319.52   1300.32  ``u_record.u_output_gate.u_cell``
+37      1459.20   1160.46  ``u_freq.gen_bin[10].u_gate.u_cell``
+38      1039.20    480.06  ``u_cyclic.gen_lag[3].u_lag.u_unit_gate.u_cell``
+39        19.20    699.30  ``u_assoc.u_score_gate.u_cell``
 =====  ========  ========  ===================================================
 
 The clock insertion delay to the latest register of each domain, measured
 by ``make bce4-own-checks`` on the per-corner parasitics of the final layout
-(run r21, spare flops included), is listed in the following table.
+(run r23, spare flops included), is listed in the following table.
 
 ======  ============================  ============================
 Corner  ``clk_core`` insertion (ns)   ``clk_axi`` insertion (ns)
 ======  ============================  ============================
-slow    2.450                         2.319
-typ     1.581                         1.502
-fast    1.086                         1.028
+slow    2.096                         2.028
+typ     1.369                         1.309
+fast    0.938                         0.892
 ======  ============================  ============================
 
-At the slow corner the skew is 0.257 ns on ``clk_core`` and 0.073 ns on
-``clk_axi``, and the crossing registers differ by 0.121 ns. The unit clock
-gates are gathered at the core centre before the tree is built (physical
-plan, section 3.7). On the same final layout the standard cells take
-35.19 mW on the workload at the typical corner, 14.2% of that
-at idle and 43.2% at 30% occupancy (``make bce4-own-checks``, run
-r21). With interrupt coalescing on at 30% occupancy (``LEVEL`` 8,
-``HOLDOFF`` 3) they take 44.6% (``make bce4-power``, run r21).
-The sign-off figures of this layout (timing, static drop, power) come from
-run r21.
+At the slow corner the skew is 0.271 ns on ``clk_core`` and 0.099 ns on
+``clk_axi``, and the arrivals of two crossing registers differ by at most
+0.139 ns. The unit clock gates are gathered at the core centre before the
+tree is built (physical plan, section 3.7). On the same final layout the
+standard cells take 34.45 mW on the workload at the typical corner, 13.5%
+of that at idle and 42.7% at 30% occupancy (``make bce4-own-checks``, run
+r23). With interrupt coalescing on at 30% occupancy (``LEVEL`` 8,
+``HOLDOFF`` 3) they take 44.5% (``make bce4-power``, run r23).
 
 12.1 Extraction of the hand-off parasitics
 ------------------------------------------
 
-The hand-off SPEF of ``bce4`` and of ``bce4_a1`` comes from the extraction of
-``flow/extract.tcl`` without the factor of 0.975 that ``bce4``'s stage
-extractions take, so its capacitance reads about 2.6% higher than the one
-that ``bce4``'s flow timed. The views check passes on it within 8.0 ps, so it was left as
-it is for both levels. A chip top that times the block on it sees slightly
-pessimistic setup and slightly optimistic hold inside the block.
+The hand-off SPEF of ``bce4`` comes from the extraction of
+``flow/extract.tcl``, scaled only by the corner factors, without the factor
+of 0.975 that ``bce4``'s stage extractions take. Its capacitance therefore
+reads about 2.6% higher than the one that ``bce4``'s flow timed. The views
+check passes on it within 6.8 ps (run r23, section 9), so it was left as it
+is. A chip top that times the block on it sees slightly pessimistic setup
+and slightly optimistic hold inside the block.
 
-13. Metal fix bce4_a1
-=====================
+13. Revision A1 of bce4
+=======================
 
-``bce4_a1`` is revision A1 of ``bce4``. It adds the ``TRACK`` interrupt
-(interface specification, section 9) by rewiring 13 spare cells in Metal1 to
-Metal4 of ``bce4``'s released layout, so every cell and base layer, Metal5
-and the top metals stay as ``bce4`` released them. ``signoff run
-signoff/bce4_a1.toml`` gives SIGNOFF PASS on the layout of run r22, with
-``frozen`` holding the base layers and the six upper layers. What software
-and the chip top see is listed in the following table.
-
-===========================  ===========================  ===========================
-Item                         ``bce4`` (A0)                ``bce4_a1`` (A1)
-===========================  ===========================  ===========================
-``ID``                       0x0BCE0204                   0x0BCE0304
-``IRQ_STATUS``               bits 3..0                    bit 4 ``TRACK`` added (W1C)
-``IRQ_ENABLE``               bits 3..0                    bit 4 added
-Ports, pins, outline         as released                  unchanged
-Abstract                     ``views/bce4``               the same lines, pins listed
-                                                          in another order
-Timing views                 ``views/bce4``               ``views/bce4_a1``
-===========================  ===========================  ===========================
-
-The masks that differ between the A0 and A1 GDS were listed by ``make
-bce4-a1-masks`` layer by layer, and are given in the following table. Every
-other layer, the base layers, Metal5, Via4, TopVia1 and TopMetal1 included,
-is the same, and no cell is placed differently.
-
-===========  ========  ================================
-Layer        GDS       Shapes or placed vias that differ
-===========  ========  ================================
-Metal1       8/0       25 (the pads of new Via1)
-Via1         19/0      25
-Metal2       10/0      215
-Via2         29/0      79
-Metal3       30/0      318
-Via3         49/0      89
-Metal4       50/0      173
-===========  ========  ================================
-
-The spares used are those of groups 35 and 20 in the following table.
-``views/bce4_a1/bce_top_spares.txt`` lists every spare after the fix and,
-for each used one, the nets on its pins.
-
-=====  ===========================================================  ============================================
-Group  Used                                                         Left for the next fix
-=====  ===========================================================  ============================================
-35     both flops (``IRQ_STATUS[4]``, ``IRQ_ENABLE[4]``), both      buffer, ``xor2_1``, both ``nor2_2``
-       inverters, both ``nand2_2``, ``a21oi_1``, ``o21ai_1``,
-       ``mux2_1``
-20     ``nand2_2``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``            both flops, buffer, both inverters,
-                                                                    ``nand2_2``, both ``nor2_2``, ``xor2_1``
-=====  ===========================================================  ============================================
-
-Of the 520 spares that are not ties, 507 are left. The two moved flops take
-``clknet_leaf_10__00627_``, the leaf of the register unit's gated clock that
-also clocks ``irq_status[0]`` and ``[2]``, and stay on their scan chains
-with the core reset. At the fast corner their clock arrives at 1.085 ns,
-within 0.008 ns of the ``irq_status`` and ``irq_enable`` flops, and the
-sign-off figures (setup +0.644 ns, hold +0.074 ns, 67.38 mW, insertion
-2.450 ns on ``clk_core``) equal ``bce4``'s of run r21 (run r22).
+Revision A1 (``bce4_a1``) was a metal-only fix of revision A0. It added the
+``TRACK`` interrupt on A0's spare cells and read the ``ID`` of B0,
+0x0BCE0304 (run r22). Its views stay in ``views/bce4_a1/``, and its build
+rules run at commit 43545c8. Revision B0 carries A1's function and the
+scorer mend of release 1.2 in a new layout, so every mask layer differs from
+A1's. Software written for A1 runs on B0 unchanged, except that a track
+replaced twice before it is scored again reads as unscored until then, and
+``ID`` does not tell A1 from B0. The chip top takes B0's views whole.
