@@ -215,22 +215,24 @@ repeated). A chain passes when the whole pattern first appears on
 copy of the pattern matches it, so a chain that is longer or shorter, drops a
 bit or stays unknown fails.
 
-The last run used the placed netlist of commit 2d0b2ec. Its results are
-listed in the following table.
+The results on the final netlist of release 1.2 in run r23 are listed in the
+following table.
 
 =========  ==========  =======  ======================
 Chain      Clock       Flops    Pattern out after
 =========  ==========  =======  ======================
-0          clk_core    1,077    1,077 cycles
-1          clk_core    1,080    1,080 cycles
-2 to 6     clk_core    1,078    1,078 cycles
+0, 2, 4    clk_core    1,092    1,092 cycles
+1          clk_core    1,095    1,095 cycles
+3, 5, 6    clk_core    1,093    1,093 cycles
 7          clk_axi     155      155 cycles
 =========  ==========  =======  ======================
 
-All 7,702 scan flops lie on the eight chains. With the test enable of
-``u_assoc.gen_candidate[0].u_gate.u_cell`` tied low, the chain trace still
-passes, while the pattern never leaves chains 0 to 5, which hold the 54 flops
-behind that gate.
+All 7,805 scan flops lie on the eight chains. The final netlist of ``bce4``
+passes with 1,138 to 1,140 flops on chains 0 to 6 and 155 on chain 7, the
+80 spare flops included (run r23). On the placed netlist of commit 2d0b2ec,
+with the test enable of ``u_assoc.gen_candidate[0].u_gate.u_cell`` tied low,
+the chain trace still passed, while the pattern never left chains 0 to 5,
+which held the 54 flops behind that gate.
 
 5.2 Reset from an unknown state
 -------------------------------
@@ -243,16 +245,16 @@ cycles of ``clk_core`` after the release, the following outputs are read at
 every falling edge: ``rec_valid``, ``rec_last``, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``,
 ``irq`` and ``scan_out`` (function mode). Any X or Z among them fails the
-check. The target runs the synthesized and the placed netlist.
+check. The target runs the synthesized and the final netlist.
 
-The last results are listed in the following table. Both netlists were built
-from commit 2d0b2ec.
+The results of release 1.2 in run r23 are listed in the following table.
+The two netlists of ``bce4`` give the same figures.
 
 =====================  ==============  ==================
 Netlist                Cycles checked  Unknown bits
 =====================  ==============  ==================
 Synthesized            256             0
-Placed                 256             0
+Final                  256             0
 =====================  ==============  ==================
 
 With the reset pin of ``u_record.rec_valid`` tied high, ``rec_valid`` is X
@@ -289,35 +291,37 @@ The check reads the final layout of the repair stage on the routed block
 with the technology LEF's via resistances and the kit's rules
 (``flow/extract.tcl``), and each corner scales capacitance as sign-off does
 (``flow/spef_corner.py``), as for the hand-off views. The results of release
-1.0 are listed in the following table, in ns (run r14, on the layout of run
-r13). Every limit is met, and the skew and crossing targets are met at every
-corner. The insertion delay at the slow corner misses the 2.0 ns target in
-both domains.
+1.2 are listed in the following table, in ns (run r23). Every limit is met,
+and the skew and crossing targets are met at every corner. The insertion
+delay at the slow corner misses the 2.0 ns target in both domains.
 
 =======  =====================  =====================  ==========
 Corner   clk_core insertion,    clk_axi insertion,     Crossing
          skew                   skew
 =======  =====================  =====================  ==========
-slow     2.254, 0.310           2.127, 0.072           0.107
-typ      1.464, 0.241           1.382, 0.052           0.073
-fast     0.992, 0.179           0.971, 0.048           0.068
+slow     2.300, 0.341           2.061, 0.048           0.168
+typ      1.474, 0.240           1.323, 0.035           0.112
+fast     1.004, 0.184           0.907, 0.032           0.068
 =======  =====================  =====================  ==========
 
-Until run r13 the check read the repair stage's own extraction at every
-corner, whose cut layers carry a tenth of the LEF's resistance. It gave
-2.078 and 2.031 ns of insertion and 0.269 ns of ``clk_core`` skew at the
-slow corner, so the figures above are the higher by the vias of the tree.
-Release 1.1 reads 2.263 and 2.130 ns and 0.319 ns on the same basis, and
-``bce4`` is checked the same way on its own extraction.
+``bce4`` is checked the same way on its own extraction, and its figures are
+given in the Eleuthera-BCE integration notes, section 12. Until run r13 the
+check read the repair stage's own extraction at every corner, whose cut
+layers carry a tenth of the LEF's resistance. On release 1.0 it gave 2.078
+and 2.031 ns of insertion and 0.269 ns of ``clk_core`` skew at the slow
+corner, against 2.254 and 2.127 ns and 0.310 ns on the corner parasitics
+(run r14). The difference comes from the vias of the tree.
 
-The earliest ``clk_core`` sinks are SRAM clock pins, which the repair stage
-sets ahead of their capture registers at the slow corner, and the latest are
-registers behind two cascaded clock gates. Run r08, before the clock trunks
+The latest registers are behind two cascaded clock gates. In release 1.2
+the earliest ``clk_core`` sink is a register of lag 0
+(``u_cyclic.gen_lag[0].u_lag.term_tag``) at every corner, and in ``bce4``
+the clock pin of lag line 2's SRAM. Run r08, before the clock trunks
 moved to Metal4 and Metal5 (run r09), gave 2.420 ns and 0.386 ns for
 ``clk_core`` at the slow corner, and run r07, before the repair stage trimmed
 the SRAM clock pins and the ``clk_axi`` root, 0.525 ns of ``clk_core`` skew
-and 0.385 ns at the crossing. On the placed layout the check stops at once,
-because ``clk_core`` drives 435 pins from its port (``no tree``).
+and 0.385 ns at the crossing. On the placed layout of run r08 the check
+stopped at once, because ``clk_core`` drove 435 pins from its port
+(``no tree``).
 
 5.4 Power ratios
 ----------------
@@ -334,36 +338,39 @@ the function-mode constraints and propagated clocks, reads each VCD, requires
 design's total less the SRAM (macro) and pad groups. Idle power must be at
 most 18% and partial power at most 50% of the workload's.
 
-Run r10 used the final netlist and the routed layout of the release build,
-with the parasitics that the repair stage on the routed block extracted. Its
-results are listed in the following table.
+Run r23 used the final netlist and the final layout of release 1.2, with the
+parasitics that the repair stage on the routed block extracted. Its results
+are listed in the following table.
 
 ==========  ===================  ==========  ===============  ============
 Run         Window (us)          Cycles      Standard cells   Share
 ==========  ===================  ==========  ===============  ============
-workload    27.3 to 1,655.1      195,338     30.20 mW         100%
-idle        1.4 to 168.1         20,000      4.57 mW          15.1%
-partial     27.1 to 373.1        41,531      13.32 mW         44.1%
+workload    27.3 to 1,655.1      195,338     30.17 mW         100%
+idle        1.4 to 168.1         20,000      4.25 mW          14.1%
+partial     27.1 to 373.1        41,531      13.09 mW         43.4%
 ==========  ===================  ==========  ===============  ============
 
-Both limits are met. Of the idle power, 1.17 mW is in the flops, 2.10 mW in
-the clock network and 1.30 mW in the other logic, against 13.06, 8.99 and
-8.15 mW in the workload. The SRAMs, which are left out, take 15.3 mW at idle
-and 25.4 mW in the workload. Run r08, before the clock tree lost its
-``sg13g2_buf_4`` stages (run r09), gave 14.4% and 43.6%; the RTL before the
-freeze (run r06) gave 21.2% at idle and 48.1% partial. The workload's activity offered as the idle run gives
-100.0%, and the check fails as it should.
+Both limits are met. Of the idle power, 1.18 mW is in the flops, 1.78 mW in
+the clock network and 1.30 mW in the other logic, against 13.05, 9.08 and
+8.05 mW in the workload. The SRAMs, which are left out, take 15.3 mW at idle
+and 25.4 mW in the workload. The figures of ``bce4`` are given in the
+Eleuthera-BCE integration notes, section 12. Run r08, before the clock tree
+lost its ``sg13g2_buf_4`` stages (run r09), gave 14.4% and 43.6%, and the
+RTL before the freeze (run r06) gave 21.2% at idle and 48.1% partial. The
+workload's activity offered as the idle run gives 100.0%, and the check
+fails as it should.
 
 6. Mutation survivors
 =====================
 
-The mutant check of the sign-off command catches 27 of 30 mutants over all
-modules and 17 of 20 in control logic, and proves one of each draw
-equivalent. None of the six survivors changes a port. Each was copied into the
-RTL and simulated beside the unchanged design, on the twelve runs and on two
-stress cases, one with a core reset at every offset after a close and one with
-an AXI reset at every offset around a table access. No output differed in any
-cycle. The reasons are given in the following table.
+In run r23 the mutant check of the sign-off command catches 27 of 30 mutants
+of release 1.2 over all modules and 18 of 20 in control logic, and proves
+one of each draw equivalent. None of the five survivors changes a port. Each
+was copied into the RTL and simulated beside the unchanged design, on the
+twelve runs and on two stress cases, one with a core reset at every offset
+after a close and one with an AXI reset at every offset around a table
+access. No output differed in any cycle. The reasons are given in the
+following table.
 
 ========  ===================================  ==================================================
 Mutant    Change                               Why no port shows it
@@ -392,10 +399,6 @@ Mutant    Change                               Why no port shows it
 106       ``record_pulse`` stuck at 1 in the   The record unit's clock runs in every cycle. Each
           record unit's clock enable           of its registers holds its value in the cycles in
                                                which the enable would be 0, so only power changes.
-110       ``u_freq.product_tag`` never reset   The product stage's clock is open in reset and its
-                                               input, the framer's tag, is reset, so the register
-                                               is 0 from F3. Until then the CORDIC that it feeds
-                                               is held in reset.
 ========  ===================================  ==================================================
 
 The white-box checks of the testbench (``tb/README.rst``, section 2.1) catch
@@ -413,17 +416,15 @@ Mutant    Failing check                           Runs that fail
 22        pending words                           every run with a burst, 11 of 12
 105       dropped access                          all 12
 106       record idle                             all 12
-110       reset values                            ``reset_core``
 ========  ======================================  =========================================
 
 The sign-off check simulates each mutant as a flattened netlist with the
-sign-off bench, which leaves the white-box checks out, so the six remain
-survivors there. With the longer ``reset_core`` run the draw and every
-verdict of the last mutant run are unchanged.
+sign-off bench, which leaves the white-box checks out, so the five remain
+survivors there.
 
-The mutant check of ``bce4`` leaves five survivors of the same kinds, which
-its draw numbers 17, 18, 22, 106 and 107 (release 1.0's 17, 18, 22, 105 and
-106). ``make bce4-survivors`` applies each one's edit from
+In run r23 the mutant check of ``bce4`` leaves five survivors of the same
+kinds, which its draw numbers 17, 18, 22, 106 and 107 (release 1.2's 17, 18,
+22, 105 and 106). ``make bce4-survivors`` applies each one's edit from
 ``tests/survivors/bce4/`` to a copy of the level's RTL, runs it from a start
 of zeros, and requires each run to fail in the check of the table above and
 to pass on the unchanged copy. Where the table gives all twelve runs or every
