@@ -229,11 +229,11 @@ Die area                                        2,836,735 um2
 Aspect ratio of the die                         1.19:1 (limit 1.4:1)
 ==============================================  ===============
 
-``scripts/check_floorplan.py`` measured 52.1% (946,582 um2 of cells in
-1,818,107 um2) on the placed design of the derived outline. Against release
-1.x the core is 200.34 um taller, and the north strip moves up by that much.
-The die area is held as a goal of ``signoff/bce4.toml`` until it joins the
-locked limits.
+``scripts/check_floorplan.py`` measures 51.7% (940,382 um2 of cells in
+1,818,107 um2) on the placed design of ``bce4`` B0 (run r23). Against the
+release the core is 200.34 um taller, and the north strip moves up by that
+much. The die area is held as a goal of ``signoff/bce4.toml`` until it joins
+the locked limits.
 
 3.2 SRAM placement
 ------------------
@@ -249,8 +249,8 @@ Lag line 0      ``u_cyclic.gen_lag[0].u_lag.u_line``  MX      1143.84, 11.34
 Lag line 1      ``u_cyclic.gen_lag[1].u_lag.u_line``  R0      418.56, 551.88
 Lag line 2      ``u_cyclic.gen_lag[2].u_lag.u_line``  R0      1143.84, 551.88
 Lag line 3      ``u_cyclic.gen_lag[3].u_lag.u_line``  MX      418.56, 11.34
-Record store    ``u_record.u_store``                  R0      1044.96, 1296.54
-Template table  ``u_scorer.u_table``                  R0      9.60, 1368.36
+Record store    ``u_record.u_store``                  R0      1044.96, 1338.12
+Template table  ``u_scorer.u_table``                  R0      9.60, 1409.94
 ==============  ====================================  ======  ================
 
 Lag lines 0 to 2 keep their release slots, so their datapaths, capture
@@ -302,7 +302,7 @@ group stands on legal sites in rows of at most 44 um and is fixed there.
 The 80 spare flops run on ``clk_core`` in both modes, so they are clocked,
 timed, reset and stitched like every other flop. Sign-off's ``constrained``
 check finds no unconstrained endpoint in either mode and no register input
-that no mode times (run r21; run r17 noted 124, the spare flops' resets
+that no mode times (run r23; run r17 noted 124, the spare flops' resets
 among them). Their D pins are tied low and carry no timing path. Each group's two flops
 hang on the gated clock of the nearest unit flop (``spare_clock`` ``unit``
 in ``flow/bce4.tcl``), found after the first placement by tracing each
@@ -346,10 +346,12 @@ count as gated, and the spare flops switch only with their unit. A later
 fix that needs a flop on another enable rewires its clock pin to a nearby
 clock net of that unit in the metal layers, or uses the flop with its own
 unit's enable. Note that the nearest unit flop can be a register whose
-gate opens only on a bus write: groups 23 and 35 take the clocks of
-``u_regs.u_ts_lo_gate`` and ``u_regs.u_thr_off_gate`` (the spare list of the
-final layout gives each group's gate), so their flops are of use mainly for
-a fix in those registers.
+gate opens only on a bus access. In the final layout of run r23 groups 24
+and 35 take the clocks of ``u_regs.gen_lag[3].u_gate`` and
+``u_regs.u_hang_gate``, which open on a write of ``LAG[3]`` or ``HANG``, and
+groups 02 and 19 that of ``u_regs.u_table_gate``, which opens on a table
+access (the spare list gives each group's gate). Their flops are of use
+mainly for a fix in those registers.
 
 3.4 Power grid
 --------------
@@ -357,8 +359,8 @@ a fix in those registers.
 The grid of section 2 is built by the same script over the taller outline:
 the Metal1 rails, the core Metal5 straps at 37.80 um, the SRAM straps over
 each of the six macros and the TopMetal1 straps and pins at 37.80 um. The
-sign-off of run r14 measured a static drop of 0.94 mV (0.08%) against the
-3% limit.
+sign-off of run r23 measured a static drop of 0.611 mV (0.051%) on VDD and
+0.658 mV (0.055%) on VSS against the 3% limit.
 
 3.5 Parasitics of the layout stages
 -----------------------------------
@@ -424,13 +426,14 @@ Endpoints outside the target       3                    0                    135
 Setup now meets its target. The rebuilt layout differs from run r17's in
 its repairs, so its slacks are not those of the same paths.
 
-On the final layout of run r21, with the spare flops on their unit clocks
-and the unit gates gathered (sections 3.3 and 3.7), ``make
-bce4-slack-table`` reads the flow's worst slacks 0.003 ns (setup, +0.647
-against +0.644 ns) and 0.002 ns (hold) from sign-off's, with the endpoints
-within 1 ns at -0.079 to +0.096 ns for setup and -0.079 to +0.010 ns for
-hold. Setup meets its target at every endpoint, and the 116 endpoints
-outside the hold target are all output ports.
+On the final layout of ``bce4`` B0 in run r23, with the spare flops on
+their unit clocks and the unit gates gathered (sections 3.3 and 3.7),
+``make bce4-slack-table`` reads the flow's worst slacks 0.011 ns from
+sign-off's for setup (+0.509 against +0.498 ns) and 0.001 ns for hold
+(+0.098 against +0.097 ns). Over the endpoints within 1 ns, the 465 of setup
+differ by -0.087 to +0.040 ns and the 24,373 of hold by -0.066 to
++0.009 ns. Setup meets its target at every endpoint. On the layout of run
+r21 the 116 endpoints outside the hold target were all output ports.
 
 At hold every flop of the rebuilt layout lies within -0.015 to +0.012 ns of
 sign-off. Before, 25 flops read 0.020 to 0.052 ns more pessimistic in the
@@ -440,10 +443,11 @@ timer times them one by one. The route and repair stages of ``bce4`` and the
 flow side of its slack table now time them as sign-off does (the tool notes
 in ``tools/`` give the setting).
 
-The 116 endpoints outside the hold target are the output ports, at -0.071
-to -0.027 ns. Both timers read ``constraints/bce_func.sdc`` with the same
-loads, driving cell, minimum output delay of 0, propagated clocks, clock
-reconvergence pessimism removal and 5% derates. The port budgets count from
+On the rebuilt layout the 116 endpoints outside the hold target are the
+output ports, at -0.071 to -0.027 ns. Both timers read
+``constraints/bce_func.sdc`` with the same loads, driving cell, minimum
+output delay of 0, propagated clocks, clock reconvergence pessimism removal
+and 5% derates. The port budgets count from
 the clock arrival at a register near the mean (``-reference_pin``). At a
 hold check the layout tool takes that register's clock arrival late (+5%)
 less the pessimism of the tree it shares with the launching register, while
@@ -462,31 +466,32 @@ flow, and the flow stays the more pessimistic of the two.
 ---------------------------
 
 The fourth lag datapath adds the rotated sample's fourth branch and two more
-lag results to the channel. Both were measured at the first global route of
-``bce4`` (``make bce4-route-regions``, run r14), from the router's congestion
-report and its route guides, over the regions of the lag block, and compared
-with release 1.0's report in the following table. An edge is counted where
-its usage exceeds the capacity left after the route adjustments of the
-settings, and every such edge still had free tracks.
+lag results to the channel. Both were measured at the global route of
+``bce4`` B0 (``make bce4-route-regions``, run r23), from the router's
+congestion report and its route guides, over the regions of the lag block,
+and are compared with release 1.0's report in the following table. An edge
+is counted where its usage exceeds the capacity left after the route
+adjustments of the settings. In run r14 every such edge still had free
+tracks.
 
 =================  ==============================  ==============================
 Region             ``bce4``: edges, tracks over,   Release 1.0: edges, tracks
                    worst usage                     over, worst usage
 =================  ==============================  ==============================
-Upper column gap   180, 1,293, 1.70                180, 1,622, 1.73
+Upper column gap   180, 1,383, 1.67                180, 1,622, 1.73
 Lower column gap   0                               none (south opening: 0)
-Channel            10, 49, 1.50                    14, 64, 1.60
+Channel            16, 65, 1.53                    14, 64, 1.60
 West mouth         0                               5, 6, 1.10
-East margin        31, 341, 1.46                   32, 281, 1.36
-Rest of the die    12, 14, 1.12                    114, 138, 1.50
+East margin        33, 407, 1.52                   32, 281, 1.36
+Rest of the die    45, 56, 1.15                    114, 138, 1.50
 =================  ==============================  ==============================
 
-The upper column gap stays the worst edge, as in run r05: 64 nets cross it on
-Metal2 and 71 on Metal4, against 82 tracks on each. The lower gap carries no
+The upper column gap stays the worst edge, as in run r05: 68 nets cross it on
+Metal2 and 74 on Metal4, against 82 tracks on each. The lower gap carries no
 net, since the results of lag lines 0 and 3 reach the north strip round the
 ends of the upper row. The 24 rotated sample nets reach all four lag
-datapaths within the channel, 621 um long on average and 706 um at most; none
-passes through the mouth or a gap. The rotation CORDIC is placed in the
+datapaths within the channel, 573 um long on average and 670 um at most, and
+none passes through the mouth or a gap. The rotation CORDIC is placed in the
 channel's west half, near the lag datapaths, rather than in the west column.
 Detailed routing ended with no router violation.
 
@@ -502,21 +507,19 @@ common centre and holds them there (``cts_unit_gates_together`` in
 ``flow/bce4.tcl``), since the tree builder otherwise places clock gates
 itself. The figures of the clock tree check on the final layout at the slow
 corner are given in the following table, with the spare flops on their
-spare clock gate (run r18) and on their unit clocks, with the wire settings
-of section 3.5 (run r21).
+spare clock gate (run r18) and, in ``bce4`` B0, on their unit clocks with
+the wire settings of section 3.5 (run r23).
 
 ==========================================  ==================  ==================  ============
-Figure, slow corner                         Run r18             Run r21             Target
+Figure, slow corner                         Run r18             Run r23             Target
 ==========================================  ==================  ==================  ============
-``clk_core`` insertion / skew               2.334 / 0.304 ns    2.450 / 0.257 ns    2.0 / 0.4 ns
-``clk_axi`` insertion / skew                2.212 / 0.064 ns    2.319 / 0.073 ns    2.0 / 0.4 ns
-Largest difference at crossing registers    0.099 ns            0.121 ns            0.3 ns
+``clk_core`` insertion / skew               2.334 / 0.304 ns    2.096 / 0.271 ns    2.0 / 0.4 ns
+``clk_axi`` insertion / skew                2.212 / 0.064 ns    2.028 / 0.099 ns    2.0 / 0.4 ns
+Largest difference at crossing registers    0.099 ns            0.139 ns            0.3 ns
 ==========================================  ==================  ==================  ============
 
-In run r21 the latest ``clk_core`` register is ``u_scorer.snap_bw[2]``, not
-a spare flop. The 0.12 ns between the two runs comes with a new placement
-(the spare flops' clock nets are fixed before the chains are stitched) and
-was not traced further.
+In run r23 the latest ``clk_core`` register is
+``u_cyclic.gen_entry[9].sample_q[16]``, not a spare flop.
 
 The insertion target is missed. Below the unit gates the depth is the
 release's: two gate levels, three in the pointer of ``u_cyclic``, each gate
