@@ -558,7 +558,10 @@ release 1.1 (Eleuthera-BCE interface specification, section 6.2) and the
 clear of a replaced track's result (section 7.4). The outline is
 derived in the physical plan (section 1.1) so that the standard cells of the
 first placement take 52% of the core area that the SRAMs and their 20 um
-halos leave. Its figures are listed in the following table.
+halos leave. The outline of release 1.2 is unchanged, and its figures are
+listed in the following table. The utilization is the standard-cell area of
+the placed design (880,387 um2) and of the final layout (998,121 um2) of
+run r23 divided by the area left by the SRAMs and halos.
 
 ================================  ========================================
 Quantity                          Value
@@ -566,7 +569,7 @@ Quantity                          Value
 Die                               1,839.36 x 1,341.90 um (2,468,237 um2)
 Core                              1,820.16 x 1,319.22 um (2,401,191 um2)
 Area left by SRAMs and halos      1,627,356 um2
-Utilization of that area          52.1% placed, 61.8% routed
+Utilization of that area          54.1% placed, 61.3% routed
 Aspect ratio of the die           1.37:1
 ================================  ========================================
 
