@@ -432,8 +432,8 @@ their unit clocks and the unit gates gathered (sections 3.3 and 3.7),
 sign-off's for setup (+0.509 against +0.498 ns) and 0.001 ns for hold
 (+0.098 against +0.097 ns). Over the endpoints within 1 ns, the 465 of setup
 differ by -0.087 to +0.040 ns and the 24,373 of hold by -0.066 to
-+0.009 ns. Setup meets its target at every endpoint. On the layout of run
-r21 the 116 endpoints outside the hold target were all output ports.
++0.009 ns. Setup meets its target at every endpoint. The 82 endpoints outside the
+hold target are all output ports, at -0.066 to -0.026 ns.
 
 At hold every flop of the rebuilt layout lies within -0.015 to +0.012 ns of
 sign-off. Before, 25 flops read 0.020 to 0.052 ns more pessimistic in the
