@@ -127,9 +127,9 @@ def sat16s(value):
 
 
 def lg(value):
-    # lg(0) is not defined by the rounding rule. A zero hop only arises
-    # when software loads the timestamp back onto a track's start, and
-    # the model then takes 0, which is what a priority encoder gives.
+    # lg(0) is 0 (specification, section 2), as a priority encoder gives.
+    # A zero hop only arises when software loads the timestamp back onto
+    # a track's start.
     if value < 1:
         return 0
     top = value.bit_length() - 1
