@@ -40,6 +40,7 @@ r21    dfaa703  sign-off, three  +0.644      0          +0.074        0         
 r22    51c17f3  sign-off (A1)    +0.644      0          +0.074        0         0      2,765,842    bce4_a1 PASS, working build
 r23    36a13c3  sign-off, two    +0.444      0          +0.084        0         0      2,401,191    release 1.2 PASS, recorded
 r23    36a13c3  sign-off (bce4)  +0.498      0          +0.097        0         0      2,765,842    bce4 B0 PASS, recorded
+r24    d2b1106  sign-off, two    +0.444      0          +0.084        0         0      2,401,191    make signoff, both PASS
 =====  =======  ===============  ==========  =========  ============  ========  =====  ===========  ==========================
 
 Area is the synthesized cell area with the SRAMs for synthesis runs, and the
@@ -79,7 +80,10 @@ build of commit 51c17f3, and signed it off and recorded its figures. Run
 r23 laid out release 1.2 and ``bce4`` revision B0, which carry the
 scorer's replacement clear, on a working build of the tree of commit
 36a13c3, and signed off and recorded both; its first row is the release,
-its second ``bce4``. ``signoff.csv`` holds the figures that sign-off's
+its second ``bce4``. Run r24 is ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit d2b1106, which rebuilt both levels on run
+r23's checksums and passed; its row gives the release's slacks.
+``signoff.csv`` holds the figures that sign-off's
 record check compares with. Those of ``bce`` and ``bce4`` were written by
 run r23, those of ``bce_eco11`` by run r12 (run r13 wrote them again
 unchanged) and those of ``bce4_a1`` by run r22.

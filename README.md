@@ -21,16 +21,18 @@ the north edge, and the clock and sample pins at the southwest corner.
 
 ## Status
 
-The state of each level is given in the following table. The verdicts are
-those of run r23, the sign-off of each level with `--record` on a working
-build of the tree of commit 36a13c3, whose record is commit d2b1106.
-`make signoff` over both levels from a clean checkout has not yet been
-recorded for this tree.
+The state of each level is given in the following table. The verdicts and
+figures are those of run r24, `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit d2b1106 with an empty build folder, which rebuilt
+both layouts on their checksums, passed every own check and gave the
+figures of run r23, the first sign-off of each level with `--record`.
+Later commits change documents, the model's comments, the floorplan check's
+open-item rule and `signoff/pending`, none of which enters a layout.
 
 | Level | Release | Sign-off verdict | Run | Open |
 |---|---|---|---|---|
-| `bce` | 1.2, laid out in run r23 | `SIGNOFF PASS` (31 checks) | r23 | clock insertion target, clock trunk, utilization target |
-| `bce4` | revision B0, laid out in run r23 | `SIGNOFF PASS` (31 checks) | r23 | clock insertion target, flow against sign-off at hold |
+| `bce` | 1.2, laid out in run r23 | `SIGNOFF PASS`, with `--release` (31 checks) | r24 | clock insertion target, clock trunk, utilization target |
+| `bce4` | revision B0, laid out in run r23 | `SIGNOFF PASS`, with `--release` (31 checks) | r24 | clock insertion target, flow against sign-off at hold |
 
 Release 1.2 replaces release 1.1, and `bce4` B0 replaces revisions A0 and
 A1 (`bce4_a1`, a metal-only fix of A0). Those four levels, and release 1.0,
