@@ -17,15 +17,17 @@ BCE4_CHECKS := $(BCE4)/checks
 bce4-model-test: $(BCE4_SRC)/applied
 	python3 $(BCE4_SRC)/model/test_model.py
 
-# Every run is tried, and the target fails after the last if any failed.
+# Every run is tried, and the call fails after the last if any failed.
+# $(call bce4_runs,FILE_LIST,LOG_DIR,RUNS)
+bce4_runs = mkdir -p $(2); status=0; for run in $(3); do \
+        log=$(2)/$$run.log; \
+        $(call SIM,$(1),bce_tb,1) +test=$$run +cases=$(BCE4_CASES) > $$log 2>&1; \
+        if tail -1 $$log | grep -q "^BENCH PASS"; then echo "$$run: PASS"; grep "^FIGURE" $$log; \
+        else echo "$$run: FAIL"; status=1; fi; \
+    done; exit $$status
+
 bce4-sim: $(BCE4_SRC)/bce_tb.f
-	@mkdir -p $(BCE4)/sim
-	@status=0; for run in $(BCE4_RUNS); do \
-	    log=$(BCE4)/sim/$$run.log; \
-	    $(call SIM,$(BCE4_SRC)/bce_tb.f,bce_tb,1) +test=$$run +cases=$(BCE4_CASES) > $$log 2>&1; \
-	    if tail -1 $$log | grep -q "^BENCH PASS"; then echo "$$run: PASS"; grep "^FIGURE" $$log; \
-	    else echo "$$run: FAIL"; status=1; fi; \
-	done; exit $$status
+	@$(call bce4_runs,$(BCE4_SRC)/bce_tb.f,$(BCE4)/sim,$(BCE4_RUNS))
 
 bce4-check-cases: $(BCE4_SRC)/applied
 	rm -rf $(BCE4)/cases
@@ -53,14 +55,6 @@ bce4-sim-scorer:
 # each fault must fail at least one. The failing runs of each fault are
 # written to faults.txt.
 BCE4_FAULTS := $(sort $(wildcard tests/faults/track/*.patch))
-
-# $(call bce4_runs,FILE_LIST,LOG_DIR,RUNS)
-bce4_runs = mkdir -p $(2); status=0; for run in $(3); do \
-        log=$(2)/$$run.log; \
-        $(call SIM,$(1),bce_tb,1) +test=$$run +cases=$(BCE4_CASES) > $$log 2>&1; \
-        if tail -1 $$log | grep -q "^BENCH PASS"; then echo "$$run: PASS"; \
-        else echo "$$run: FAIL"; status=1; fi; \
-    done; exit $$status
 
 bce4-faults: $(BCE4_SRC)/bce_tb.f
 	@test -n "$(BCE4_FAULTS)" || { echo "bce4: no fault patches"; false; }
